@@ -1,0 +1,11 @@
+# Flow constraints: functional clocks with scan_en and scan_mode left free, so that repair also sees the shift paths
+
+set constraint_dir [file dirname [file normalize [info script]]]
+source $constraint_dir/clocks_func.sdc
+source $constraint_dir/derates.sdc
+
+# The test ports get a whole clk cycle here, so the flow meets them at the functional period too.
+set scan_port_delay 0
+source $constraint_dir/ports.sdc
+
+source $constraint_dir/exceptions.sdc

@@ -1,0 +1,277 @@
+Zander-HA specification
+=======================
+
+Zander-HA is the address home agent of one fabric quadrant of a compute
+chiplet. It takes DMA reads and writes of up to 4 KB from the coherent fabric
+on its west edge, finds the home die of every 64-byte line through a NUMA
+address map, sends each line to that die over the die-to-die adapter on its
+east edge, and returns read data and write completions to the fabric in
+request order per stream. It is one flat ASAP7 block clocked at 1.0625 GHz
+(941 ps), with about 50,000 standard cells and 20 single-port SRAM macros.
+
+The ports, message formats, registers and ordering rules are in the Zander-HA
+ports and registers document. This document covers how the block works inside,
+its clocks and resets, and its floorplan and budgets.
+
+Data flow
+---------
+
+Requests flow west to east and responses east to west. A request header is
+taken by the fabric link, looked up in the address map once per 4 KB page,
+and split into lines by one of two walkers in the splitter. Every read line
+and every non-posted write request gets a reorder slot, and its tracker entry
+is written at that point. Every posted line gets an order-queue entry. Lines
+go into a two-entry queue per die in the egress, which sends a line to the
+adapter when the die has credits for it. Read beats coming back are written
+into the reorder buffer, and each stream drains its slots in allocation order.
+
+======================  ================  ====================================
+Unit                    Module            Cycles (request / response)
+======================  ================  ====================================
+fabric link             ``zha_fab_link``  request 1, response output register
+address map             ``zha_addr_map``  request 2 and 3
+splitter                ``zha_splitter``  request 4
+egress and credits      ``zha_egress``    request 5 and 6
+adapter link            ``zha_adp_link``  request 7, response 1
+reorder buffer          ``zha_rob``       response 1 to 6
+posted-write order      ``zha_pw_order``
+control                 ``zha_ctrl``      register port and crossings
+======================  ================  ====================================
+
+Cycle n is the cycle in which a value is valid at a pin or a flop output. A
+macro samples its inputs at the end of the cycle in which they are valid, so
+an address valid at a macro in cycle 2 gives read data in a flop in cycle 4.
+
+Request path
+------------
+
+Fabric link
+~~~~~~~~~~~
+
+Each of the three fabric channels has a two-entry skid buffer at the edge. The
+ready outputs come from flops, so a full buffer lowers ready one cycle later
+and the second entry catches the beat in flight. Requests and write beats are
+in the link's output register in cycle 1. The response side holds the output
+register and a queue of six entries in front of it (see `Drain`_).
+
+Address map
+~~~~~~~~~~~
+
+Cycle 2 compares the page number with the base and limit of every region in
+parallel and registers the one-hot vector of the first match. Cycle 3 selects
+that region's granule and home table, folds the page number and registers the
+home die and a mapped flag. A request that crosses a page boundary occupies the
+lookup for two consecutive cycles, one for each page, and the lower page goes
+first. The output to the splitter carries the header with both pages' results.
+
+The home table is computed in the main domain whenever a REGION_CTL register
+is written: eight three-bit entries per region, entry f holding the home for
+fold value f as the ports and registers document defines it. The lookup
+therefore never computes a modulo.
+
+Splitter
+~~~~~~~~
+
+A read walker and a write walker each take their requests in order from a
+two-entry queue and produce up to one line per cycle. A walker may start a
+request only when the other walker holds no earlier request of the same
+stream; an arrival number kept with each queued request decides which is
+earlier.
+
+The read walker allocates one reorder slot per line. The write walker pairs
+two data beats into a line, allocates one slot and one write-table entry for a
+non-posted write at its first line, and an order-queue entry for every mapped
+posted line. The walkers share one slot allocation per cycle, round-robin when
+both need one, and may push into two different die queues in the same cycle.
+
+An ordered write records the order-queue tail when it reaches the head of the
+write walker, and starts its first line only when the order queue's head
+pointer has reached that tail. A posted line of the ordered write itself is
+queued after that point.
+
+Unmapped lines are never sent. An unmapped read line takes a slot that is
+ready at once with status 1. An unmapped line of a non-posted write counts as
+completed with status 1. An unmapped posted line is dropped. The write walker
+takes and drops an unmapped line's data beats. Every unmapped line is logged.
+
+Linked slots. Each stream has two reserved free slots, R0 and R1. An
+allocation for stream s takes R0, pops one slot N from the free list, writes
+R0's tracker entry with N as its link, and moves R0 <= R1, R1 <= N. Each tracker
+entry therefore points to the slot allocated two steps after it, and a
+stream's slots form two interleaved chains. After reset stream s holds slots
+2s and 2s+1, and the free list holds the other 480. Keeping two chains lets
+the drain issue a tracker read every two cycles for a single stream although a
+dependent read takes three cycles.
+
+The free list is a 512-bit map with a two-stage search that keeps two free
+slot numbers ready. A slot returns to the map when the drain starts its last
+beat.
+
+Tracker entry (34 bits, in two 256x34 macros, even and odd slots):
+
+========  ==========  ========================================================
+Bits      Field       Meaning
+========  ==========  ========================================================
+11:0      tag         Requester tag
+17:12     line        Line offset (0 for a write)
+20:18     die         Home die (0 for a write)
+29:21     link        Slot allocated two steps later in the same stream
+30        last        Last line of the request (1 for a write)
+31        write       Completion of a non-posted write (no data)
+32        unmapped    Line is unmapped (no data is read)
+33        reserved    Zero
+========  ==========  ========================================================
+
+Tracker conflicts. The drain read has the macro. A splitter write that finds
+its macro busy waits in that macro's holding register, and the splitter stalls
+if the holding register is still full when it needs it again. A drain read of
+a slot whose entry is in a holding register, or is being written in the same
+cycle, returns the new entry.
+
+Egress
+~~~~~~
+
+Each die has a two-entry queue holding the 64-bit line header, the kind and
+512 bits of data, and three credit counters (``req``, ``pw``, ``rsp``) of six
+bits. The credit pulses go straight into the counters, so a pulse in cycle n
+is counted at the end of cycle n.
+
+In cycle 5 the pick looks at the head of every die queue, checks its credits
+(``req`` and ``rsp`` for reads and non-posted writes, ``pw`` for posted
+writes) and picks one die round-robin. A write line cannot be picked in the
+cycle after a write line, because the data channel then carries the second
+beat. The pick takes the credits and registers die and queue entry. Cycle 6
+selects header and first beat into the adapter link's output register
+(cycle 7), and cycle 7 selects the second beat for cycle 8.
+
+Posted-write order queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+512 entries in split order, in two 256x32 macros (even and odd entries), with
+head and tail pointers one bit wider than the index. An entry holds die
+(bits 2:0), stream (6:3), tag (18:7) and line offset (24:19). Each die has a
+counter of posted completions not yet matched. The oldest entry retires when
+its die's counter is not zero, which decrements the counter. The queue keeps
+the next four entries' dies in registers, reading one entry per cycle from
+alternating macros, so one entry can retire every cycle. The retire read has
+the macro, and a split write waits in a holding register.
+
+Response path
+-------------
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+512 slots of two beats in sixteen 256x64 macros, as four banks of four
+macros. Bank b holds beat (b mod 2) of the slots with parity (b div 2): bank 0
+even slots beat 0, bank 1 even slots beat 1, bank 2 odd slots beat 0, bank 3
+odd slots beat 1. The address within a bank is slot bits 8:1. A line's two
+beats lie in two banks, and banks 0 and 1 are in the north macro row, banks 2
+and 3 in the south row.
+
+Each slot has two written bits (one per beat) and a two-bit status. A beat
+sets its written bit in the cycle in which it is written into its macro, not
+when it arrives. A read slot is ready when both bits are set. A non-posted
+write's slot is set ready by its write-table entry, and an unmapped read line
+by the splitter at allocation. The drain only reads beats that are in their
+macros, so it never needs data from the staging buffers.
+
+Write table. 32 entries for outstanding non-posted writes, each holding the
+slot, the number of lines expected, the number completed and a status. A
+completion with its entry number counts a line. When the count reaches the
+expected number, the slot becomes ready with the entry's status and the entry
+is freed.
+
+Bank writes. A beat is in the east input register in cycle 1 and in its bank's
+write register in cycle 2, when the macro writes it. If the drain reads that
+bank in cycle 2, the beat goes into the bank's two-entry staging buffer
+instead. A staged beat is written in a later cycle in which the bank is
+neither read nor written by a newer beat. When the staging is full, the new
+beat takes the bank in cycle 2 and the drain read of that bank waits one
+cycle, even if it is the second beat of a line.
+
+Drain
+~~~~~
+
+Each stream keeps in registers its head slot (H0) and the slot after it (H1),
+with their tracker entries once loaded, the links of both (the slots after
+them), the written bits of H0, and a count of allocated slots not yet
+drained. The drain sends one beat per cycle and reads lines whole: beat 0 of a
+line in one cycle and beat 1 in the next, so a new line can start every other
+cycle at most.
+
+A new line starts in a cycle in which no line is half read. Candidates, in
+order of priority:
+
+1. A fresh head. In cycle 1 the beat in the east register is compared with
+   the 16 H0 slots. It completes a head freshly when the slot matches, the
+   other beat's written bit is set, the head's tracker entry is loaded, and
+   the beat will be written in cycle 2 (it is not displaced into staging by
+   the second beat of a half-read line). If the completing beat is beat 1,
+   its line starts in cycle 2: beat 0 is read in cycle 2 and beat 1 in
+   cycle 3. If it is beat 0, its line starts in cycle 3: beat 0 is read in
+   cycle 3, after its write in cycle 2, and beat 1 in cycle 4, and no other
+   line may start in cycle 2. A fresh head that cannot start in its own cycle
+   (the drain is busy, or an earlier fresh head takes it) becomes an ordinary
+   ready head. Of two fresh heads that want the same cycle, the earlier
+   completion goes first.
+2. Ready heads, in round-robin over the streams.
+
+A ready head of class 2 that has been passed over by four fresh heads in a row
+takes the next start ahead of fresh heads, so no stream waits without limit.
+A new line never starts on the bank that the beat in the east register will
+write in cycle 2 when that beat completes a head.
+
+When a line starts, the stream advances: H0 <= H1, H1 <= H0's link, and a
+tracker read for the new H1 is issued if that slot is allocated. Its entry
+arrives three cycles later and is matched to H0 or H1 by slot number. If the
+slot is not yet allocated, the splitter's tracker write for it loads the
+entry directly. The written bits of the new H0 are read from the slot map.
+
+Read data flows from the bank's macro to the register beside it (two cycles
+after the read), to a register halfway west (three cycles), and into the
+response queue in the fabric link, whose output register is ``fab_rsp``
+(four cycles). The header of each beat travels beside it. Write completions
+and unmapped lines read no macro but use a drain cycle, with zero data. The
+drain starts a beat only when the response queue can take every beat in
+flight, so ``fab_rsp_ready`` low stops the drain without loss.
+
+Control and register port
+-------------------------
+
+The register port runs on ``csr_clk``. The requester's ``csr_req`` level and
+the held address, data and direction are registered on ``csr_clk``. The
+request level is synchronised into ``clk`` by two flops, the main side decodes
+the held address and data, performs the access, and answers with a held
+acknowledge level and read data. The acknowledge level is synchronised back
+into ``csr_clk``, where ``csr_ack``, ``csr_rdata`` and ``csr_err`` are
+registered outputs. The main side lowers its acknowledge when it sees the
+request low.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is one tree balanced over all flops and macro clock pins. ``csr_clk``
+clocks the register port and its side of the crossing.
+
+Each reset enters through its own ``zha_reset_sync`` (two flops) in its own
+domain, and each is also synchronised into the other domain for the crossing
+flops. All flops use synchronous reset or none. The crossing flops on each
+side are reset by both synchronised resets.
+
+Minimum reset length. A reset pin must stay low for at least 20 ns, five
+``csr_clk`` periods. The synchroniser into ``csr_clk`` needs up to three
+``csr_clk`` edges to pass the reset and one more for the synchronous reset to
+act, which is 16 ns in the worst phase. The extra period covers the
+synchroniser's resolution time. In the main domain, every pipeline and queue is
+cleared by one edge of the synchronised reset, and the handshake of the
+register port needs both sides in reset at once, which the 20 ns cover.
+
+Clock gates. ``zha_clock_gate`` wraps an ASAP7 ICG cell whose test enable is
+``scan_en``. Wide registers with a common enable (die queue entries, bank write
+and read data registers, staging entries) use clock gates.
+
+Scan. Every flop except the first stage of each synchroniser becomes a scan
+flop, in 16 chains on ``clk`` and one on ``csr_clk``, stitched by location
+after global placement. ``scan_en`` and ``scan_mode`` are held at 0 by case
+analysis in ``func`` and at 1 in ``shift``, where both clocks run at 10 ns.
