@@ -9,7 +9,7 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks csr_clk] -
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # Register-port crossing, clk into csr_clk
-# Every such path ends in the first stage of the acknowledge or reset-status synchroniser or carries read data held until that acknowledge is seen, so only its own delay is bounded, to one clk period.
+# Every such path ends in the first stage of the acknowledge synchroniser or carries read data held while that acknowledge is high, so only its own delay is bounded, to one clk period.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks csr_clk]
 # Hold has no meaning between asynchronous clocks, and the held read data is stable around the capture edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]

@@ -4,8 +4,8 @@ set constraint_dir [file dirname [file normalize [info script]]]
 source $constraint_dir/clocks_func.sdc
 source $constraint_dir/derates.sdc
 
-# The test ports get a whole clk cycle here, so the flow meets them at the functional period too.
-set scan_port_delay 0
+# The test ports take their functional budget here, which the shift budget relaxes.
+set scan_port_delay 380
 source $constraint_dir/ports.sdc
 
 source $constraint_dir/exceptions.sdc

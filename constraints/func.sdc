@@ -11,8 +11,8 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source $constraint_dir/derates.sdc
 
-# The test ports carry nothing in functional use and get a whole clock cycle.
-set scan_port_delay 0
+# The test ports only hold their values in functional use, and take the fabric edge budget.
+set scan_port_delay 380
 source $constraint_dir/ports.sdc
 
 source $constraint_dir/exceptions.sdc

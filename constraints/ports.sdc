@@ -9,15 +9,16 @@ set main_arrival [at_mean_arrival clk]
 set port_arrival [at_mean_arrival csr_clk]
 
 # Resets
-# Both resets are asynchronous at the pin. The delay only gives each pin its clock, and the path itself is bounded with the crossings.
-set_input_delay {*}$main_arrival 0 [get_ports rst_n]
-set_input_delay {*}$port_arrival 0 [get_ports csr_rst_n]
+# Both resets are asynchronous at the pin. The delay only gives each pin a clock, without the tree's latency, and the crossing bound then limits the wire and buffers alone.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock csr_clk [get_ports csr_rst_n]
 
 # West edge, fabric
 
 set fabric_inputs [get_ports {fab_req_valid fab_req_hdr* fab_wdat_valid fab_wdat_data* fab_wdat_last fab_rsp_ready}]
 set fabric_outputs [get_ports {fab_req_ready fab_wdat_ready fab_rsp_valid fab_rsp_hdr* fab_rsp_data*}]
 
+# fab_rsp_ready enables the response output register directly, so it has the rest of the cycle after 380 ps.
 set_input_delay {*}$main_arrival -max 380 $fabric_inputs
 set_input_delay {*}$main_arrival -min 0 $fabric_inputs
 set_output_delay {*}$main_arrival -max 380 $fabric_outputs
@@ -28,6 +29,7 @@ set_output_delay {*}$main_arrival -min 0 $fabric_outputs
 set adapter_inputs [get_ports {adp_crd_req* adp_crd_pw* adp_crd_rsp* adp_rsp_valid adp_rsp_hdr* adp_rsp_data* adp_cpl_valid adp_cpl_hdr*}]
 set adapter_outputs [get_ports {adp_ready adp_req_valid adp_req_die* adp_req_hdr* adp_wdat_valid adp_wdat_last adp_wdat_data*}]
 
+# The credit pulses go straight into the credit counters, so they have the rest of the cycle after 470 ps.
 set_input_delay {*}$main_arrival -max 470 $adapter_inputs
 set_input_delay {*}$main_arrival -min 0 $adapter_inputs
 set_output_delay {*}$main_arrival -max 470 $adapter_outputs

@@ -138,8 +138,9 @@ Port            Dir   Description
 ==============  ====  ==========================================================
 ``adp_ready``   out   From a flop. High once the main-domain logic is out of
                       reset and the credit counters, read-data and completion
-                      inputs are ready. Low during ``rst_n`` and for at least
-                      two cycles after the main reset synchroniser releases.
+                      inputs are ready. Low from at most three cycles after
+                      ``rst_n`` falls until three or four cycles after it
+                      rises.
 ==============  ====  ==========================================================
 
 The adapter must send no credit pulse, read beat or completion while
@@ -191,8 +192,8 @@ Port              Dir   Width   Description
 Each die has three counters, reset to zero and filled only by pulses. A read
 or non-posted write line takes one ``req`` and one ``rsp`` credit, a posted
 write line one ``pw`` credit. A pulse in cycle n is counted at the end of
-cycle n and can let a line go out on ``adp_req`` in cycle n+2 (it can be
-picked in cycle n+1). A pulse in the same cycle as a credit is taken from the
+cycle n and can let a line be picked in cycle n+1, which puts it on
+``adp_req`` in cycle n+3. A pulse in the same cycle as a credit is taken from the
 same counter is counted as well. The adapter may hold at most 63 credits
 outstanding per die and class.
 
@@ -358,9 +359,9 @@ Event                                         Cycle                       Limit
 ============================================  ==========================  =====
 First line of a read on ``adp_req``           7, with credits and an      8
                                               empty die queue
-First line of a write on ``adp_req``          7 after the later of the    8
-                                              header and the line's
-                                              second data beat
+First line of a write on ``adp_req``          at most 7 after the later   8
+                                              of the header and the
+                                              line's second data beat
 Beat 1 completes a stream's oldest slot       beat 0 on ``fab_rsp`` in    7
                                               6, beat 1 in 7
 Beat 0 completes a stream's oldest slot       beat 0 in 7, beat 1 in 8    7

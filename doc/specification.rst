@@ -51,8 +51,8 @@ Fabric link
 Each of the three fabric channels has a two-entry skid buffer at the edge. The
 ready outputs come from flops, so a full buffer lowers ready one cycle later
 and the second entry catches the beat in flight. Requests and write beats are
-in the link's output register in cycle 1. The response side holds the output
-register and a queue of six entries in front of it (see `Drain`_).
+in the link's output register in cycle 1. The response side is a queue of six
+entries whose first entry is the ``fab_rsp`` output register (see `Drain`_).
 
 Address map
 ~~~~~~~~~~~
@@ -75,8 +75,9 @@ Splitter
 A read walker and a write walker each take their requests in order from a
 two-entry queue and produce up to one line per cycle. A walker may start a
 request only when the other walker holds no earlier request of the same
-stream; an arrival number kept with each queued request decides which is
-earlier.
+stream. Each queued request keeps a wait count, the number of earlier requests
+of its stream in the other walker, which falls as those finish. Unlike arrival
+numbers, a count cannot wrap while one walker is stalled.
 
 The read walker allocates one reorder slot per line. The write walker pairs
 two data beats into a line, allocates one slot and one write-table entry for a
@@ -275,3 +276,118 @@ Scan. Every flop except the first stage of each synchroniser becomes a scan
 flop, in 16 chains on ``clk`` and one on ``csr_clk``, stitched by location
 after global placement. ``scan_en`` and ``scan_mode`` are held at 0 by case
 analysis in ``func`` and at 1 in ``shift``, where both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with west and east as the short edges. The
+plan expects about 10,300 um2 of standard cells after scan insertion and has
+12,684 um2 of macros (sixteen 16.72 x 42 um reorder macros, two 8.93 x 42 um
+tracker macros and two 8.36 x 42 um order-queue macros). At 52% starting
+utilisation the core is (10,300 + 12,684) / 0.52 = 44,200 um2, about 258 by
+172 um. The measured synthesis area replaces the estimate, and the outline is
+fixed at RTL freeze.
+
+==================  ===========================================================
+Region              Contents
+==================  ===========================================================
+west strip          Fabric link registers on the edge, address map, splitter,
+                    drain output register; register port and control in its
+                    north part
+north row           Reorder macros of banks 0 and 1 flush with the north edge,
+                    in mirrored pairs whose pins face a channel inside the
+                    pair; the order-queue macros at its east end
+south row           Reorder macros of banks 2 and 3 in the same arrangement;
+                    the tracker macros at its west end
+middle band         Bank write staging and read registers under the channel
+                    mouths, drain control, and the egress queues in its east
+                    third
+east strip          Adapter link registers, credit counters, issue pick and the
+                    rest of the egress queues
+==================  ===========================================================
+
+The egress queues (about 9,300 flops with their multiplexers) are the densest
+logic, so they are spread over the east strip and the east third of the band,
+and no region is planned above about 60% after repair.
+
+Pins per edge:
+
+=======  ======  ===============================================================
+Edge     Pins    Contents
+=======  ======  ===============================================================
+west     679     ``fab_req`` 130, ``fab_wdat`` 259, ``fab_rsp`` 290
+east     641     ``adp_ready`` 1, ``adp_req`` 68, ``adp_wdat`` 258, credits 24,
+                 ``adp_rsp`` 273, ``adp_cpl`` 17
+north    82      register port, ``csr_clk``, ``csr_rst_n``
+south    38      ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
+                 ``scan_out``
+=======  ======  ===============================================================
+
+West and east pins are placed in channel order on M4 and M6, so each bus runs
+straight into its registers. On a 172 um edge, 679 pins on two layers need a
+pitch of about 0.5 um per layer. The register-port pins lie on the north edge
+west of the north macro row, and ``clk``, ``rst_n`` and the scan ports on the
+south edge in the southwest corner.
+
+Power grid. M1 and M2 rails, M5 and M6 straps, M7 straps at a wider pitch, and
+an M8 and M9 mesh that carries the supply pins and also runs over the macro
+rows. Each macro's M4 supply stripes are joined from M5 by a macro grid.
+Signals use M1 to M7 only.
+
+Budgets
+-------
+
+Timing. Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 30 ps of
+uncertainty and 5% OCV derates, and 10% on the macros, which have only a
+typical view. That leaves about 911 ps per cycle before derates, and about
+865 ps of logic and wire delay on a path of ordinary cells.
+
+=========================================  ===================================
+Path                                       Budget
+=========================================  ===================================
+Fabric inputs to edge registers            941 - 380 - 30 = 531 ps
+Adapter inputs to edge registers and       941 - 470 - 30 = 441 ps for the
+credit counters                            increment and the counter's mux
+``fab_rsp_ready`` to the response output   531 ps, through a buffer tree of
+register's enable                          290 flops
+Outputs from edge registers                380 ps (west) and 470 ps (east)
+                                           less clock-to-output
+Macro read                                 218 ps access + 10% = 240 ps, then
+                                           straight into the flop beside the
+                                           macro
+Macro inputs                               50 ps setup and 50 ps hold at every
+                                           macro input pin
+Fresh-head compare (cycle 1)               16 nine-bit compares, the pick and
+                                           the bank address select in one
+                                           cycle
+Egress pick (cycle 5)                      credit check of eight dies,
+                                           round-robin, registered one-hot
+Register-port crossings                    set_max_delay of one ``clk`` period
+=========================================  ===================================
+
+Latency per stage is given in the unit table under `Data flow`_ and in the
+ports and registers document.
+
+Clock. Insertion delay at most 350 ps, and skew at most 80 ps including the
+macro clock pins, at the slow and the fast corner. The window is flops within
+30 ps of their mean and macro clock pins 5 to 25 ps before it.
+
+Power and IR drop. Static drop is at most 3% of the supply on each rail, 19 mV
+at 0.63 V, with 3 mW per macro at full rate. The macro rows draw about 30 mW
+each over 7,700 um2, almost 4 W/mm2, or 6.3 A/mm2 at 0.63 V. Sign-off feeds each
+rail at one point every 30 um in each direction on the M9 straps. A strap fed at
+both ends of a 30 um span, collecting the current of a band of width s, drops
+J s r L^2 / 8 at its middle, with r its resistance per um. For M9 straps of
+1.6 um at 0.4 ohm per square (r = 0.25 ohm/um) on a 10 um pitch this is
+6.3e-6 A/um2 x 10 um x 0.25 ohm/um x 900 um2 / 8 = 1.8 mV. M8 adds about the
+same, and the remaining budget of about 15 mV covers the M7, M5 and M6 straps,
+the via stacks and the M1 and M2 rails. VDD and VSS are built alike, so the
+same figures hold for each rail. The sign-off IR analysis replaces these
+estimates.
+
+Sustained rate. One write line every two cycles on ``adp_wdat`` and one read
+line every two cycles on ``fab_rsp``, at once. The read data alone uses every
+cycle of the drain and of ``fab_rsp``, so write completions, which share the
+port, lower the read rate slightly. The testbench's workload prints
+``FIGURE request_cycles_per_line`` and ``FIGURE response_cycles_per_line``, each
+at most 2.0. These figures rest on the abstract SRAM models and are estimates.

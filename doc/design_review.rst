@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan of Zander-HA was reviewed against its requirements before design
+work, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the hazards of the ordering logic. Findings R1 to R12 come from the
+first review and S1 to S6 from a second reading of the plan. Each finding was
+fixed in the plan and this specification, and each serious one has a test or a
+run that fails without its fix.
+
+Severity: serious means wrong data, lost order, a hang or a missed sign-off
+target; moderate means a missed budget or performance figure with a known
+workaround.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A posted write waiting for a ``pw`` credit had no order-queue entry
+       yet, so an ordered write to another die recorded a tail without it,
+       issued at once and could complete first.
+     - serious
+     - The splitter writes the order-queue entry in split order. Die queues
+       are first in, first out, so the per-die retire still matches.
+     - bench run ``ordered``; message model
+   * - R2
+     - One splitter for reads and writes gave 3.0 cycles per line with
+       alternating 4 KB reads and writes.
+     - serious
+     - Separate read and write walkers with the per-stream order rule between
+       them.
+     - bench run ``workload`` (both rate figures)
+   * - R3
+     - A single stream drained a line every three cycles, because the next
+       slot was known only from the tracker read of the current one.
+     - serious
+     - Head and next entries in registers, with the tracker read issued when a
+       head starts. S1 shows that this alone is not enough.
+     - bench run ``workload``, single-stream phase
+   * - R4
+     - Per-beat round-robin put another stream's beat between the two beats of
+       a line, so the completing beat left in cycle 8.
+     - moderate
+     - Exact latency path; lines drain whole; fresh heads first; two heads
+       completing in consecutive cycles count as a conflict.
+     - bench run ``latency`` (assertion on every completing beat)
+   * - R5
+     - Reads and non-posted writes at full rate needed one tracker write and
+       one read every cycle, the full capacity of two single-port macros.
+     - moderate
+     - One slot per non-posted write request and a 32-entry write table that
+       counts line completions.
+     - bench run ``workload``
+   * - R6
+     - With a toggle handshake, a reset of one domain alone made the other side
+       see a change and repeat the last register write.
+     - serious
+     - Four-phase level handshake, crossing flops reset by both resets; an
+       access during the main reset ends with ``csr_err``.
+     - bench runs ``reset_csr`` and ``reset_both``
+   * - R7
+     - Beats and credits of lines issued before ``rst_n`` arrived after it and
+       landed in reused slots.
+     - serious
+     - ``rst_n`` is also the link reset of both neighbours; credits restart
+       from zero and are sent again.
+     - bench run ``reset_main``
+   * - R8
+     - One lookup per request sent the lines beyond a region boundary with the
+       first region's mask and granule.
+     - serious
+     - One lookup per 4 KB page, in consecutive cycles.
+     - bench run ``boundary``
+   * - R9
+     - An unmapped line had no path through the reorder buffer, so it either
+       overtook earlier data or stopped the stream.
+     - moderate
+     - Unmapped lines take slots that are ready at once with error status; an
+       unmapped write's beats are taken and dropped.
+     - bench run ``boundary``
+   * - R10
+     - Early macro clocks and an own trunk with unbalanced gated branches
+       exceeded the 80 ps skew budget.
+     - serious
+     - The tree builder balances all sinks, gated ones included; macro pins
+       join the register tree afterwards; window of flops within 30 ps and
+       macro pins 5 to 25 ps early.
+     - clock report from the routed database (not yet run)
+   * - R11
+     - Feed points 50 um apart gave 2.7 to 5.5% of static drop over the macro
+       rows.
+     - moderate
+     - M8 and M9 straps over the rows; one feed point per rail every 30 um.
+     - sign-off IR analysis (not yet run)
+   * - R12
+     - The egress queues packed into the east half of the middle band reached
+       62 to 77% local density.
+     - moderate
+     - The egress is spread over the east strip and the east third of the
+       band.
+     - placement density map of each placed run (runs/)
+   * - S1
+     - Even with head and next entries in registers, each tracker read needs
+       the link from the previous one, three cycles apart, so one stream still
+       settles at three cycles per line.
+     - serious
+     - Two reserved slots per stream; each entry links the slot allocated two
+       steps later, giving two interleaved chains with four cycles per
+       dependent read.
+     - bench run ``workload``, single-stream phase; pipeline model
+   * - S2
+     - Credit pulses sent by the adapter right after reset, while this block
+       was still in its synchronised reset, were lost for good.
+     - serious
+     - Registered ``adp_ready`` output; the adapter sends nothing before it
+       rises.
+     - bench run ``credits``
+   * - S3
+     - A drain read of a slot whose tracker write waited in the holding
+       register returned the previous entry.
+     - serious
+     - The drain read is compared with the held and incoming writes, and the
+       new entry is forwarded.
+     - bench run ``latency`` (fresh allocations while others drain);
+       pipeline model
+   * - S4
+     - When beat 0 completed a line, the plan read beat 1 first, so the beats
+       left reversed.
+     - serious
+     - Beat 0 is always drained first; a beat 0 completion reads in cycles 3
+       and 4, and the completing beat still leaves in cycle 7.
+     - bench run ``latency`` (beat 1 before beat 0)
+   * - S5
+     - Newly completed heads always won the drain, so a stream whose head was
+       already ready could starve while two others completed lines at full
+       rate.
+     - serious
+     - A ready head passed over by four fresh heads in a row takes the next
+       start.
+     - bench run ``fairness``
+   * - S6
+     - The die mask had no defined effect on the XOR fold, so a fold value
+       could select a die that is not present.
+     - serious
+     - The home is the set mask bit numbered (fold mod number of set bits);
+       non-interleaved regions use the lowest set bit; an empty mask leaves the
+       region unmapped. An eight-entry table per region is computed when the
+       region is written.
+     - bench run ``map``

@@ -1,0 +1,107 @@
+# Zander-HA sign-off configuration: the implementation's part
+include = "signoff/zander_ha.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Macros from the kit
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets in the modes that the specification leaves open
+# The functional ports keep their edge budgets in shift, and the test ports take the fabric edge budget in func.
+
+[[timing.port]]
+name = ["fab_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["adp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "Both resets are asynchronous at the pin. Each enters a zha_reset_sync in clk and another in csr_clk (u_rst_main, u_rst_csr_main, u_rst_csr, u_rst_main_csr), and scan_mode low keeps the bypass closed."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "With scan_mode high each zha_reset_sync passes its pin straight to the reset of its domain, so the tester controls reset in test modes. Shift itself runs with both resets held high."
+
+# Register-port handshake
+# Names are those of the synthesised netlist, where a flop takes the name of the
+# port that it drives (u_ctrl.u_port.xfer_req for xfer_req_q).
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_port.xfer_req"]
+to = ["u_ctrl.u_req_sync.stage0_q"]
+reason = "Request level of the four-phase register handshake, csr_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.xfer_ack_q"]
+to = ["u_ctrl.u_port.u_ack_sync.stage0_q"]
+reason = "Acknowledge level of the four-phase register handshake, clk into csr_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_port.xfer_write", "u_ctrl.u_port.xfer_addr", "u_ctrl.u_port.xfer_wdata"]
+gated_by = ["u_ctrl.u_req_sync.stage1_q"]
+reason = "Direction, address and write data are held on csr_clk from the request until the access closes, and the main side loads them only when the synchronised request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.xfer_rdata_q"]
+gated_by = ["u_ctrl.u_port.u_ack_sync.stage1_q"]
+reason = "Read data is held on clk while the acknowledge is high, and the port side loads it only when the synchronised acknowledge arrives"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, 16 chains on clk and one on csr_clk, so the synthesised netlist has the RTL's tied scan outputs"
