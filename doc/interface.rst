@@ -275,35 +275,35 @@ Register map
 
 All registers are 32 bits. Unlisted bits read as zero.
 
-=================  =========  ====  ============================================
-Address            Name       Type  Contents
-=================  =========  ====  ============================================
-0x000              ID         RO    [15:0] 0x5A48, [23:16] number of regions,
-                                    [31:24] revision 1
-0x004              STATUS     RO    [0] main domain ready, [1] posted-write
-                                    order queue empty, [2] no reorder slot in
-                                    use
-0x008              ERR_STATUS W1C   [0] unmapped, [1] die error,
-                                    [2] last_mismatch, [3] overflow
-0x00C              ERR_INFO   RO    [11:0] tag, [15:12] stream, [17:16] opcode
-                                    of the logged error
-0x010              ERR_PAGE_LO RO   Page number bits 31:0 (address bits 43:12)
-0x014              ERR_PAGE_HI RO   [7:0] page number bits 39:32
-0x020              CNT_REQ    RW    Requests accepted
-0x024              CNT_RD     RW    Read lines sent to the adapter
-0x028              CNT_WR     RW    Write lines sent to the adapter
-0x02C              CNT_RSP    RW    Beats and completions sent on ``fab_rsp``
-0x030              CNT_UNMAP  RW    Unmapped lines
-0x034              PO_OLDEST  RO    Oldest posted line not yet completed:
-                                    [11:0] tag, [15:12] stream, [21:16] line
-                                    offset, [26:24] die, [31] valid
-0x100 + 0x20 r     BASE_LO    RW    Region r first page, bits 31:0
-0x104 + 0x20 r     BASE_HI    RW    [7:0] first page, bits 39:32
-0x108 + 0x20 r     LIMIT_LO   RW    Region r last page, bits 31:0
-0x10C + 0x20 r     LIMIT_HI   RW    [7:0] last page, bits 39:32
-0x110 + 0x20 r     REGION_CTL RW    [0] enable, [1] interleave, [12:8]
-                                    granule, [23:16] die mask
-=================  =========  ====  ============================================
+=================  ===========  ====  ============================================
+Address            Name         Type  Contents
+=================  ===========  ====  ============================================
+0x000              ID           RO    [15:0] 0x5A48, [23:16] number of regions,
+                                      [31:24] revision 1
+0x004              STATUS       RO    [0] main domain ready, [1] posted-write
+                                      order queue empty, [2] no reorder slot in
+                                      use
+0x008              ERR_STATUS   W1C   [0] unmapped, [1] die error,
+                                      [2] last_mismatch, [3] overflow
+0x00C              ERR_INFO     RO    [11:0] tag, [15:12] stream, [17:16] opcode
+                                      of the logged error
+0x010              ERR_PAGE_LO  RO    Page number bits 31:0 (address bits 43:12)
+0x014              ERR_PAGE_HI  RO    [7:0] page number bits 39:32
+0x020              CNT_REQ      RW    Requests accepted
+0x024              CNT_RD       RW    Read lines sent to the adapter
+0x028              CNT_WR       RW    Write lines sent to the adapter
+0x02C              CNT_RSP      RW    Beats and completions sent on ``fab_rsp``
+0x030              CNT_UNMAP    RW    Unmapped lines
+0x034              PO_OLDEST    RO    Oldest posted line not yet completed:
+                                      [11:0] tag, [15:12] stream, [21:16] line
+                                      offset, [26:24] die, [31] valid
+0x100 + 0x20 r     BASE_LO      RW    Region r first page, bits 31:0
+0x104 + 0x20 r     BASE_HI      RW    [7:0] first page, bits 39:32
+0x108 + 0x20 r     LIMIT_LO     RW    Region r last page, bits 31:0
+0x10C + 0x20 r     LIMIT_HI     RW    [7:0] last page, bits 39:32
+0x110 + 0x20 r     REGION_CTL   RW    [0] enable, [1] interleave, [12:8]
+                                      granule, [23:16] die mask
+=================  ===========  ====  ============================================
 
 Regions exist for r from 0 to NUM_REGIONS-1. Addresses 0x018, 0x01C, 0x038 to
 0x0FC, the unused words 0x114 to 0x11C of each region, and regions at or above
@@ -370,8 +370,10 @@ Beat 0 completes a stream's oldest slot       beat 0 in 7, beat 1 in 8    7
 The 7-cycle bound holds for the completing beat when ``fab_rsp_ready`` is high
 and the drain is free. The drain is not free (a conflict) when another line's
 beats are on ``fab_rsp`` in the bound's cycles, when another head completed in
-the previous cycle or the one before (the earlier completion goes first), or
-when a bank's write staging is full. A ready head that lost four line starts
+the previous cycle or the one before (the earlier completion goes first), when
+a bank's write staging is full, when the line's other beat is still in
+staging, or within three cycles after the same stream drained a write
+completion or an unmapped line. A ready head that lost four line starts
 in a row to newly completed heads takes the next start, which delays the new
 heads.
 
@@ -398,8 +400,11 @@ Same line, different streams             Order free.
 Ordered write after posted writes        Its first line is split only after
                                          every posted line split before it
                                          (any stream, any die) has completed.
-                                         Later requests of its stream wait
-                                         behind it; other streams do not.
+                                         Later requests of its stream and
+                                         later writes of every stream wait
+                                         behind it; reads of other streams do
+                                         not. Earlier non-posted writes may
+                                         complete after it.
 Posted writes to one die                 Sent and completed in split order.
 Credit returned in the cycle one is      Both counted: the counter ends equal.
 taken

@@ -220,8 +220,28 @@ order of priority:
 
 A ready head of class 2 that has been passed over by four fresh heads in a row
 takes the next start ahead of fresh heads, so no stream waits without limit.
-A new line never starts on the bank that the beat in the east register will
-write in cycle 2 when that beat completes a head.
+
+The rules below settle how these steps meet in one cycle. The pipeline model
+(see `Ordering models`_) checks them.
+
+- A beat written into its macro in cycle n, from the bank write register or
+  from staging, counts as written for the compare in cycle n, unless a line
+  start reads that bank in the same cycle. Without this a line whose two
+  beats arrive in consecutive cycles, the usual case, is never fresh.
+- An ordinary start never takes the bank of such a write, nor the bank that
+  the beat in the east register will write in cycle 2. A fresh start ignores
+  both, because the earlier completion goes first, and a later completion
+  that loses its write to it becomes an ordinary ready head.
+- A beat 0 fresh head blocks ordinary starts in its cycle 2 only. It never
+  blocks an earlier fresh head, which starts in its own cycle.
+- The written bits of a new H0 include the writes of the cycle in which it
+  becomes H0.
+- A tracker entry that arrives, from a tracker read or from the splitter's
+  write, loads the head register that holds its slot after this cycle's
+  advance.
+- A write completion or an unmapped read line of one drain cycle can let a
+  stream start lines faster than its three-cycle tracker read. The next head
+  then waits up to two cycles for its entry.
 
 When a line starts, the stream advances: H0 <= H1, H1 <= H0's link, and a
 tracker read for the new H1 is issued if that slot is allocated. Its entry
@@ -391,3 +411,32 @@ cycle of the drain and of ``fab_rsp``, so write completions, which share the
 port, lower the read rate slightly. The testbench's workload prints
 ``FIGURE request_cycles_per_line`` and ``FIGURE response_cycles_per_line``, each
 at most 2.0. These figures rest on the abstract SRAM models and are estimates.
+
+Ordering models
+---------------
+
+Two Murphi models check the ordering protocol at the smallest sizes at which
+requests collide, and ``make model`` runs them (about three minutes, outside
+CI). The message model follows the messages between splitter, egress, dies
+and reorder buffer, with two streams, two dies and five slots, including a
+link reset at any point. It found no fault in slot ownership, data,
+per-stream order or the ordered-write rule, and no deadlock. The pipeline
+model follows the reorder and credit pipelines cycle by cycle with two
+streams, two dies and eight slots. It fixed the same-cycle rules listed under
+`Drain`_, and found the following, which this specification now states.
+
+- The conflicts that excuse the 7-cycle bound include a staged other beat of
+  the same line, a start deferred by the bank rule for a later completing
+  beat, and the tracker stall after a one-drain-cycle line.
+- An ordered write holds back later writes of every stream, because the write
+  walker takes requests in order. Only reads of other streams pass it. It is
+  not ordered against earlier non-posted writes.
+- A credit returned in the cycle in which one is taken must be counted, or a
+  credit is lost for good.
+
+Neither model has die errors, the register port, the address map or
+back-pressure on ``fab_rsp``, and the pipeline model has no write table and
+no order queue. The forwarding of a held tracker entry is never needed at the
+model sizes, so the testbench covers it with a directed case. The model
+folder's README gives sizes, run times, the deliberately broken rules that
+each model catches, and a testbench case for every finding.

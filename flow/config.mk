@@ -21,7 +21,6 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS itself, so the
@@ -32,6 +31,8 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
 export CORE_MARGIN      = 2.16
+# Width and height of the die in um, fixed at RTL freeze. While it is empty,
+# the floorplan sizes the outline from the synthesised area.
 export DIE_SIZE         =
 export PAIR_CHANNEL     = 6.48
 export EAST_STRIP       = 30
@@ -46,5 +47,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
-export EGRESS_DENSITY = 0.60
+# The target leaves room for repair, so that no region, the egress queues
+# included, ends above about 60%.
+export PLACE_DENSITY = 0.50

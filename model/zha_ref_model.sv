@@ -1,0 +1,869 @@
+// Zander-HA reference model: predicts every fabric response and checks every adapter line
+package zha_ref_pkg;
+
+  localparam int NUM_STREAMS = 16;
+  localparam int NUM_DIES = 8;
+  localparam int MAX_REGIONS = 32;
+  localparam int HISTORY = 256;
+
+  localparam bit [1:0] OP_READ = 2'd0;
+  localparam bit [1:0] OP_WRITE = 2'd1;
+  localparam bit [1:0] OP_POSTED = 2'd3;
+
+  // Run state shared by the bench
+  longint cycle;
+  int error_count;
+  int error_limit = 20;
+
+  // Die error injection, shared by the die models and the prediction
+  int die_error_pct;
+  bit [31:0] error_salt;
+
+  // Credit counters as the block must hold them
+  int credit_req[NUM_DIES];
+  int credit_pw[NUM_DIES];
+  int credit_rsp[NUM_DIES];
+
+  function automatic void report_error(string message);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic bit [31:0] mix32(bit [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic bit [31:0] line_hash(bit [45:0] line_address, bit [31:0] salt);
+    return mix32(line_address[31:0] ^ mix32({18'h0, line_address[45:32]} ^ salt));
+  endfunction
+
+  // Memory content of a line that was never written
+  function automatic bit [511:0] initial_line_data(bit [45:0] line_address);
+    bit [511:0] data;
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = line_hash(line_address, 32'h9e3779b9 * (word + 1));
+    return data;
+  endfunction
+
+  // Which beats of a line a die reports in error (bit 0 only for a write line)
+  function automatic bit [1:0] injected_error(bit [45:0] line_address, bit [1:0] kind);
+    bit [31:0] hash;
+    if (die_error_pct == 0)
+      return 2'b00;
+    hash = line_hash(line_address, error_salt ^ {kind, 30'h0});
+    if ((hash % 100) >= die_error_pct)
+      return 2'b00;
+    if (kind != OP_READ)
+      return 2'b01;
+    case (hash[9:8])
+      2'd0: return 2'b11;
+      2'd1: return 2'b01;
+      default: return 2'b10;
+    endcase
+  endfunction
+
+  // Nonzero status code that a die puts on an errored beat or completion
+  function automatic bit [1:0] injected_code(bit [45:0] line_address);
+    return 2'(1 + (line_hash(line_address, error_salt ^ 32'h55aa) % 3));
+  endfunction
+
+  // Address map
+  function automatic bit [2:0] fold_page(bit [39:0] page, int granule);
+    bit [41:0] shifted;
+    bit [2:0] fold;
+    shifted = 42'(page) >> granule;
+    fold = 3'b000;
+    for (int i = 0; i < 42; i += 3)
+      fold = fold ^ shifted[i +: 3];
+    return fold;
+  endfunction
+
+  function automatic bit [2:0] home_die(bit [7:0] mask, bit interleave, int granule, bit [39:0] page);
+    int count;
+    int pick;
+    int seen;
+    count = $countones(mask);
+    pick = interleave ? (int'(fold_page(page, granule)) % count) : 0;
+    seen = 0;
+    for (int die = 0; die < NUM_DIES; die++)
+      if (mask[die]) begin
+        if (seen == pick)
+          return 3'(die);
+        seen++;
+      end
+    return 3'd0;
+  endfunction
+
+  class zha_request;
+    int number;
+    bit [1:0] opcode;
+    bit ordered;
+    bit [3:0] stream;
+    bit [11:0] tag;
+    bit [51:0] address;
+    int lines;
+    bit [511:0] data[$];
+    bit bad_last;
+    bit [127:0] reserved_bits;
+    longint accept_cycle = -1;
+    longint first_line_data_cycle = -1;
+    longint first_issue_cycle = -1;
+    bit idle_at_accept;
+
+    function bit [127:0] header();
+      bit [127:0] value;
+      value = reserved_bits;
+      value[1:0] = opcode;
+      value[2] = ordered;
+      value[6:3] = stream;
+      value[18:7] = tag;
+      value[70:19] = address;
+      value[76:71] = 6'(lines - 1);
+      return value;
+    endfunction
+
+    function bit is_write();
+      return opcode == OP_WRITE || opcode == OP_POSTED;
+    endfunction
+
+    function string describe();
+      return $sformatf("request %0d (op %0d%s stream %0d tag %03h address %013h lines %0d)", number, opcode,
+                       ordered ? " ordered" : "", stream, tag, address, lines);
+    endfunction
+  endclass
+
+  class zha_line;
+    zha_request request;
+    int offset;
+    bit [45:0] line_address;
+    bit mapped;
+    bit [2:0] die;
+    bit [1:0] kind;
+    bit [511:0] data;
+    bit [1:0] die_error;
+    bit issued;
+    longint issue_cycle = -1;
+    int id;
+    bit [1:0] beats_returned;
+    int completing_beat;
+    longint other_beat_cycle;
+    longint return_cycle = -1;
+    bit completed;
+    longint complete_cycle = -1;
+
+    function bit [39:0] page();
+      return line_address[45:6];
+    endfunction
+
+    function string describe();
+      return $sformatf("line %0d of %s at %012h die %0d", offset, request.describe(), line_address, die);
+    endfunction
+  endclass
+
+  // One expected fabric response group: a read line (two beats) or a write completion
+  class zha_item;
+    int serial;
+    zha_request request;
+    bit write;
+    zha_line line;
+    zha_line lines[$];
+    zha_item previous;
+    int lines_done;
+    int beats_out;
+    longint out_cycle[2];
+    longint ready_cycle = -1;
+    bit [1:0] status;
+    int id = -1;
+  endclass
+
+  function automatic string describe_item(zha_item item);
+    if (item.write || item.line == null)
+      return item.request.describe();
+    return item.line.describe();
+  endfunction
+
+  class zha_ref_model;
+    int num_regions = 16;
+    bit [31:0] base_low[MAX_REGIONS];
+    bit [7:0] base_high[MAX_REGIONS];
+    bit [31:0] limit_low[MAX_REGIONS];
+    bit [7:0] limit_high[MAX_REGIONS];
+    bit [31:0] region_control[MAX_REGIONS];
+
+    bit [511:0] memory[bit [45:0]];
+
+    zha_item expected[NUM_STREAMS][$];
+    zha_item last_item[NUM_STREAMS];
+    zha_line unissued_reads[NUM_DIES][$];
+    zha_line unissued_writes[NUM_DIES][$];
+    zha_line posted_order[$];
+    zha_line read_slot[512];
+    zha_item write_entry[32];
+    zha_item half_line;
+    int item_serial;
+    int request_number;
+
+    // Counts since the last counter clear
+    int count_requests;
+    int count_read_lines;
+    int count_write_lines;
+    int count_responses;
+    int count_unmapped;
+    int count_die_errors;
+    int count_last_mismatch;
+    int error_requests;
+
+    // Counts over the run
+    int total_responses;
+    int rate_response_lines;
+    int total_lines_issued;
+    int bound_checked;
+    int bound_skipped;
+    int first_line_checked;
+    int first_line_worst;
+    longint busy_until;
+    longint unmapped_until;
+    bit trace_bounds;
+
+    // Cycle history for the response bound
+    int history_ready[HISTORY];
+    int history_out[HISTORY];
+    bit [16:0] history_became_ready[HISTORY];
+    int history_bank[HISTORY][4];
+    bit [3:0] history_drain[HISTORY];
+    zha_item bound_pending[$];
+
+    function new();
+      clear_regions();
+      for (int i = 0; i < HISTORY; i++)
+        history_out[i] = -1;
+    endfunction
+
+    function void clear_regions();
+      for (int r = 0; r < MAX_REGIONS; r++) begin
+        base_low[r] = 0;
+        base_high[r] = 0;
+        limit_low[r] = 0;
+        limit_high[r] = 0;
+        region_control[r] = 0;
+      end
+    endfunction
+
+    function void clear_counts();
+      count_requests = 0;
+      count_read_lines = 0;
+      count_write_lines = 0;
+      count_responses = 0;
+      count_unmapped = 0;
+    endfunction
+
+    function void clear_error_counts();
+      count_die_errors = 0;
+      count_last_mismatch = 0;
+      error_requests = 0;
+    endfunction
+
+    // Register writes, applied once acknowledged
+    function void register_write(bit [11:0] address, bit [31:0] data);
+      int region;
+      if (address < 12'h100)
+        return;
+      region = (address - 12'h100) / 32;
+      if (region >= num_regions)
+        return;
+      case (address[4:0])
+        5'h00: base_low[region] = data;
+        5'h04: base_high[region] = data[7:0];
+        5'h08: limit_low[region] = data;
+        5'h0C: limit_high[region] = data[7:0];
+        5'h10: region_control[region] = data & 32'h00FF_1F03;
+        default: ;
+      endcase
+    endfunction
+
+    function bit [31:0] region_register(bit [11:0] address);
+      int region;
+      region = (address - 12'h100) / 32;
+      case (address[4:0])
+        5'h00: return base_low[region];
+        5'h04: return {24'h0, base_high[region]};
+        5'h08: return limit_low[region];
+        5'h0C: return {24'h0, limit_high[region]};
+        5'h10: return region_control[region];
+        default: return 0;
+      endcase
+    endfunction
+
+    function void lookup(bit [39:0] page, output bit mapped, output bit [2:0] die);
+      bit [39:0] base;
+      bit [39:0] limit;
+      bit [31:0] control;
+      int granule;
+      mapped = 0;
+      die = 0;
+      for (int r = 0; r < num_regions; r++) begin
+        base = {base_high[r], base_low[r]};
+        limit = {limit_high[r], limit_low[r]};
+        control = region_control[r];
+        if (control[0] && control[23:16] != 0 && page >= base && page <= limit) begin
+          granule = int'(control[12:8]);
+          if (granule > 18)
+            granule = 18;
+          mapped = 1;
+          die = home_die(control[23:16], control[1], granule, page);
+          return;
+        end
+      end
+    endfunction
+
+    function bit [511:0] read_memory(bit [45:0] line_address);
+      if (memory.exists(line_address))
+        return memory[line_address];
+      return initial_line_data(line_address);
+    endfunction
+
+    function bit idle();
+      for (int s = 0; s < NUM_STREAMS; s++)
+        if (expected[s].size() != 0)
+          return 0;
+      for (int d = 0; d < NUM_DIES; d++)
+        if (unissued_reads[d].size() != 0 || unissued_writes[d].size() != 0)
+          return 0;
+      return cycle > busy_until;
+    endfunction
+
+    function int outstanding_items();
+      int count;
+      count = 0;
+      for (int s = 0; s < NUM_STREAMS; s++)
+        count += expected[s].size();
+      for (int d = 0; d < NUM_DIES; d++)
+        count += unissued_reads[d].size() + unissued_writes[d].size();
+      return count;
+    endfunction
+
+    function int incomplete_posted();
+      int count;
+      count = 0;
+      foreach (posted_order[i])
+        if (!posted_order[i].completed)
+          count++;
+      return count;
+    endfunction
+
+    function zha_item new_item(zha_request request, bit write);
+      zha_item item;
+      item = new();
+      item.serial = item_serial++;
+      item.request = request;
+      item.write = write;
+      item.previous = last_item[request.stream];
+      last_item[request.stream] = item;
+      expected[request.stream].push_back(item);
+      return item;
+    endfunction
+
+    // A header accepted on fab_req
+    function void accept(zha_request request);
+      bit [1:0] kind;
+      zha_item write_item;
+      bit any_unmapped;
+      bit any_error;
+      bit mapped;
+      bit [2:0] die;
+      zha_line line;
+      zha_line first_line;
+      zha_item item;
+      request.accept_cycle = cycle;
+      request.number = request_number++;
+      request.idle_at_accept = idle();
+      count_requests++;
+      kind = (request.opcode == 2'd2) ? OP_READ : request.opcode;
+      any_unmapped = 0;
+      any_error = 0;
+      if (kind == OP_WRITE)
+        write_item = new_item(request, 1);
+      for (int i = 0; i < request.lines; i++) begin
+        line = new();
+        line.request = request;
+        line.offset = i;
+        line.line_address = request.address[51:6] + 46'(i);
+        line.kind = kind;
+        if (i == 0)
+          first_line = line;
+        lookup(line.page(), mapped, die);
+        line.mapped = mapped;
+        line.die = die;
+        if (kind == OP_READ) begin
+          line.data = read_memory(line.line_address);
+        end else begin
+          line.data = request.data[i];
+          if (mapped)
+            memory[line.line_address] = line.data;
+        end
+        if (mapped) begin
+          line.die_error = injected_error(line.line_address, kind);
+          if (line.die_error != 0) begin
+            count_die_errors++;
+            any_error = 1;
+          end
+          if (kind == OP_READ)
+            unissued_reads[die].push_back(line);
+          else
+            unissued_writes[die].push_back(line);
+          if (kind == OP_POSTED)
+            posted_order.push_back(line);
+        end else begin
+          count_unmapped++;
+          any_unmapped = 1;
+        end
+        if (kind == OP_READ) begin
+          item = new_item(request, 0);
+          item.line = line;
+          item.status = !mapped ? 2'd1 : (line.die_error != 0) ? 2'd2 : 2'd0;
+          if (!mapped)
+            item.ready_cycle = cycle;
+        end else if (kind == OP_WRITE) begin
+          write_item.lines.push_back(line);
+        end
+      end
+      if (!first_line.mapped)
+        request.idle_at_accept = 0;
+      else if (kind == OP_POSTED ? credit_pw[first_line.die] < 1 :
+               (credit_req[first_line.die] < 1 || credit_rsp[first_line.die] < 1))
+        request.idle_at_accept = 0;
+      if (kind == OP_WRITE) begin
+        write_item.status = any_unmapped ? 2'd1 : any_error ? 2'd2 : 2'd0;
+        if (!has_mapped(write_item))
+          write_item.ready_cycle = cycle;
+      end
+      if (any_unmapped || any_error || request.bad_last)
+        error_requests++;
+      if (request.bad_last)
+        count_last_mismatch++;
+      if (any_unmapped)
+        unmapped_until = cycle + 12 + request.lines;
+      if (any_unmapped || request.opcode == OP_POSTED)
+        busy_until = cycle + 12 + 2 * request.lines;
+      else if (busy_until < cycle + 12)
+        busy_until = cycle + 12;
+    endfunction
+
+    function bit has_mapped(zha_item item);
+      foreach (item.lines[i])
+        if (item.lines[i].mapped)
+          return 1;
+      return 0;
+    endfunction
+
+    function zha_item find_item(zha_line line);
+      bit [3:0] stream;
+      stream = line.request.stream;
+      foreach (expected[stream][i]) begin
+        if (!expected[stream][i].write && expected[stream][i].line == line)
+          return expected[stream][i];
+        if (expected[stream][i].write && expected[stream][i].request == line.request)
+          return expected[stream][i];
+      end
+      return null;
+    endfunction
+
+    // A line seen on adp_req; returns the matched line or null
+    function zha_line issue(bit [2:0] die, bit [63:0] header);
+      bit [1:0] kind;
+      bit [8:0] id;
+      bit [45:0] line_address;
+      zha_line line;
+      zha_item item;
+      kind = header[1:0];
+      id = header[10:2];
+      line_address = header[56:11];
+      if (header[63:57] != 0)
+        report_error($sformatf("adp_req_hdr reserved bits %02h", header[63:57]));
+      if (kind == 2'd2) begin
+        report_error($sformatf("adp_req kind 2 to die %0d", die));
+        return null;
+      end
+      if (kind == OP_READ) begin
+        if (unissued_reads[die].size() == 0) begin
+          report_error($sformatf("unexpected read line %012h to die %0d", line_address, die));
+          return null;
+        end
+        line = unissued_reads[die].pop_front();
+      end else begin
+        if (unissued_writes[die].size() == 0) begin
+          report_error($sformatf("unexpected write line %012h kind %0d to die %0d", line_address, kind, die));
+          return null;
+        end
+        line = unissued_writes[die].pop_front();
+      end
+      if (line.line_address != line_address || line.kind != kind) begin
+        report_error($sformatf("die %0d got line %012h kind %0d, expected %s kind %0d", die, line_address, kind,
+                               line.describe(), line.kind));
+        return null;
+      end
+      line.issued = 1;
+      line.issue_cycle = cycle;
+      if (line.request.first_issue_cycle < 0)
+        line.request.first_issue_cycle = cycle;
+      line.id = id;
+      total_lines_issued++;
+      if (kind == OP_READ)
+        count_read_lines++;
+      else
+        count_write_lines++;
+
+      // Identifiers in use
+      if (kind == OP_READ) begin
+        if (read_slot[id] != null)
+          report_error($sformatf("slot %0d reused while %s is outstanding", id, read_slot[id].describe()));
+        read_slot[id] = line;
+      end else if (kind == OP_WRITE) begin
+        item = find_item(line);
+        if (id > 31)
+          report_error($sformatf("write table entry %0d out of range", id));
+        else if (item == null)
+          report_error($sformatf("no response item for %s", line.describe()));
+        else if (item.id < 0) begin
+          if (write_entry[id[4:0]] != null)
+            report_error($sformatf("write table entry %0d reused while %s is outstanding", id,
+                                   write_entry[id[4:0]].request.describe()));
+          write_entry[id[4:0]] = item;
+          item.id = id;
+        end else if (item.id != id)
+          report_error($sformatf("write table entry %0d, earlier lines of %s used %0d", id, line.request.describe(),
+                                 item.id));
+      end else if (id != 0)
+        report_error($sformatf("posted line id %0d, expected 0", id));
+
+      // Ordered writes wait for every earlier posted line
+      if (kind != OP_READ && line.request.ordered)
+        foreach (posted_order[i]) begin
+          if (posted_order[i].request.number >= line.request.number)
+            break;
+          if (!posted_order[i].completed)
+            report_error($sformatf("ordered %s issued before posted %s completed", line.describe(),
+                                   posted_order[i].describe()));
+        end
+
+      // First line bound when the request found the block idle
+      if (line.offset == 0 && line.request.idle_at_accept && !line.request.ordered) begin
+        longint start;
+        start = line.request.accept_cycle;
+        if (kind != OP_READ && line.request.first_line_data_cycle > start)
+          start = line.request.first_line_data_cycle;
+        if (line.request.number == request_number - 1) begin
+          first_line_checked++;
+          if (int'(cycle - start) > first_line_worst)
+            first_line_worst = int'(cycle - start);
+          if (cycle - start > 8)
+            report_error($sformatf("first line of %s on adp_req after %0d cycles", line.request.describe(),
+                                   cycle - start));
+        end
+      end
+      return line;
+    endfunction
+
+    function void became_ready(zha_item item);
+      item.ready_cycle = cycle;
+      history_became_ready[cycle % HISTORY][item.request.stream] = 1;
+    endfunction
+
+    // A read beat sent on adp_rsp
+    function void beat_returned(bit [8:0] slot, bit beat);
+      zha_line line;
+      zha_item item;
+      line = read_slot[slot];
+      if (line == null) begin
+        report_error($sformatf("bench returned a beat for idle slot %0d", slot));
+        return;
+      end
+      history_bank[cycle % HISTORY][{slot[0], beat}]++;
+      line.beats_returned[beat] = 1;
+      if (line.beats_returned != 2'b11)
+        line.other_beat_cycle = cycle;
+      else begin
+        line.return_cycle = cycle;
+        line.completing_beat = beat;
+        read_slot[slot] = null;
+        item = find_item(line);
+        if (item != null) begin
+          became_ready(item);
+          bound_pending.push_back(item);
+        end
+      end
+    endfunction
+
+    // A completion sent on adp_cpl
+    function void line_completed(zha_line line);
+      zha_item item;
+      line.completed = 1;
+      line.complete_cycle = cycle;
+      if (line.kind == OP_POSTED) begin
+        while (posted_order.size() != 0 && posted_order[0].completed)
+          void'(posted_order.pop_front());
+        return;
+      end
+      item = find_item(line);
+      if (item == null) begin
+        report_error($sformatf("no write item for completed %s", line.describe()));
+        return;
+      end
+      item.lines_done++;
+      if (item.lines_done == mapped_count(item)) begin
+        became_ready(item);
+        if (item.id >= 0)
+          write_entry[item.id] = null;
+      end
+    endfunction
+
+    function int mapped_count(zha_item item);
+      int count;
+      count = 0;
+      foreach (item.lines[i])
+        if (item.lines[i].mapped)
+          count++;
+      return count;
+    endfunction
+
+    function zha_line oldest_posted();
+      foreach (posted_order[i])
+        if (!posted_order[i].completed)
+          return posted_order[i];
+      return null;
+    endfunction
+
+    // A response taken on fab_rsp
+    function void response(bit [31:0] header, bit [255:0] data);
+      bit [3:0] stream;
+      zha_item item;
+      bit [31:0] expect_header;
+      bit [255:0] expect_data;
+      bit check_data;
+      int beat;
+      stream = header[15:12];
+      count_responses++;
+      total_responses++;
+      if (expected[stream].size() == 0) begin
+        report_error($sformatf("unexpected response %08h on stream %0d", header, stream));
+        return;
+      end
+      item = expected[stream][0];
+      if (half_line != null && half_line != item)
+        report_error($sformatf("response %08h between the beats of %s", header, half_line.line.describe()));
+      if (item.ready_cycle < 0 || item.ready_cycle > cycle || (item.ready_cycle == cycle && item.request.accept_cycle != cycle))
+        report_error($sformatf("response %08h for %s before the die returned it (%0d of %0d lines done)", header,
+                               describe_item(item), item.lines_done, item.write ? mapped_count(item) : 1));
+      expect_header = 0;
+      expect_header[11:0] = item.request.tag;
+      expect_header[15:12] = stream;
+      expect_header[25:24] = item.status;
+      expect_data = 0;
+      check_data = 1;
+      if (item.write) begin
+        expect_header[23] = 1;
+        expect_header[26] = 1;
+        beat = 0;
+      end else begin
+        beat = item.beats_out;
+        expect_header[21:16] = 6'(item.line.offset);
+        expect_header[22] = beat[0];
+        expect_header[23] = beat == 1 && item.line.offset == item.request.lines - 1;
+        if (item.status == 2'd0)
+          expect_data = item.line.data[256*beat +: 256];
+        check_data = item.status != 2'd2;
+      end
+      if (header != expect_header)
+        report_error($sformatf("response header %08h, expected %08h for %s", header, expect_header,
+                               describe_item(item)));
+      else if (check_data && data != expect_data)
+        report_error($sformatf("response data beat %0d of %s: %064h, expected %064h", beat,
+                               describe_item(item), data, expect_data));
+      item.out_cycle[beat] = cycle;
+      if (!item.write && item.status != 2'd1)
+        history_drain[(cycle - 4) % HISTORY][{item.line.id[0], beat[0]}] = 1;
+      if (item.write)
+        rate_response_lines += item.lines.size();
+      else if (beat == 1)
+        rate_response_lines++;
+      history_out[cycle % HISTORY] = item.serial;
+      item.beats_out++;
+      if (item.write || item.beats_out == 2) begin
+        void'(expected[stream].pop_front());
+        half_line = null;
+      end else
+        half_line = item;
+    endfunction
+
+    // Per-cycle bookkeeping, called at the start of every cycle
+    function void start_cycle(longint now);
+      int slot;
+      slot = int'(now % HISTORY);
+      history_ready[slot] = 0;
+      history_out[slot] = -1;
+      history_became_ready[slot] = 0;
+      history_drain[slot] = 0;
+      for (int b = 0; b < 4; b++)
+        history_bank[slot][b] = 0;
+    endfunction
+
+    function void record_ready(bit ready);
+      history_ready[cycle % HISTORY] = ready;
+    endfunction
+
+    // Bank write staging, replayed from the beats seen on adp_rsp and the drain reads implied by fab_rsp
+    function bit staging_full(longint from, longint first, longint last);
+      int occupancy;
+      bit arrival;
+      bit read;
+      for (int b = 0; b < 4; b++) begin
+        occupancy = 0;
+        for (longint c = from; c <= last; c++) begin
+          arrival = history_bank[(c - 2) % HISTORY][b] != 0;
+          read = history_drain[c % HISTORY][b];
+          if (arrival && read) begin
+            if (occupancy == 2 && c >= first)
+              return 1;
+            if (occupancy < 2)
+              occupancy++;
+          end else if (!arrival && !read && occupancy > 0)
+            occupancy--;
+          if (occupancy == 2 && c >= first)
+            return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A write completion or an unmapped line of the stream drained just before
+    function bit recent_short_drain(zha_item earlier, longint start);
+      if (earlier == null)
+        return 0;
+      if (!(earlier.write || earlier.status == 2'd1) || earlier.beats_out == 0)
+        return 0;
+      return earlier.out_cycle[earlier.write ? 0 : earlier.beats_out - 1] >= start - 4;
+    endfunction
+
+    function bit staging_used(longint from, longint first, longint last, bit [1:0] bank);
+      int occupancy;
+      bit arrival;
+      bit read;
+      occupancy = 0;
+      for (longint c = from; c <= last; c++) begin
+        arrival = history_bank[(c - 2) % HISTORY][bank] != 0;
+        read = history_drain[c % HISTORY][bank];
+        if (arrival && read && occupancy < 2)
+          occupancy++;
+        else if (!arrival && !read && occupancy > 0)
+          occupancy--;
+        if (c >= first && (occupancy != 0 || (arrival && read)))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Response bound: the completing beat of a stream's oldest line leaves within 7 cycles
+    function void evaluate_bounds();
+      zha_item item;
+      longint start;
+      int skip;
+      int completing;
+      while (bound_pending.size() != 0 && bound_pending[0].ready_cycle + 10 <= cycle) begin
+        item = bound_pending.pop_front();
+        start = item.ready_cycle;
+        skip = 0;
+        for (longint c = start - 8; c <= start + 8; c++)
+          if (!history_ready[c % HISTORY])
+            skip = 1;
+        if (item.previous != null) begin
+          if (item.previous.beats_out < (item.previous.write ? 1 : 2))
+            skip = 2;
+          else if (item.previous.out_cycle[item.previous.write ? 0 : 1] > start + 4)
+            skip = 3;
+        end
+        for (longint c = start - 2; c <= start; c++)
+          if ((history_became_ready[c % HISTORY] & ~(17'(1) << item.request.stream)) != 0 || (c < start &&
+              history_became_ready[c % HISTORY][item.request.stream]))
+            skip = 4;
+        for (longint c = start + 5; c <= start + 8; c++)
+          if (history_out[c % HISTORY] >= 0 && history_out[c % HISTORY] != item.serial)
+            skip = 5;
+        if (staging_full(start - 40, start - 2, start + 7))
+          skip = 6;
+        if (staging_used(start - 40, item.line.other_beat_cycle + 2, start + 2,
+                         {item.line.id[0], ~item.line.completing_beat[0]}))
+          skip = 8;
+        if (item.previous != null)
+          if (recent_short_drain(item.previous, start) || recent_short_drain(item.previous.previous, start))
+            skip = 9;
+        if (start < unmapped_until)
+          skip = 7;
+        if (skip != 0) begin
+          if (trace_bounds)
+            begin
+              string history;
+              history = "";
+              for (longint c = start - 8; c <= start + 8; c++)
+                history = {history, $sformatf("%0d", history_ready[c % HISTORY])};
+              $display("bound skipped (%0d) for %s ready in %0d at %0d: %s", skip, describe_item(item), start, cycle,
+                       history);
+            end
+          bound_skipped++;
+          continue;
+        end
+        bound_checked++;
+        completing = item.line.completing_beat;
+        if (item.beats_out <= completing || item.out_cycle[completing] > start + 7)
+          report_error($sformatf("completing beat %0d of %s returned in cycle %0d left %s", completing,
+                                 item.line.describe(), start, item.beats_out <= completing ? "not within 10 cycles" :
+                                 $sformatf("in cycle %0d", item.out_cycle[completing])));
+      end
+    endfunction
+
+    // Link reset: everything in flight is dropped by both neighbours
+    function void link_reset();
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        expected[s].delete();
+        last_item[s] = null;
+      end
+      for (int d = 0; d < NUM_DIES; d++) begin
+        unissued_reads[d].delete();
+        unissued_writes[d].delete();
+      end
+      posted_order.delete();
+      for (int i = 0; i < 512; i++)
+        read_slot[i] = null;
+      for (int i = 0; i < 32; i++)
+        write_entry[i] = null;
+      bound_pending.delete();
+      half_line = null;
+      clear_regions();
+      clear_counts();
+      clear_error_counts();
+    endfunction
+
+    function void report_outstanding();
+      for (int s = 0; s < NUM_STREAMS; s++)
+        if (expected[s].size() != 0)
+          $display("  stream %0d: %0d responses outstanding, oldest %s%s", s, expected[s].size(),
+                   describe_item(expected[s][0]),
+                   expected[s][0].ready_cycle >= 0 ? " (ready)" : "");
+      for (int d = 0; d < NUM_DIES; d++)
+        if (unissued_reads[d].size() != 0 || unissued_writes[d].size() != 0)
+          $display("  die %0d: %0d read and %0d write lines not issued", d, unissued_reads[d].size(),
+                   unissued_writes[d].size());
+      if (incomplete_posted() != 0)
+        $display("  %0d posted lines not completed", incomplete_posted());
+    endfunction
+  endclass
+
+endpackage
