@@ -402,8 +402,11 @@ Ordered write after posted writes        Its first line is split only after
                                          (any stream, any die) has completed.
                                          Later requests of its stream and
                                          later writes of every stream wait
-                                         behind it; reads of other streams do
-                                         not. Earlier non-posted writes may
+                                         behind it. A read of another stream
+                                         passes it unless a waiting read of
+                                         its stream is ahead in the read
+                                         walker, which takes reads in order.
+                                         Earlier non-posted writes may
                                          complete after it.
 Posted writes to one die                 Sent and completed in split order.
 Credit returned in the cycle one is      Both counted: the counter ends equal.

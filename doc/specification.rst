@@ -429,10 +429,20 @@ streams, two dies and eight slots. It fixed the same-cycle rules listed under
   the same line, a start deferred by the bank rule for a later completing
   beat, and the tracker stall after a one-drain-cycle line.
 - An ordered write holds back later writes of every stream, because the write
-  walker takes requests in order. Only reads of other streams pass it. It is
-  not ordered against earlier non-posted writes.
+  walker takes requests in order. It is not ordered against earlier
+  non-posted writes.
 - A credit returned in the cycle in which one is taken must be counted, or a
   credit is lost for good.
+
+The testbench found one more case of the same kind. A read of the ordered
+write's stream waits in the read walker under the walker rule, and reads of
+other streams queued behind it wait too, because the read walker is also in
+order. While the ordered write waits for posted completions, the read walker
+therefore stops at the first read of its stream. This follows from in-order
+walkers with a two-entry queue, and we keep it: a walker that passed a
+blocked request would need a reorder queue of its own. Software that needs
+other streams to keep moving should not issue ordered writes behind posted
+writes to a die whose ``pw`` credits are held back.
 
 Neither model has die errors, the register port, the address map or
 back-pressure on ``fab_rsp``, and the pipeline model has no write table and

@@ -2,7 +2,8 @@
 // Each cycle the pick takes one die whose queue head has its credits,
 // round-robin, and registers it as a one-hot entry select. The next cycle
 // drives the header and first data beat out of an AND-OR over all sixteen
-// entries, and a write's second beat follows a cycle later.
+// entries and copies a write's second beat into a register, so every entry
+// leaves its queue after one issue cycle and can take a push in that cycle.
 module zha_egress (
     input  logic         clk,
     input  logic         rst,
@@ -59,8 +60,8 @@ module zha_egress (
     logic [2:0]         pick_die_q;
     logic [ENTRIES-1:0] hdr_sel_q;
     logic [ENTRIES-1:0] beat0_sel_q;
-    logic [ENTRIES-1:0] beat1_sel_q;
     logic               beat1_valid_q;
+    logic [255:0]       beat1_q;
 
     // Push decode
     logic [DIES-1:0]    rd_push;
@@ -78,7 +79,7 @@ module zha_egress (
                 hdr_load[2*d+p] = (rd_push[d] | wr_push[d]) & (write_pos_q[d] == 1'(p));
                 data_load[2*d+p] = wr_push[d] & (write_pos_q[d] == 1'(p));
             end
-            eq_ready[d] = ~(busy_q[2*d] & busy_q[2*d+1]);
+            eq_ready[d] = ~(busy_q[2*d] & busy_q[2*d+1]) | hdr_sel_q[2*d] | hdr_sel_q[2*d+1];
         end
     end
 
@@ -216,7 +217,6 @@ module zha_egress (
             pick_die_q <= '0;
             hdr_sel_q <= '0;
             beat0_sel_q <= '0;
-            beat1_sel_q <= '0;
             beat1_valid_q <= 1'b0;
             take_req_q <= '0;
             take_pw_q <= '0;
@@ -229,7 +229,6 @@ module zha_egress (
             pick_die_q <= grant_die;
             hdr_sel_q <= grant_entry;
             beat0_sel_q <= grant_write;
-            beat1_sel_q <= beat0_sel_q;
             beat1_valid_q <= pick_write_q;
             take_req_q <= grant & ~head_posted;
             take_pw_q <= grant & head_posted;
@@ -239,7 +238,7 @@ module zha_egress (
     // Queue state. A read leaves after its header, a write after beat 1.
     logic [ENTRIES-1:0] issued;
 
-    assign issued = (hdr_sel_q & ~beat0_sel_q) | beat1_sel_q;
+    assign issued = hdr_sel_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -285,16 +284,35 @@ module zha_egress (
     end
 
     // Header and data select
+    logic [255:0] beat0_data;
+    logic [255:0] beat1_data;
+
     always_comb begin
         iss_req_hdr = '0;
-        iss_wdat_data = '0;
+        beat0_data = '0;
+        beat1_data = '0;
         for (int e = 0; e < ENTRIES; e++) begin
             iss_req_hdr = iss_req_hdr | (entry_hdr[e] & {64{hdr_sel_q[e]}});
-            iss_wdat_data = iss_wdat_data
-                          | (entry_data[e][255:0] & {256{beat0_sel_q[e]}})
-                          | (entry_data[e][511:256] & {256{beat1_sel_q[e]}});
+            beat0_data = beat0_data | (entry_data[e][255:0] & {256{beat0_sel_q[e]}});
+            beat1_data = beat1_data | (entry_data[e][511:256] & {256{beat0_sel_q[e]}});
         end
     end
+
+    // Second beat held for one cycle
+    logic beat1_clk;
+
+    zha_clock_gate u_beat1_gate (
+        .clk         (clk),
+        .enable      (pick_write_q),
+        .test_enable (scan_en),
+        .gated_clk   (beat1_clk)
+    );
+
+    always_ff @(posedge beat1_clk) begin
+        beat1_q <= beat1_data;
+    end
+
+    assign iss_wdat_data = beat0_data | (beat1_q & {256{beat1_valid_q}});
 
     assign iss_req_valid = pick_valid_q;
     assign iss_req_die = pick_die_q;
@@ -308,7 +326,7 @@ module zha_egress (
         if (!rst) begin
             assert (!(rd_push_valid & wr_push_valid & (rd_push_die == wr_push_die)))
                 else $error("two pushes to die %0d in one cycle", rd_push_die);
-            assert ((hdr_load & busy_q) == '0)
+            assert ((hdr_load & busy_q & ~issued) == '0)
                 else $error("push into a full die queue");
             assert (!(pick_write_q & beat1_valid_q))
                 else $error("write picked in the cycle after a write");
