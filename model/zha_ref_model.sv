@@ -11,13 +11,13 @@ package zha_ref_pkg;
   localparam bit [1:0] OP_POSTED = 2'd3;
 
   // Run state shared by the bench
-  longint cycle;
-  int error_count;
+  longint cycle = 0;
+  int error_count = 0;
   int error_limit = 20;
 
   // Die error injection, shared by the die models and the prediction
-  int die_error_pct;
-  bit [31:0] error_salt;
+  int die_error_pct = 0;
+  bit [31:0] error_salt = 0;
 
   // Credit counters as the block must hold them
   int credit_req[NUM_DIES];
@@ -689,6 +689,21 @@ package zha_ref_pkg;
         report_error($sformatf("response data beat %0d of %s: %064h, expected %064h", beat,
                                describe_item(item), data, expect_data));
       item.out_cycle[beat] = cycle;
+      if (!item.write && beat == 1 && cycle - item.out_cycle[0] > 2) begin
+        bit unexcused;
+        unexcused = 1;
+        for (longint c = item.out_cycle[0]; c <= cycle; c++)
+          if (!history_ready[c % HISTORY])
+            unexcused = 0;
+
+        // A beat that arrives for the bank of beat 1 while its staging is full holds the drain back
+        for (longint c = item.out_cycle[0] - 5; c <= cycle - 7; c++)
+          if (history_bank[c % HISTORY][{item.line.id[0], 1'b1}] != 0)
+            unexcused = 0;
+        if (unexcused && !staging_full(item.out_cycle[0] - 44, item.out_cycle[0] - 4, cycle - 4))
+          report_error($sformatf("beats of %s left in cycles %0d and %0d", item.line.describe(), item.out_cycle[0],
+                                 cycle));
+      end
       if (!item.write && item.status != 2'd1)
         history_drain[(cycle - 4) % HISTORY][{item.line.id[0], beat[0]}] = 1;
       if (item.write)
@@ -779,6 +794,9 @@ package zha_ref_pkg;
       int completing;
       while (bound_pending.size() != 0 && bound_pending[0].ready_cycle + 10 <= cycle) begin
         item = bound_pending.pop_front();
+        // Skip codes, printed by +trace_bounds: 1 back-pressure, 2 and 3 an older line of the stream still
+        // draining, 4 another head completed just before, 5 other beats on fab_rsp, 6 staging full, 7 unmapped
+        // lines being split, 8 the other beat still staged, 9 a write completion or unmapped line drained just before
         start = item.ready_cycle;
         skip = 0;
         for (longint c = start - 8; c <= start + 8; c++)
@@ -809,14 +827,7 @@ package zha_ref_pkg;
           skip = 7;
         if (skip != 0) begin
           if (trace_bounds)
-            begin
-              string history;
-              history = "";
-              for (longint c = start - 8; c <= start + 8; c++)
-                history = {history, $sformatf("%0d", history_ready[c % HISTORY])};
-              $display("bound skipped (%0d) for %s ready in %0d at %0d: %s", skip, describe_item(item), start, cycle,
-                       history);
-            end
+            $display("bound skipped (%0d) for %s ready in cycle %0d", skip, describe_item(item), start);
           bound_skipped++;
           continue;
         end

@@ -1,0 +1,869 @@
+// Zander-HA testbench: test sequences, included in zha_tb
+
+// Registers, error log, address map cases and a register write during traffic
+task automatic test_registers();
+  bit [39:0] page;
+  bit [31:0] data;
+  zha_request request;
+  bit [11:0] holes[15] = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C,
+                           12'h2F4, 12'h300, 12'h304, 12'h310, 12'h5FC, 12'hFFC};
+
+  set_credits(4, 4, 8);
+  bring_up(12);
+  reg_check(REG_ID, ID_VALUE);
+  check_idle_status();
+  reg_check(REG_ERR_STATUS, 0);
+
+  // Addresses outside the map
+  foreach (holes[i]) begin
+    reg_expect_error(0, holes[i]);
+    reg_expect_error(1, holes[i]);
+  end
+  reg_expect_error(0, 12'h01B);
+
+  // Read-only registers ignore writes
+  reg_write(REG_ID, 32'hFFFF_FFFF);
+  reg_write(REG_STATUS, 0);
+  reg_write(REG_ERR_INFO, 32'hFFFF_FFFF);
+  reg_write(REG_ERR_PAGE_LO, 32'hFFFF_FFFF);
+  reg_write(REG_ERR_PAGE_HI, 32'hFFFF_FFFF);
+  reg_write(REG_PO_OLDEST, 32'hFFFF_FFFF);
+  reg_check(REG_ID, ID_VALUE);
+  reg_check(REG_STATUS, 32'h7);
+  reg_check(REG_ERR_INFO, 0);
+  reg_check(REG_ERR_PAGE_LO, 0);
+  reg_check(REG_ERR_PAGE_HI, 0);
+  reg_check(REG_PO_OLDEST, 0);
+
+  // Region registers keep only their fields, and regions 12 to 15 end up disabled
+  for (int r = 12; r < 16; r++) begin
+    bit [11:0] offset;
+    offset = 12'h100 + 12'(r * 32);
+    reg_write(offset + 12'h00, 32'hFFFF_FFFF);
+    reg_write(offset + 12'h04, 32'hFFFF_FFFF);
+    reg_write(offset + 12'h08, 32'hFFFF_FFFF);
+    reg_write(offset + 12'h0C, 32'hFFFF_FFFF);
+    reg_write(offset + 12'h10, 32'hFFFF_FFFE);
+    reg_check(offset + 12'h00, 32'hFFFF_FFFF);
+    reg_check(offset + 12'h04, 32'h0000_00FF);
+    reg_check(offset + 12'h08, 32'hFFFF_FFFF);
+    reg_check(offset + 12'h0C, 32'h0000_00FF);
+    reg_check(offset + 12'h10, 32'h00FF_1F02);
+    for (int k = 0; k < 5; k++) begin
+      data = $urandom;
+      if (k == 4)
+        data[0] = 0;
+      reg_write(offset + 12'(4 * k), data);
+      reg_check(offset + 12'(4 * k), model.region_register(offset + 12'(4 * k)));
+    end
+  end
+  for (int r = 0; r < 12; r++)
+    for (int k = 0; k < 5; k++)
+      reg_check(12'h100 + 12'(r * 32 + 4 * k), model.region_register(12'h100 + 12'(r * 32 + 4 * k)));
+
+  // Counters clear on any write
+  request = request_at(OP_READ, 1, window_page(0, 1), 0, 3);
+  send_request(request);
+  wait_quiet();
+  check_counters();
+  clear_counters();
+  check_counters();
+
+  // Die masks: every fold value of the 0x3F and 0x0A regions, one line each, with mapped and unmapped
+  // lines mixed on one stream
+  for (int fold = 0; fold < 8; fold++) begin
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      page = window_page(1, 2);
+      if (fold_page(page, 0) == 3'(fold))
+        break;
+    end
+    send_request(request_at(fold % 3 == 0 ? OP_WRITE : OP_READ, 2, page, random_range(0, 63), 1));
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      page = window_page(2, 2);
+      if (fold_page(page, 1) == 3'(fold))
+        break;
+    end
+    send_request(request_at(OP_READ, 2, page, random_range(0, 63), 2));
+    send_request(request_at(fold % 2 ? OP_POSTED : OP_READ, 2, window_page(3 + fold % 4, 2), 3, 2));
+  end
+  send_request(request_at(OP_READ, 2, window_page(8, 2), 0, 1));
+  send_request(request_at(OP_READ, 2, window_page(8, 12), 0, 1));
+  send_request(request_at(OP_READ, 2, window_page(9, 2), 0, 1));
+  send_request(request_at(OP_READ, 2, window_page(11, 2), 0, 8));
+  send_request(request_at(OP_POSTED, 2, window_page(12, 2), 0, 8));
+  send_request(request_at(OP_READ, 2, window_page(13, 2), 0, 8));
+  wait_quiet();
+
+  // Requests across page and area boundaries, mapped and unmapped, with traffic on the same stream
+  for (int area = 1; area <= 12; area++) begin
+    page = 40'(area) * 40'h1000 - 1;
+    send_request(request_at(OP_READ, 15, window_page(0, 15), 0, random_range(1, 8)));
+    send_request(request_at(OP_READ, 15, page, 62, 4));
+    send_request(request_at(OP_WRITE, 15, page, 60, 8));
+    send_request(request_at(OP_POSTED, 15, page, 63, 2));
+    send_request(request_at(OP_READ, 15, page, random_range(1, 63), 64));
+    send_request(request_at(OP_READ, 15, window_page(0, 15), 0, random_range(1, 8)));
+  end
+  page = window_page(0, 9);
+  send_request(request_at(OP_READ, 9, page, 62, 4));
+  send_request(request_at(OP_WRITE, 9, page, 40, 40));
+  send_request(request_at(OP_READ, 9, page, 1, 64));
+  wait_quiet();
+  check_counters();
+  check_idle_status();
+
+  // Error log: first error logged, later ones set overflow
+  clear_errors();
+  page = 40'h4321;
+  request = request_at(OP_READ, 3, page, 5, 1);
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h1);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd0, 4'd3, request.tag});
+  reg_check(REG_ERR_PAGE_LO, page[31:0]);
+  reg_check(REG_ERR_PAGE_HI, {24'h0, page[39:32]});
+  send_request(request_at(OP_WRITE, 4, 40'h4400, 0, 1));
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h9);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd0, 4'd3, request.tag});
+  reg_write(REG_ERR_STATUS, 32'h8);
+  reg_check(REG_ERR_STATUS, 32'h1);
+  clear_errors();
+
+  page = 40'hE5_8765_4321;
+  request = request_at(OP_POSTED, 6, page, 63, 1);
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h1);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd3, 4'd6, request.tag});
+  reg_check(REG_ERR_PAGE_LO, page[31:0]);
+  reg_check(REG_ERR_PAGE_HI, {24'h0, page[39:32]});
+  clear_errors();
+
+  die_error_pct = 100;
+  request = request_at(OP_READ, 7, window_page(0, 7), 9, 1);
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h2, 32'h7);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd0, 4'd7, request.tag});
+  reg_check(REG_ERR_PAGE_LO, 0);
+  reg_check(REG_ERR_PAGE_HI, 0);
+  clear_errors();
+
+  page = page_for_die(0, 8, 5);
+  request = request_at(OP_POSTED, 8, page, 0, 1);
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h2);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd3, 4'd0, 12'd5});
+  reg_check(REG_ERR_PAGE_LO, 0);
+  clear_errors();
+
+  request = request_at(OP_WRITE, 10, window_page(0, 10), 0, 1);
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h2);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd1, 4'd10, request.tag});
+  die_error_pct = 0;
+  clear_errors();
+
+  request = request_at(OP_WRITE, 11, window_page(0, 11), 0, 3);
+  request.bad_last = 1;
+  send_request(request);
+  send_request(request_at(OP_READ, 11, window_page(0, 11), 0, 3));
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'h4, 32'h7);
+  reg_check(REG_ERR_INFO, {14'h0, 2'd1, 4'd11, request.tag});
+  request = request_at(OP_POSTED, 12, window_page(1, 12), 0, 1);
+  request.bad_last = 1;
+  send_request(request);
+  wait_quiet();
+  reg_check(REG_ERR_STATUS, 32'hC);
+  clear_errors();
+
+  // Register writes during traffic: area 12 changes from interleaved over eight dies to die 3 alone
+  clear_counters();
+  excluded_area = 12;
+  fork
+    random_traffic(120, 0, 11, 50, 25, 0);
+    begin
+      wait_cycles(200);
+      reg_write(REG_CNT_REQ, 0);
+      for (int r = 12; r < 16; r++)
+        program_region(r, 40'h10_0000 + 40'(r) * 40'h1000, 40'h10_0FFF + 40'(r) * 40'h1000, 32'h00FF_0003);
+      reg_write(12'h100 + 12'(11 * 32) + 12'h10, 0);
+      reg_write(12'h100 + 12'(11 * 32) + 12'h10, 32'h0008_0001);
+      for (int i = 0; i < 8; i++)
+        send_request(request_at(i % 2 ? OP_READ : OP_WRITE, 13 + i % 3, window_page(12, 13 + i % 3), i, 4));
+    end
+  join
+  wait_quiet();
+  excluded_area = -1;
+  reg_read(REG_CNT_REQ, data);
+  if (data > 32'(model.count_requests))
+    report_error($sformatf("CNT_REQ %0d after a clear during traffic, %0d requests in all", data,
+                           model.count_requests));
+  clear_counters();
+  random_traffic(60, 0, 15, 50, 25, 10);
+  wait_quiet();
+  check_counters();
+  check_error_status();
+  check_idle_status();
+endtask
+
+// Random traffic with settings drawn from the seed
+task automatic test_random();
+  int unmapped_pct;
+  int read_pct;
+  int posted_pct;
+  set_credits(random_range(1, 6), random_range(1, 6), random_range(1, 10));
+  latency_min = random_range(0, 8);
+  latency_max = latency_min + random_range(2, 60);
+  credit_delay_max = random_range(0, 8);
+  return_policy = random_range(0, 2);
+  target_bank = random_range(0, 3);
+  ready_mode = random_range(0, 2);
+  ready_low_pct = random_range(5, 50);
+  data_lead = random_range(0, 2);
+  request_gap_pct = random_range(0, 40);
+  data_gap_pct = random_range(0, 30);
+  die_error_pct = (seed % 2 == 0) ? 30 : random_range(0, 4);
+  unmapped_pct = random_range(3, 15);
+  read_pct = random_range(30, 70);
+  posted_pct = random_range(10, 40);
+  $display("settings: latency %0d..%0d policy %0d ready %0d/%0d lead %0d gaps %0d/%0d errors %0d unmapped %0d",
+           latency_min, latency_max, return_policy, ready_mode, ready_low_pct, data_lead, request_gap_pct,
+           data_gap_pct, die_error_pct, unmapped_pct);
+  bring_up(12);
+  clear_errors();
+  for (int phase = 0; phase < 6; phase++) begin
+    random_traffic(70, 0, 15, read_pct, posted_pct, unmapped_pct);
+    if (phase % 2 == 1) begin
+      wait_quiet();
+      for (int i = 0; i < 6; i++) begin
+        send_request(random_request(random_range(0, 15), read_pct, posted_pct, 0));
+        wait_quiet();
+      end
+    end
+    ready_mode = random_range(0, 2);
+    return_policy = random_range(0, 2);
+  end
+  wait_quiet();
+  check_counters();
+  check_error_status();
+  check_idle_status();
+endtask
+
+// Ordered writes, withheld credits and credit corner cases
+task automatic test_ordering();
+  bit [39:0] page;
+  zha_request posted;
+  zha_request ordered;
+  zha_request other;
+  zha_request behind;
+  zha_request request;
+  bit [31:0] data;
+  longint start;
+  int coincident;
+  longint pulse_cycles[$];
+  longint issue_cycles[$];
+
+  // Die 3 gets no posted-write credits yet
+  set_credits(4, 4, 8);
+  initial_credits[3][CREDIT_PW] = 0;
+  latency_min = 2;
+  latency_max = 20;
+  bring_up(12);
+
+  // A posted write to die 3 is stuck; an ordered write to die 5 behind it must wait
+  posted = request_at(OP_POSTED, 4, page_for_die(0, 4, 3), 7, 2);
+  send_request(posted);
+  wait_cycles(40);
+  ordered = request_at(OP_WRITE, 5, page_for_die(0, 5, 5), 0, 2);
+  ordered.ordered = 1;
+  send_request(ordered);
+  behind = request_at(OP_READ, 5, page_for_die(0, 5, 6), 0, 1);
+  send_request(behind);
+  other = request_at(OP_READ, 6, page_for_die(0, 6, 5), 0, 4);
+  send_request(other);
+  wait_cycles(300);
+  if (ordered.accept_cycle < 0 || behind.accept_cycle < 0 || other.accept_cycle < 0)
+    report_error("requests behind the ordered write were not accepted");
+  if (model.expected[6].size() != 0)
+    report_error("a read on stream 6 waited for an ordered write on stream 5");
+  if (model.expected[5].size() != 2)
+    report_error($sformatf("stream 5 has %0d responses outstanding, expected 2", model.expected[5].size()));
+  reg_check(REG_STATUS, 32'h1, 32'h3);
+  reg_check(REG_PO_OLDEST, {1'b1, 4'h0, 3'd3, 2'h0, 6'd0, posted.stream, posted.tag});
+
+  // Release: the posted lines complete, then the ordered write and the read behind it go
+  credits_to_send[3][CREDIT_PW] = 2;
+  wait_quiet();
+  if (behind.accept_cycle >= 0 && model_issue_order(ordered, behind) == 0)
+    report_error("the read behind an ordered write left first");
+  check_idle_status();
+
+  // Ordered posted writes behind posted writes to several dies, with other streams moving
+  withhold[2][CREDIT_PW] = 1;
+  withhold[7][CREDIT_PW] = 1;
+  for (int i = 0; i < 6; i++)
+    send_request(request_at(OP_POSTED, 8, page_for_die(0, 8, i % 2 ? 2 : 7), 0, 3));
+  request = request_at(OP_POSTED, 9, page_for_die(0, 9, 1), 0, 4);
+  request.ordered = 1;
+  send_request(request);
+  request = request_at(OP_WRITE, 9, page_for_die(0, 9, 2), 0, 2);
+  request.ordered = 1;
+  send_request(request);
+  fork
+    random_traffic(20, 10, 15, 60, 20, 5);
+    begin
+      wait_cycles(200);
+      withhold[2][CREDIT_PW] = 0;
+      wait_cycles(50);
+      withhold[7][CREDIT_PW] = 0;
+    end
+  join
+  wait_quiet();
+
+  // Random traffic with frequent ordered writes and scarce posted credits
+  set_credits(2, 1, 3);
+  for (int i = 0; i < 80; i++) begin
+    wait_queue_below(4);
+    request = random_request(random_range(0, 15), 30, 50, 5);
+    if (request.is_write() && $urandom_range(3) == 0)
+      request.ordered = 1;
+    send_request(request);
+  end
+  wait_quiet();
+
+  // Request credits used up and returned in the same cycle: die 2 gets one credit, then one pulse a
+  // cycle while a 16-line read waits, and no other returns
+  rst_n = 0;
+  #(25.0);
+  rst_n = 1;
+  set_credits(4, 4, 8);
+  initial_credits[2][CREDIT_REQ] = 1;
+  initial_credits[2][CREDIT_PW] = 1;
+  bring_up(12);
+  credit_returns_off[2][CREDIT_REQ] = 1;
+  credit_returns_off[2][CREDIT_PW] = 1;
+  page = window_page(9, 3);
+  request = request_at(OP_READ, 3, page, 0, 16);
+  send_request(request);
+  start = cycle;
+  while (model.unissued_reads[2].size() != 15 && cycle < start + 200)
+    @(posedge clk);
+  wait_cycles(6);
+  credits_to_send[2][CREDIT_REQ] = 15;
+  pulse_cycles.delete();
+  issue_cycles.delete();
+  for (int i = 0; i < 40; i++) begin
+    @(negedge clk);
+    #0.1;
+    if (adp_crd_req[2])
+      pulse_cycles.push_back(cycle);
+    if (adp_req_valid && adp_req_die == 3'd2)
+      issue_cycles.push_back(cycle);
+  end
+  coincident = 0;
+  foreach (pulse_cycles[i])
+    foreach (issue_cycles[j])
+      if (issue_cycles[j] == pulse_cycles[i] + 2)
+        coincident++;
+  $display("die 2: %0d of %0d credit pulses in a cycle in which a credit was taken", coincident,
+           pulse_cycles.size());
+  if (coincident == 0)
+    report_error("no credit pulse arrived in a cycle in which a credit was taken");
+  request = request_at(OP_POSTED, 3, window_page(9, 3), 0, 12);
+  send_request(request);
+  wait_cycles(40);
+  credits_to_send[2][CREDIT_PW] = 11;
+  wait_quiet();
+  credit_returns_off[2][CREDIT_REQ] = 0;
+  credit_returns_off[2][CREDIT_PW] = 0;
+  credits_to_send[2][CREDIT_REQ] = 4;
+  credits_to_send[2][CREDIT_PW] = 4;
+
+  // Response credits withheld at die 4 hold its reads; other dies go on
+  withhold[4][CREDIT_RSP] = 1;
+  for (int i = 0; i < 4; i++)
+    send_request(request_at(OP_READ, 0, page_for_die(0, 0, 4), 0, 8));
+  fork
+    random_traffic(20, 1, 14, 50, 25, 5);
+    begin
+      wait_cycles(300);
+      withhold[4][CREDIT_RSP] = 0;
+    end
+  join
+  wait_quiet();
+  check_counters();
+  check_idle_status();
+endtask
+
+// Latency bounds, fresh heads, fairness and bank conflicts
+task automatic items_of(zha_request request, output zha_item items[$]);
+  items.delete();
+  foreach (model.expected[request.stream][i])
+    if (model.expected[request.stream][i].request == request)
+      items.push_back(model.expected[request.stream][i]);
+endtask
+
+task automatic wait_issued(zha_item items[$]);
+  int count;
+  foreach (items[i]) begin
+    count = 0;
+    while (!items[i].line.issued) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        report_error($sformatf("bench: %s never issued", items[i].line.describe()));
+        return;
+      end
+    end
+  end
+endtask
+
+// The completing beat of a line leaves within its bound plus an allowance
+task automatic check_pair(zha_item item, int allowance);
+  zha_line line;
+  line = item.line;
+  if (line.return_cycle < 0 || item.beats_out != 2)
+    report_error($sformatf("bench: %s never completed", line.describe()));
+  else if (item.out_cycle[line.completing_beat] > line.return_cycle + 7 + allowance)
+    report_error($sformatf("completing beat of %s returned in cycle %0d left in cycle %0d", line.describe(),
+                           line.return_cycle, item.out_cycle[line.completing_beat]));
+endtask
+
+task automatic test_latency();
+  zha_request request;
+  zha_request first;
+  zha_request second;
+  zha_item lines[$];
+  zha_item other[$];
+  zha_item third[$];
+  zha_item item;
+  int checked_before;
+  int issued_before;
+  int outstanding;
+  longint last_issue;
+  bit [39:0] page;
+
+  set_credits(8, 8, 63);
+  latency_min = 1;
+  latency_max = 3;
+  credit_delay_max = 0;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  data_gap_pct = 0;
+  bring_up(12);
+
+  // First line on an idle block: reads, writes with data before and after the header
+  for (int i = 0; i < 24; i++) begin
+    data_lead = i % 3 == 0 ? 1 : 0;
+    request = random_request(random_range(0, 15), 50, 25, 0);
+    if (i % 3 == 2) begin
+      data_lead = 0;
+      send_request(request);
+      wait_cycles(1);
+    end else
+      send_request(request);
+    wait_quiet();
+  end
+  if (model.first_line_checked < 16)
+    report_error($sformatf("first line bound checked on %0d requests only", model.first_line_checked));
+
+  // Single lines, both beat orders: every completing beat within 7 cycles
+  checked_before = model.bound_checked;
+  for (int i = 0; i < 24; i++) begin
+    beat1_first = i % 2;
+    latency_min = i % 4;
+    latency_max = latency_min + 2;
+    send_request(request_at(OP_READ, i % 16, window_page(0, i % 16), i, 1));
+    wait_quiet();
+  end
+  beat1_first = 0;
+  if (model.bound_checked < checked_before + 20)
+    report_error($sformatf("response bound checked on %0d of 24 lines", model.bound_checked - checked_before));
+
+  // Two streams completing heads in consecutive cycles: the later leaves at most two cycles after its bound
+  for (int variant = 0; variant < 4; variant++) begin
+    hold_beats = 1;
+    first = request_at(OP_READ, 1, window_page(0, 1), 0, 1);
+    second = request_at(OP_READ, 2, window_page(0, 2), 0, 1);
+    send_request(first);
+    send_request(second);
+    wait_cycles(2);
+    while (first.accept_cycle < 0 || second.accept_cycle < 0)
+      @(posedge clk);
+    items_of(first, lines);
+    items_of(second, other);
+    wait_issued(lines);
+    wait_issued(other);
+    if (variant == 0)
+      reg_check(REG_STATUS, 32'h3);
+    wait_cycles(4);
+    force_beat(lines[0].line, variant >= 2);
+    force_beat(other[0].line, variant >= 2);
+    force_beat(lines[0].line, variant < 2);
+    force_beat(other[0].line, variant < 2);
+    hold_beats = 0;
+    wait_quiet();
+    check_pair(lines[0], 0);
+    check_pair(other[0], 2);
+  end
+
+  // Fairness: a ready head waits while two streams complete fresh heads every other cycle
+  hold_beats = 1;
+  first = request_at(OP_READ, 5, page_for_die(0, 5, 1), 0, 1);
+  request = request_at(OP_READ, 6, page_for_die(0, 6, 2), 0, 20);
+  second = request_at(OP_READ, 7, page_for_die(0, 7, 3), 0, 20);
+  send_request(first);
+  send_request(request);
+  send_request(second);
+  while (first.accept_cycle < 0 || request.accept_cycle < 0 || second.accept_cycle < 0)
+    @(posedge clk);
+  items_of(first, lines);
+  items_of(request, other);
+  items_of(second, third);
+  wait_issued(lines);
+  wait_issued(other);
+  wait_issued(third);
+  force_beat(lines[0].line, 0);
+  foreach (other[i])
+    force_beat(other[i].line, 0);
+  foreach (third[i])
+    force_beat(third[i].line, 0);
+  wait_cycles(60);
+  force_beat(other[0].line, 1);
+  force_beat(lines[0].line, 1);
+  force_beat(third[0].line, 1);
+  for (int i = 1; i < 20; i++) begin
+    forced_beats.push_back(null);
+    force_beat(other[i].line, 1);
+    forced_beats.push_back(null);
+    force_beat(third[i].line, 1);
+  end
+  hold_beats = 0;
+  wait_quiet();
+  item = lines[0];
+  if (item.out_cycle[0] > item.ready_cycle + 24)
+    report_error($sformatf("ready head of stream 5 ready in cycle %0d left in cycle %0d", item.ready_cycle,
+                           item.out_cycle[0]));
+  $display("fairness: ready head waited %0d cycles", item.out_cycle[0] - item.ready_cycle);
+
+  // One stream draining while fresh allocations complete at once
+  latency_min = 0;
+  latency_max = 1;
+  for (int i = 0; i < 60; i++) begin
+    send_request(request_at(OP_READ, 0, window_page(0, 0), i % 64, 1));
+    if (i % 4 == 0)
+      send_request(request_at(OP_READ, 1 + i % 3, window_page(0, 1 + i % 3), 0, random_range(1, 6)));
+  end
+  wait_quiet();
+
+  // Every reorder slot in use: with beats held, one stream gets the 480 slots of the free list and no more,
+  // while 63 lines a die stay within the response credits
+  hold_beats = 1;
+  for (int die = 0; die < NUM_DIES; die++)
+    send_request(request_at(OP_READ, 3, page_for_die(0, 3, die), 0, 63));
+  issued_before = model.total_lines_issued;
+  last_issue = cycle;
+  while (cycle < last_issue + 300) begin
+    @(posedge clk);
+    if (model.total_lines_issued != issued_before) begin
+      issued_before = model.total_lines_issued;
+      last_issue = cycle;
+    end
+  end
+  outstanding = 0;
+  foreach (model.expected[3][i])
+    if (model.expected[3][i].line.issued)
+      outstanding++;
+  if (outstanding != 480)
+    report_error($sformatf("%0d read lines of one stream issued with every beat held, expected 480", outstanding));
+  reg_check(REG_STATUS, 32'h3);
+  hold_beats = 0;
+  wait_quiet();
+
+  // Write table full: 40 non-posted writes with their completions held
+  hold_completions = 1;
+  for (int i = 0; i < 40; i++)
+    send_request(request_at(OP_WRITE, i % 16, page_for_die(0, i % 16, i % 8), i % 4, 1 + i % 2));
+  wait_cycles(600);
+  outstanding = 0;
+  for (int entry = 0; entry < 32; entry++)
+    if (model.write_entry[entry] != null)
+      outstanding++;
+  if (outstanding != 32)
+    report_error($sformatf("%0d write table entries in use with completions held, expected 32", outstanding));
+  hold_completions = 0;
+  wait_quiet();
+
+  // Bank conflicts back to back: beats for one bank arrive while the drain reads it
+  latency_min = 0;
+  latency_max = 12;
+  return_policy = 2;
+  for (int round = 0; round < 4; round++) begin
+    target_bank = round;
+    hold_beats = 1;
+    random_traffic(24, 0, 15, 100, 0, 0, 24);
+    wait_cycles(100);
+    hold_beats = 0;
+    wait_quiet();
+  end
+  return_policy = 0;
+  check_counters();
+  check_idle_status();
+endtask
+
+// Resets: each alone in mid-traffic and in every cycle of a register access, both together
+task automatic start_access_and_reset(int which, int delay_cycles, bit write, output bit [31:0] rdata,
+                                      output bit err, output bit aborted);
+  fork
+    csr.access(write, write ? 12'h100 + 12'(12 * 32) : REG_ID, 32'h1234_5678, rdata, err, aborted);
+    begin
+      repeat (delay_cycles) @(negedge csr_clk);
+      case (which)
+        0: pulse_csr_reset(20.0);
+        1: pulse_main_reset(20.0);
+        default: pulse_both_resets(20.0);
+      endcase
+    end
+  join
+endtask
+
+// An access in the first csr_clk cycle after the reset is seen high
+task automatic access_after_reset(bit main_alone);
+  bit [31:0] rdata;
+  bit err;
+  bit aborted;
+  @(posedge csr_clk);
+  while (!(rst_n && csr_rst_n))
+    @(posedge csr_clk);
+  @(negedge csr_clk);
+  csr.access(0, REG_ID, 0, rdata, err, aborted);
+  if (aborted || (!err && rdata != ID_VALUE) || (err && !main_alone))
+    report_error($sformatf("first access after reset: data %08h err %b aborted %b", rdata, err, aborted));
+endtask
+
+task automatic test_reset();
+  bit [31:0] rdata;
+  bit err;
+  bit aborted;
+  int unmapped_pct;
+
+  set_credits(3, 3, 6);
+  latency_min = 1;
+  latency_max = 40;
+  ready_mode = 1;
+  junk_inputs = 1;
+  unmapped_pct = 5;
+  bring_up(12);
+
+  // Main reset alone in mid-traffic, from random points
+  for (int round = 0; round < 3; round++) begin
+    stop_traffic = 0;
+    fork
+      random_traffic(40, 0, 15, 50, 25, unmapped_pct, 8);
+      begin
+        wait_cycles(random_range(100, 600));
+        stop_traffic = 1;
+        pulse_main_reset(20.0);
+      end
+    join
+    stop_traffic = 0;
+    fabric_reset();
+    access_after_reset(1);
+    wait_block_ready();
+    reg_check(REG_CNT_REQ, 0);
+    reg_check(12'h100 + 12'h10, 0);
+    check_idle_status();
+    program_map(12);
+    random_traffic(30, 0, 15, 50, 25, unmapped_pct, 8);
+    wait_quiet();
+    check_counters();
+  end
+
+  // Register-port reset alone, in every cycle of an access, with traffic running
+  fork
+    random_traffic(150, 0, 15, 50, 25, unmapped_pct, 8);
+    for (int offset = 0; offset < 10; offset++) begin
+      start_access_and_reset(0, offset, offset % 2, rdata, err, aborted);
+      if (!aborted && !(offset % 2) && (err || rdata != ID_VALUE))
+        report_error($sformatf("read cut by csr_rst_n at %0d: data %08h err %b", offset, rdata, err));
+      access_after_reset(0);
+      reg_read(12'h100 + 12'(12 * 32), rdata);
+      model.base_low[12] = rdata;
+    end
+  join
+  wait_quiet();
+  for (int r = 0; r < 12; r++)
+    for (int k = 0; k < 5; k++)
+      reg_check(12'h100 + 12'(r * 32 + 4 * k), model.region_register(12'h100 + 12'(r * 32 + 4 * k)));
+  check_counters();
+
+  // Main reset alone in every cycle of a read; the read ends, with csr_err or the right data
+  for (int offset = 0; offset < 10; offset++) begin
+    send_request(random_request(random_range(0, 15), 50, 25, 0));
+    start_access_and_reset(1, offset, 0, rdata, err, aborted);
+    if (aborted || (!err && rdata != ID_VALUE))
+      report_error($sformatf("read cut by rst_n at %0d: data %08h err %b aborted %b", offset, rdata, err,
+                             aborted));
+    fabric_reset();
+    access_after_reset(1);
+  end
+
+  // Both resets in every cycle of an access
+  for (int offset = 0; offset < 10; offset++) begin
+    send_request(random_request(random_range(0, 15), 50, 25, 0));
+    start_access_and_reset(2, offset, offset % 2, rdata, err, aborted);
+    if (!aborted && !(offset % 2) && !err && rdata != ID_VALUE)
+      report_error($sformatf("read cut by both resets at %0d: data %08h", offset, rdata));
+    fabric_reset();
+    access_after_reset(1);
+  end
+
+  // An access that starts well inside a long main reset ends with csr_err
+  fork
+    pulse_main_reset(200.0);
+    begin
+      #(60.0);
+      csr.access(0, REG_ID, 0, rdata, err, aborted);
+      if (!err || aborted)
+        report_error($sformatf("read during main reset: data %08h err %b", rdata, err));
+    end
+  join
+  wait_block_ready();
+  program_map(12);
+
+  // Both resets together, from random points in traffic, then an access in the first cycle after
+  for (int round = 0; round < 3; round++) begin
+    stop_traffic = 0;
+    fork
+      random_traffic(40, 0, 15, 50, 25, unmapped_pct, 8);
+      begin
+        wait_cycles(random_range(50, 400));
+        stop_traffic = 1;
+        pulse_both_resets(20.0);
+      end
+    join
+    stop_traffic = 0;
+    fabric_reset();
+    access_after_reset(1);
+    wait_block_ready();
+    program_map(12);
+    random_traffic(20, 0, 15, 50, 25, unmapped_pct, 8);
+    wait_quiet();
+    check_counters();
+  end
+  junk_inputs = 0;
+  check_idle_status();
+endtask
+
+// Sustained workload: reads and writes at once, then one stream of reads
+task automatic test_workload();
+  longint window_start;
+  longint window_end;
+  longint first_accept;
+  int write_lines_start;
+  int response_lines_start;
+  int write_lines;
+  int response_lines;
+  zha_request request;
+  real request_rate;
+  real response_rate;
+  real single_rate;
+  int port_counts[6];
+
+  set_credits(63, 63, 63);
+  latency_min = 8;
+  latency_max = 24;
+  credit_delay_max = 1;
+  return_policy = 1;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  data_gap_pct = 0;
+  data_lead = 1;
+  bring_up(12);
+  clear_counters();
+
+  // Both directions: reads on streams 0 to 7, writes on 8 to 15, half of them posted
+  while (!block_ready)
+    @(posedge clk);
+  for (int i = 0; i < 96; i++) begin
+    if (i % 2 == 0)
+      request = request_at(OP_READ, (i / 2) % 8, window_page(0, (i / 2) % 8), 0, 64);
+    else
+      request = request_at((i / 2) % 2 ? OP_POSTED : OP_WRITE, 8 + (i / 2) % 8, window_page(0, 8 + (i / 2) % 8),
+                           0, 64);
+    send_request(request);
+  end
+  first_accept = cycle;
+  window_start = first_accept + 400;
+  while (cycle < window_start)
+    @(posedge clk);
+  write_lines_start = rate_write_lines;
+  response_lines_start = model.rate_response_lines;
+  snapshot_ports(port_counts);
+  while (request_queue.size() != 0)
+    @(posedge clk);
+  window_end = cycle;
+  write_lines = rate_write_lines - write_lines_start;
+  response_lines = model.rate_response_lines - response_lines_start;
+  report_ports(port_counts, window_end - window_start);
+  wait_quiet(40000);
+  request_rate = real'(window_end - window_start) / real'(write_lines > 0 ? write_lines : 1);
+  response_rate = real'(window_end - window_start) / real'(response_lines > 0 ? response_lines : 1);
+  $display("workload window: cycles %0d to %0d (%0d cycles), %0d write lines, %0d response lines", window_start,
+           window_end, window_end - window_start, write_lines, response_lines);
+  $display("FIGURE request_cycles_per_line %0.3f", request_rate);
+  $display("FIGURE response_cycles_per_line %0.3f", response_rate);
+
+  // One stream of reads
+  for (int i = 0; i < 40; i++)
+    send_request(request_at(OP_READ, 0, window_page(0, 0), 0, 64));
+  first_accept = cycle;
+  window_start = first_accept + 300;
+  while (cycle < window_start)
+    @(posedge clk);
+  response_lines_start = model.rate_response_lines;
+  snapshot_ports(port_counts);
+  while (request_queue.size() != 0)
+    @(posedge clk);
+  window_end = cycle;
+  response_lines = model.rate_response_lines - response_lines_start;
+  report_ports(port_counts, window_end - window_start);
+  wait_quiet(40000);
+  single_rate = real'(window_end - window_start) / real'(response_lines > 0 ? response_lines : 1);
+  $display("single-stream window: cycles %0d to %0d, %0d read lines", window_start, window_end, response_lines);
+  $display("FIGURE single_stream_cycles_per_line %0.3f", single_rate);
+  $display("FIGURE cycles %0d", cycle);
+  check_counters();
+  check_idle_status();
+endtask
+
+// Port use over a window, for the workload's record
+task automatic snapshot_ports(output int counts[6]);
+  counts = port_transfers;
+endtask
+
+task automatic report_ports(input int counts[6], input longint cycles);
+  int now[6];
+  snapshot_ports(now);
+  $display("port use per cycle: fab_req %0.3f fab_wdat %0.3f adp_req %0.3f adp_rsp %0.3f adp_cpl %0.3f fab_rsp %0.3f",
+           real'(now[0] - counts[0]) / cycles, real'(now[1] - counts[1]) / cycles,
+           real'(now[2] - counts[2]) / cycles, real'(now[3] - counts[3]) / cycles,
+           real'(now[4] - counts[4]) / cycles, real'(now[5] - counts[5]) / cycles);
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "registers": test_registers();
+    "random": test_random();
+    "ordering": test_ordering();
+    "latency": test_latency();
+    "reset": test_reset();
+    "workload": test_workload();
+    default: report_error($sformatf("unknown test %s", test_name));
+  endcase
+endtask
