@@ -127,16 +127,18 @@ module zha_rob (
     // Banks
     logic [1:0]    east_bank;
     logic [3:0]    staging_full;
-    logic [3:0]    write_east;
-    logic [3:0]    write_staged;
-    logic [31:0]   staged_addr;
-    logic [3:0]    staged_error;
+    logic [7:0]    stage_valid;
+    logic [63:0]   stage_slots;
+    logic [7:0]    stage_leave;
+    logic [3:0]    stage_push;
     logic [3:0]    read_valid;
     logic [31:0]   read_addr;
     logic [7:0]    lookup_addr;
-    logic [3:0]    lookup_written;
+    logic [3:0]    lookup_arrived;
     logic [3:0]    lookup_error;
     logic [1023:0] bank_data;
+    logic          reserve_valid;
+    logic [8:0]    reserve_slot;
 
     assign east_bank = {rsp_hdr[3], rsp_hdr[12]};
 
@@ -157,17 +159,17 @@ module zha_rob (
             .read_valid     (read_valid[b]),
             .read_addr      (read_addr[b * 8 +: 8]),
             .staging_full   (staging_full[b]),
-            .write_east     (write_east[b]),
-            .write_staged   (write_staged[b]),
-            .staged_addr    (staged_addr[b * 8 +: 8]),
-            .staged_error   (staged_error[b]),
+            .stage_valid    (stage_valid[b * 2 +: 2]),
+            .stage_slots    (stage_slots[b * 16 +: 16]),
+            .stage_leave    (stage_leave[b * 2 +: 2]),
+            .stage_push     (stage_push[b]),
             .done_valid     (done_valid & (done_slot[0] == b[1])),
             .done_addr      (done_slot[8:1]),
             .done_error     (done_status[b % 2]),
-            .clear_valid    (free_valid & (free_slot[0] == b[1])),
-            .clear_addr     (free_slot[8:1]),
+            .clear_valid    (reserve_valid & (reserve_slot[0] == b[1])),
+            .clear_addr     (reserve_slot[8:1]),
             .lookup_addr    (lookup_addr),
-            .lookup_written (lookup_written[b]),
+            .lookup_arrived (lookup_arrived[b]),
             .lookup_error   (lookup_error[b]),
             .req_en         (req_en),
             .req_write      (req_write),
@@ -211,14 +213,14 @@ module zha_rob (
         .rsp_valid         (rsp_valid),
         .rsp_hdr           (rsp_hdr[14:3]),
         .staging_full      (staging_full),
-        .write_east        (write_east),
-        .write_staged      (write_staged),
-        .staged_addr       (staged_addr),
-        .staged_error      (staged_error),
+        .stage_valid       (stage_valid),
+        .stage_slots       (stage_slots),
+        .stage_leave       (stage_leave),
+        .stage_push        (stage_push),
         .read_valid        (read_valid),
         .read_addr         (read_addr),
         .lookup_addr       (lookup_addr),
-        .lookup_written    (lookup_written),
+        .lookup_arrived    (lookup_arrived),
         .lookup_error      (lookup_error),
         .bank_data         (bank_data),
         .done_valid        (done_valid),
@@ -226,6 +228,8 @@ module zha_rob (
         .done_status       (done_status),
         .free_valid        (free_valid),
         .free_slot         (free_slot),
+        .reserve_valid     (reserve_valid),
+        .reserve_slot      (reserve_slot),
         .drn_valid         (drn_valid),
         .drn_hdr           (drn_hdr),
         .drn_data          (drn_data),

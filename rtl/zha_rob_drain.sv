@@ -35,14 +35,14 @@ module zha_rob_drain (
 
     // Banks
     input  logic [3:0]    staging_full,
-    input  logic [3:0]    write_east,
-    input  logic [3:0]    write_staged,
-    input  logic [31:0]   staged_addr,
-    input  logic [3:0]    staged_error,
+    input  logic [7:0]    stage_valid,
+    input  logic [63:0]   stage_slots,
+    input  logic [7:0]    stage_leave,
+    input  logic [3:0]    stage_push,
     output logic [3:0]    read_valid,
     output logic [31:0]   read_addr,
     output logic [7:0]    lookup_addr,
-    input  logic [3:0]    lookup_written,
+    input  logic [3:0]    lookup_arrived,
     input  logic [3:0]    lookup_error,
     input  logic [1023:0] bank_data,
 
@@ -51,9 +51,11 @@ module zha_rob_drain (
     input  logic [8:0]    done_slot,
     input  logic [1:0]    done_status,
 
-    // Slot return
+    // Slot return, and the link slot reserved by the last allocation
     output logic          free_valid,
     output logic [8:0]    free_slot,
+    output logic          reserve_valid,
+    output logic [8:0]    reserve_slot,
 
     // Response queue in the fabric link
     output logic          drn_valid,
@@ -126,6 +128,25 @@ module zha_rob_drain (
 
     assign credit_ok = (credit_q != 3'd0) | rsp_taken;
 
+    // Slot map look-up for the new head 1: address in the cycle after the
+    // start, result registered beside the banks one cycle later
+    logic       lookup_valid_q;
+    logic [3:0] lookup_stream_q;
+    logic [8:0] lookup_slot_q;
+    logic       result_valid_q;
+    logic [3:0] result_stream_q;
+    logic [8:0] result_slot_q;
+    logic [1:0] result_arrived;
+    logic [1:0] result_error;
+
+    assign lookup_addr    = lookup_slot_q[8:1];
+    assign result_arrived = result_slot_q[0] ? lookup_arrived[3:2] : lookup_arrived[1:0];
+    assign result_error   = result_slot_q[0] ? lookup_error[3:2] : lookup_error[1:0];
+
+    // Staging as the streams see it, formed further down
+    logic [3:0] stage_take;
+    logic [7:0] stage_gone;
+
     // Streams
     logic [15:0] head_valid;
     logic [15:0] head_ready;
@@ -136,16 +157,6 @@ module zha_rob_drain (
     logic [29:0] head_entry [16];
     logic [1:0]  head_error [16];
     logic [15:0] start_select;
-
-    logic        lookup_valid_q;
-    logic [3:0]  lookup_stream_q;
-    logic [8:0]  lookup_slot_q;
-    logic [1:0]  lookup_bits;
-    logic [1:0]  lookup_error_bits;
-
-    assign lookup_addr       = lookup_slot_q[8:1];
-    assign lookup_bits       = lookup_slot_q[0] ? lookup_written[3:2] : lookup_written[1:0];
-    assign lookup_error_bits = lookup_slot_q[0] ? lookup_error[3:2] : lookup_error[1:0];
 
     for (genvar s = 0; s < 16; s++) begin : g_stream
         zha_rob_stream #(
@@ -163,18 +174,18 @@ module zha_rob_drain (
             .hold_valid     (hold_valid),
             .hold_slot      (hold_slot),
             .hold_entry     (hold_entry),
-            .lookup_valid   (lookup_valid_q & (lookup_stream_q == 4'(s))),
-            .lookup_slot    (lookup_slot_q),
-            .lookup_written (lookup_bits),
-            .lookup_error   (lookup_error_bits),
+            .lookup_valid   (result_valid_q & (result_stream_q == 4'(s))),
+            .lookup_slot    (result_slot_q),
+            .lookup_arrived (result_arrived),
+            .lookup_error   (result_error),
             .east_valid     (rsp_valid),
-            .east_write     (|write_east),
             .east_slot      (east_slot),
             .east_beat      (east_beat),
             .east_error     (east_error),
-            .staged_write   (write_staged),
-            .staged_addr    (staged_addr),
-            .staged_error   (staged_error),
+            .stage_valid    (stage_valid),
+            .stage_addr     (stage_slots),
+            .stage_leave    (stage_gone),
+            .stage_push     (stage_take),
             .done_valid     (done_valid),
             .done_slot      (done_slot),
             .done_status    (done_status),
@@ -219,16 +230,74 @@ module zha_rob_drain (
 
     // Fresh heads. A beat displaced into staging by a read that is already
     // decided completes nothing in this cycle.
-    logic        displaced;
-    logic        fresh_any;
+    logic displaced;
+    logic fresh_any;
 
     assign displaced = rsp_valid & ~staging_full[east_bank]
                        & ((second_read & (second_bank == east_bank)) | (pend_go & (pend_bank == east_bank)));
     assign fresh_any = (head_fresh != 16'd0) & ~displaced;
 
-    // Start candidates: the pending head, the fresh head and the round-robin
-    // pick of the ready heads. Each candidate's fields are selected in
-    // parallel, and only the final choice waits for the fresh-head compare.
+    // Ready heads. The round-robin pick is made a cycle ahead, since a ready
+    // head stays ready until it starts. If the picked head is no longer ready
+    // (it has just started, or no head was ready), the lowest ready head is
+    // taken instead, so a head that becomes ready while no other waits starts
+    // without the extra cycle. A head whose first bank is taken by a beat that
+    // meets full staging waits one cycle. While a passed-over head goes ahead
+    // of fresh heads, it also keeps off the bank that an arriving beat 0 may
+    // need to complete a head, whether or not the beat completes one.
+    logic [15:0] after_q;
+    logic [1:0]  passed_q;
+    logic        override_q;
+    logic [15:0] pick_q;
+    logic [15:0] pick_live;
+    logic [15:0] ready_pick;
+    logic [15:0] head_clear;
+    logic [15:0] ready_select;
+
+    assign pick_live  = pick_q & head_ready;
+    assign ready_pick = (pick_live != 16'd0) ? pick_live : lowest(head_ready);
+
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            head_clear[s] = ~head_bank_read[s]
+                            | ~(blocked[{head_slot[s][0], 1'b0}]
+                                | (override_q & rsp_valid & ~east_beat & (head_slot[s][0] == east_slot[0])));
+        end
+    end
+
+    assign ready_select = ready_pick & head_clear;
+
+    // Start pick. Each stream's start is formed from its own select bit, so
+    // only the fresh compare and its OR lie between the east register and the
+    // stream registers.
+    logic start_free;
+    logic fresh_ok;
+    logic ready_ok;
+    logic fresh_go;
+    logic ready_go;
+    logic start_go;
+    logic pend_next;
+
+    assign start_free = ~line_valid_q & credit_ok;
+    assign fresh_ok   = start_free & ~override_q & ~pend_go & east_beat;
+    assign ready_ok   = start_free & ~pend_go & (override_q | ~fresh_any);
+    assign fresh_go   = fresh_ok & fresh_any;
+    assign ready_go   = ready_ok & (ready_select != 16'd0);
+    assign start_go   = pend_go | fresh_go | ready_go;
+
+    always_comb begin
+        for (int s = 0; s < 16; s++) begin
+            start_select[s] = (pend_go & pend_select_q[s])
+                              | (fresh_ok & head_fresh[s])
+                              | (ready_ok & ready_select[s]);
+        end
+    end
+
+    // A beat-0 completion starts next cycle if nothing else holds that cycle
+    assign pend_next = fresh_any & ~east_beat & ~override_q & ~start_go & (~line_valid_q | second_go);
+
+    // Candidate fields, each selected by its own one-hot in parallel. A fresh
+    // head's slot is the east beat's slot.
     logic [15:0] source_select [3];
     logic [8:0]  source_slot   [3];
     logic [29:0] source_entry  [3];
@@ -236,30 +305,12 @@ module zha_rob_drain (
     logic        source_link   [3];
     logic        source_bank   [3];
     logic [3:0]  source_stream [3];
-    logic [15:0] eligible;
-    logic [15:0] after_q;
-    logic [15:0] taken;
-    logic [15:0] clash;
-    logic [1:0]  passed_q;
-    logic        override_q;
-
-    // The fourth fresh start that passes a ready head sets the override.
-    // A ready head's first bank is taken by a beat that meets full staging,
-    // or, while the passed-over head goes first, may be written by a beat that
-    // completes a head. The second case keeps out every such head whether or
-    // not the beat completes one, so the pick does not wait for the compare.
-
-    always_comb begin
-        for (int s = 0; s < 16; s++) begin
-            taken[s]    = head_bank_read[s] & blocked[{head_slot[s][0], 1'b0}];
-            clash[s]    = head_bank_read[s] & rsp_valid & ~east_beat & (head_slot[s][0] == east_slot[0]);
-            eligible[s] = head_ready[s] & ~(override_q & clash[s]);
-        end
-    end
+    logic [2:0]  source_go;
 
     assign source_select[0] = pend_select_q;
     assign source_select[1] = head_fresh;
-    assign source_select[2] = round_robin(eligible, after_q);
+    assign source_select[2] = ready_pick;
+    assign source_go        = {ready_go, fresh_go, pend_go};
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
@@ -277,31 +328,9 @@ module zha_rob_drain (
             end
             source_stream[k] = encode(source_select[k]);
         end
+        source_slot[1] = east_slot;
+        source_bank[1] = 1'b1;
     end
-
-    // A picked head whose bank is taken waits one cycle
-    logic ready_any;
-    logic ready_taken;
-
-    assign ready_any   = eligible != 16'd0;
-    assign ready_taken = (source_select[2] & taken) != 16'd0;
-
-    // Start pick
-    logic       start_free;
-    logic       fresh_go;
-    logic       ready_go;
-    logic       start_go;
-    logic       pend_next;
-    logic [2:0] source_go;
-
-    assign start_free = ~line_valid_q & credit_ok;
-    assign fresh_go   = start_free & ~override_q & ~pend_go & fresh_any & east_beat;
-    assign ready_go   = start_free & ~pend_go & ready_any & ~ready_taken & (override_q | ~fresh_any);
-    assign start_go   = pend_go | fresh_go | ready_go;
-    assign source_go  = {ready_go, fresh_go, pend_go};
-
-    // A beat-0 completion starts next cycle if nothing else holds that cycle
-    assign pend_next = fresh_any & ~east_beat & ~override_q & ~start_go & (~line_valid_q | second_go);
 
     // Starting line
     logic [8:0]  start_slot;
@@ -315,7 +344,6 @@ module zha_rob_drain (
     logic [1:0]  start_status;
 
     always_comb begin
-        start_select = 16'd0;
         start_slot   = 9'd0;
         start_entry  = 30'd0;
         start_error  = 2'b00;
@@ -323,7 +351,6 @@ module zha_rob_drain (
         start_read   = 1'b0;
         start_stream = 4'd0;
         for (int k = 0; k < 3; k++) begin
-            start_select = start_select | ({16{source_go[k]}} & source_select[k]);
             start_slot   = start_slot | ({9{source_go[k]}} & source_slot[k]);
             start_entry  = start_entry | ({30{source_go[k]}} & source_entry[k]);
             start_error  = start_error | ({2{source_go[k]}} & source_error[k]);
@@ -348,20 +375,59 @@ module zha_rob_drain (
         end
     end
 
-    // Bank reads: beat 0 in the even banks, beat 1 in the odd banks
-    logic first_read;
+    // Bank reads: beat 0 in the even banks, beat 1 in the odd banks. The
+    // beat-0 reads are formed per candidate and picked by the fresh-head OR,
+    // which arrives last.
+    logic       first_read;
+    logic [1:0] pend_reads;
+    logic [1:0] ready_reads;
+    logic [1:0] fresh_reads;
+    logic [1:0] reads_fresh;
+    logic [1:0] reads_plain;
+    logic [1:0] first_reads;
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            pend_reads[p]  = source_bank[0] & (source_slot[0][0] == p[0]);
+            ready_reads[p] = 1'b0;
+            for (int s = 0; s < 16; s++) begin
+                ready_reads[p] = ready_reads[p] | (ready_select[s] & head_bank_read[s] & (head_slot[s][0] == p[0]));
+            end
+            fresh_reads[p] = east_slot[0] == p[0];
+            reads_fresh[p] = start_free & ~pend_go
+                             & ((~override_q & east_beat & fresh_reads[p]) | (override_q & ready_reads[p]));
+            reads_plain[p] = start_free & ~pend_go & ready_reads[p];
+            first_reads[p] = (pend_go & pend_reads[p]) | (fresh_any ? reads_fresh[p] : reads_plain[p]);
+        end
+    end
+
+    // Staging as the streams see it. Only the beat-1 banks are known exactly
+    // in time. A beat 0 counts as displaced whenever the pending head or the
+    // ready candidate reads its bank, and a beat-0 bank's entry counts as
+    // leaving one cycle after it leaves. Either keeps a head back for one
+    // cycle at most and never lets a staged beat count as written.
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            stage_take[{p[0], 1'b0}] = rsp_valid & ~east_beat & (east_slot[0] == p[0]) & ~staging_full[{p[0], 1'b0}]
+                                       & ((pend_go & pend_reads[p]) | (start_free & ~pend_go & ready_reads[p]));
+            stage_take[{p[0], 1'b1}] = rsp_valid & east_beat & (east_slot[0] == p[0]) & ~staging_full[{p[0], 1'b1}]
+                                       & second_read & (line_slot_q[0] == p[0]);
+        end
+    end
+
+    assign stage_gone = stage_leave & 8'b1100_1100;
 
     assign first_read       = start_go & start_read;
-    assign read_valid[0]    = first_read & ~start_slot[0];
+    assign read_valid[0]    = first_reads[0];
     assign read_valid[1]    = second_read & ~line_slot_q[0];
-    assign read_valid[2]    = first_read & start_slot[0];
+    assign read_valid[2]    = first_reads[1];
     assign read_valid[3]    = second_read & line_slot_q[0];
     assign read_addr[7:0]   = start_slot[8:1];
     assign read_addr[15:8]  = line_slot_q[8:1];
     assign read_addr[23:16] = start_slot[8:1];
     assign read_addr[31:24] = line_slot_q[8:1];
 
-    // Tracker read and slot map look-up for the new head 1
+    // Tracker read for the new head 1
     assign track_read_valid  = start_go & start_link;
     assign track_read_slot   = start_entry[26:18];
     assign track_read_stream = start_stream;
@@ -369,14 +435,18 @@ module zha_rob_drain (
     always_ff @(posedge clk) begin
         if (rst) begin
             lookup_valid_q <= 1'b0;
+            result_valid_q <= 1'b0;
         end else begin
             lookup_valid_q <= start_go;
+            result_valid_q <= lookup_valid_q;
         end
     end
 
     always_ff @(posedge clk) begin
         lookup_stream_q <= start_stream;
         lookup_slot_q   <= start_entry[26:18];
+        result_stream_q <= lookup_stream_q;
+        result_slot_q   <= lookup_slot_q;
     end
 
     // Pick state
@@ -386,25 +456,27 @@ module zha_rob_drain (
             pend_select_q <= 16'd0;
             pend_parity_q <= 1'b0;
             after_q       <= 16'd0;
+            pick_q        <= 16'd0;
             passed_q      <= 2'd0;
-            override_q      <= 1'b0;
+            override_q    <= 1'b0;
         end else begin
             pend_valid_q <= pend_next;
+            pick_q       <= round_robin(head_ready, after_q);
             if (pend_next) begin
                 pend_select_q <= head_fresh;
                 pend_parity_q <= east_slot[0];
             end
             if (ready_go) begin
                 for (int s = 0; s < 16; s++) begin
-                    after_q[s] <= (source_select[2] & ((16'd1 << s) - 16'd1)) != 16'd0;
+                    after_q[s] <= (ready_pick & ((16'd1 << s) - 16'd1)) != 16'd0;
                 end
-                passed_q <= 2'd0;
+                passed_q   <= 2'd0;
                 override_q <= 1'b0;
             end else if (pend_go || fresh_go) begin
                 if ((head_ready & ~(pend_go ? pend_select_q : 16'd0)) == 16'd0) begin
                     passed_q <= 2'd0;
                 end else begin
-                    passed_q <= passed_q + 2'd1;
+                    passed_q   <= passed_q + 2'd1;
                     override_q <= passed_q == 2'd3;
                 end
             end
@@ -435,17 +507,6 @@ module zha_rob_drain (
         end
     end
 
-    // Slot return on the last beat
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            free_valid <= 1'b0;
-            free_slot  <= 9'd0;
-        end else begin
-            free_valid <= second_go | (start_go & start_write);
-            free_slot  <= second_go ? line_slot_q : start_slot;
-        end
-    end
-
     // Beat issue
     logic       issue_valid;
     logic       issue_beat;
@@ -457,11 +518,18 @@ module zha_rob_drain (
     assign issue_bank  = second_go ? second_bank : {start_slot[0], 1'b0};
     assign issue_zero  = second_go ? line_unmapped_q : ~first_read;
 
+    // Both counts are formed before the late issue picks one
+    logic [2:0] credit_issue;
+    logic [2:0] credit_idle;
+
+    assign credit_issue = rsp_taken ? credit_q : credit_q - 3'd1;
+    assign credit_idle  = rsp_taken ? credit_q + 3'd1 : credit_q;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             credit_q <= 3'd6;
         end else begin
-            credit_q <= credit_q - 3'(issue_valid) + 3'(rsp_taken);
+            credit_q <= issue_valid ? credit_issue : credit_idle;
         end
     end
 
@@ -475,13 +543,10 @@ module zha_rob_drain (
     logic        stage2_zero_q;
     logic [31:0] stage2_hdr_q;
     logic        stage2_error_q;
-    logic [17:0] stage2_info_q;
     logic        stage3_valid_q;
-    logic [1:0]  stage3_bank_q;
-    logic        stage3_zero_q;
+    logic [3:0]  stage3_select_q;
     logic [31:0] stage3_hdr_q;
     logic        stage3_error_q;
-    logic [17:0] stage3_info_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -499,7 +564,26 @@ module zha_rob_drain (
         end
     end
 
-    // The line registers still hold the line of the beat issued last cycle
+    // Slot return on the last beat, from the line registers, which still hold
+    // the line of the beat issued last cycle
+    assign free_valid = stage1_valid_q & (stage1_beat_q | line_write_q);
+    assign free_slot  = line_slot_q;
+
+    // The slot map clears a link slot one cycle after it is reserved, which
+    // is in time for the first look-up: its head can start one cycle after the
+    // allocation at the earliest, and the look-up reads the map a cycle later.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reserve_valid <= 1'b0;
+        end else begin
+            reserve_valid <= alloc_fire;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        reserve_slot <= alloc_entry[26:18];
+    end
+
     logic [31:0] beat_hdr;
     logic        beat_last;
 
@@ -507,26 +591,32 @@ module zha_rob_drain (
     assign beat_hdr  = {5'd0, line_write_q, line_status_q, beat_last, stage1_beat_q,
                         line_line_q, line_stream_q, line_tag_q};
 
+    // The error log takes opcode, stream and tag from the beat header
     always_ff @(posedge clk) begin
-        stage1_beat_q  <= issue_beat;
-        stage1_bank_q  <= issue_bank;
-        stage1_zero_q  <= issue_zero;
-        stage2_bank_q  <= stage1_bank_q;
-        stage2_zero_q  <= stage1_zero_q;
-        stage2_hdr_q   <= beat_hdr;
-        stage2_error_q <= ~stage1_beat_q & (line_status_q == 2'd2);
-        stage2_info_q  <= {1'b0, line_write_q, line_stream_q, line_tag_q};
-        stage3_bank_q  <= stage2_bank_q;
-        stage3_zero_q  <= stage2_zero_q;
-        stage3_hdr_q   <= stage2_hdr_q;
-        stage3_error_q <= stage2_error_q;
-        stage3_info_q  <= stage2_info_q;
-        drn_hdr        <= stage3_hdr_q;
-        err_die_info   <= stage3_info_q;
+        stage1_beat_q   <= issue_beat;
+        stage1_bank_q   <= issue_bank;
+        stage1_zero_q   <= issue_zero;
+        stage2_bank_q   <= stage1_bank_q;
+        stage2_zero_q   <= stage1_zero_q;
+        stage2_hdr_q    <= beat_hdr;
+        stage2_error_q  <= ~stage1_beat_q & (line_status_q == 2'd2);
+        stage3_select_q <= stage2_zero_q ? 4'd0 : (4'd1 << stage2_bank_q);
+        stage3_hdr_q    <= stage2_hdr_q;
+        stage3_error_q  <= stage2_error_q;
+        drn_hdr         <= stage3_hdr_q;
+        err_die_info    <= {1'b0, stage3_hdr_q[26], stage3_hdr_q[15:0]};
     end
 
     // Halfway data register
-    logic drn_clk;
+    logic         drn_clk;
+    logic [255:0] drn_next;
+
+    always_comb begin
+        drn_next = 256'd0;
+        for (int b = 0; b < 4; b++) begin
+            drn_next = drn_next | ({256{stage3_select_q[b]}} & bank_data[b * 256 +: 256]);
+        end
+    end
 
     zha_clock_gate u_drn_gate (
         .clk         (clk),
@@ -536,7 +626,7 @@ module zha_rob_drain (
     );
 
     always_ff @(posedge drn_clk) begin
-        drn_data <= stage3_zero_q ? 256'd0 : bank_data[stage3_bank_q * 256 +: 256];
+        drn_data <= drn_next;
     end
 
     always_ff @(posedge clk) begin
@@ -553,6 +643,10 @@ module zha_rob_drain (
             assert (!(issue_valid && credit_q == 3'd0 && !rsp_taken)) else $error("beat issued without a response credit");
             assert ((read_valid & (read_valid - 1)) == 0) else $error("two bank reads in one cycle");
             assert ((start_select & (start_select - 1)) == 0) else $error("two streams start in one cycle");
+            assert ((start_select != 16'd0) == start_go) else $error("start select out of step");
+            assert ((stage_push & ~stage_take) == 4'd0) else $error("beat displaced without the streams knowing");
+            assert (first_reads == {first_read & start_slot[0], first_read & ~start_slot[0]})
+                else $error("beat-0 bank reads out of step");
             assert (!(pend_valid_q && (override_q || line_valid_q))) else $error("pending head with the drain not free");
             assert ((head_fresh & (head_fresh - 1)) == 0) else $error("beat completes two heads");
         end

@@ -80,8 +80,11 @@ module zha_rob_tracker (
             end
         end
 
+        // Every allocation to this macro is captured, since the register is
+        // free whenever an allocation is taken. Only the valid bit waits for
+        // the read.
         always_ff @(posedge clk) begin
-            if (read_here && alloc_here) begin
+            if (alloc_here) begin
                 hold_addr_q[e]  <= alloc_slot[8:1];
                 hold_entry_q[e] <= alloc_entry;
             end

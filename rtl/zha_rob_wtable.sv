@@ -101,19 +101,42 @@ module zha_rob_wtable (
         end
     end
 
-    // Free entry for the next allocation
+    // Free entry for the next allocation. The splitter always takes the entry
+    // offered, so both answers are formed from flops and the allocation picks
+    // one. An entry freed in this cycle is offered from the next.
+    logic [31:0] offered;
+    logic [31:0] idle;
+    logic [31:0] idle_after;
+    logic [4:0]  first_idle;
+    logic [4:0]  first_idle_after;
+
+    assign offered    = 32'd1 << wt_free_index;
+    assign idle       = ~valid_q;
+    assign idle_after = ~valid_q & ~offered;
+
+    always_comb begin
+        first_idle       = 5'd0;
+        first_idle_after = 5'd0;
+        for (int i = 31; i >= 0; i--) begin
+            if (idle[i]) begin
+                first_idle = 5'(i);
+            end
+            if (idle_after[i]) begin
+                first_idle_after = 5'(i);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             wt_free_valid <= 1'b0;
             wt_free_index <= 5'd0;
+        end else if (wt_alloc_valid) begin
+            wt_free_valid <= idle_after != 32'd0;
+            wt_free_index <= first_idle_after;
         end else begin
-            wt_free_valid <= ~(&valid_next);
-            wt_free_index <= 5'd0;
-            for (int i = 31; i >= 0; i--) begin
-                if (!valid_next[i]) begin
-                    wt_free_index <= 5'(i);
-                end
-            end
+            wt_free_valid <= idle != 32'd0;
+            wt_free_index <= first_idle;
         end
     end
 
@@ -134,6 +157,7 @@ module zha_rob_wtable (
         if (!rst) begin
             if (wt_alloc_valid) begin
                 assert (!valid_q[wt_alloc_index]) else $error("write table entry allocated twice");
+                assert (wt_free_valid && wt_alloc_index == wt_free_index) else $error("write table entry not the one offered");
             end
             if (line_done) begin
                 assert (valid_q[line_index] && remaining_q[line_index] != 7'd0) else $error("completion for an idle write table entry");
