@@ -544,7 +544,9 @@ module zha_rob_drain (
     logic [31:0] stage2_hdr_q;
     logic        stage2_error_q;
     logic        stage3_valid_q;
-    logic [3:0]  stage3_select_q;
+    // One select flop per macro, kept apart so that each sits beside the 64
+    // gates it drives instead of one flop fanning out across both macro rows
+    (* keep *) logic [15:0] stage3_select_q;
     logic [31:0] stage3_hdr_q;
     logic        stage3_error_q;
 
@@ -600,7 +602,11 @@ module zha_rob_drain (
         stage2_zero_q   <= stage1_zero_q;
         stage2_hdr_q    <= beat_hdr;
         stage2_error_q  <= ~stage1_beat_q & (line_status_q == 2'd2);
-        stage3_select_q <= stage2_zero_q ? 4'd0 : (4'd1 << stage2_bank_q);
+        for (int b = 0; b < 4; b++) begin
+            for (int p = 0; p < 4; p++) begin
+                stage3_select_q[4 * b + p] <= ~stage2_zero_q & (stage2_bank_q == 2'(b));
+            end
+        end
         stage3_hdr_q    <= stage2_hdr_q;
         stage3_error_q  <= stage2_error_q;
         drn_hdr         <= stage3_hdr_q;
@@ -614,7 +620,10 @@ module zha_rob_drain (
     always_comb begin
         drn_next = 256'd0;
         for (int b = 0; b < 4; b++) begin
-            drn_next = drn_next | ({256{stage3_select_q[b]}} & bank_data[b * 256 +: 256]);
+            for (int p = 0; p < 4; p++) begin
+                drn_next[64 * p +: 64] = drn_next[64 * p +: 64]
+                                       | ({64{stage3_select_q[4 * b + p]}} & bank_data[b * 256 + 64 * p +: 64]);
+            end
         end
     end
 
