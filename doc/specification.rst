@@ -84,6 +84,10 @@ two data beats into a line, allocates one slot and one write-table entry for a
 non-posted write at its first line, and an order-queue entry for every mapped
 posted line. The walkers share one slot allocation per cycle, round-robin when
 both need one, and may push into two different die queues in the same cycle.
+When both want the same die queue, the write walker goes first. Its data comes
+at one beat per cycle with no buffer to catch up, so every cycle it loses is
+lost for good, while the read walker still gets every other cycle because a
+write line needs two beats.
 
 An ordered write records the order-queue tail when it reaches the head of the
 write walker, and starts its first line only when the order queue's head
@@ -170,9 +174,11 @@ odd slots beat 1. The address within a bank is slot bits 8:1. A line's two
 beats lie in two banks, and banks 0 and 1 are in the north macro row, banks 2
 and 3 in the south row.
 
-Each slot has two written bits (one per beat) and a two-bit status. A beat
-sets its written bit in the cycle in which it is written into its macro, not
-when it arrives. A read slot is ready when both bits are set. A non-posted
+Each slot has two arrived bits (one per beat) and a two-bit status. A beat
+sets its arrived bit when it is in the east register. A beat counts as
+written once it has arrived and no staging entry holds it, which each stream
+tracks for its heads with one flag of beats in staging. A read slot is ready
+when both beats are written. A non-posted
 write's slot is set ready by its write-table entry, and an unmapped read line
 by the splitter at allocation. The drain only reads beats that are in their
 macros, so it never needs data from the staging buffers.
@@ -216,7 +222,12 @@ order of priority:
    (the drain is busy, or an earlier fresh head takes it) becomes an ordinary
    ready head. Of two fresh heads that want the same cycle, the earlier
    completion goes first.
-2. Ready heads, in round-robin over the streams.
+2. Ready heads. The round-robin pick is made one cycle ahead, among the heads
+   ready in the previous cycle, and registered. In the start cycle the
+   registered head starts if it is still ready and its first bank is free;
+   otherwise the lowest-numbered ready head starts. A ready head can
+   therefore start one cycle later than it became ready only when another
+   head was already waiting.
 
 A ready head of class 2 that has been passed over by four fresh heads in a row
 takes the next start ahead of fresh heads, so no stream waits without limit.
@@ -244,7 +255,9 @@ The rules below settle how these steps meet in one cycle. The pipeline model
   then waits up to two cycles for its entry.
 
 When a line starts, the stream advances: H0 <= H1, H1 <= H0's link, and a
-tracker read for the new H1 is issued if that slot is allocated. Its entry
+tracker read for the new H1 is issued if that slot is allocated. The new
+H0's arrived bits come from a registered look-up of the slot map, two cycles
+after the start, merged with the beats that arrived meanwhile. Its entry
 arrives three cycles later and is matched to H0 or H1 by slot number. If the
 slot is not yet allocated, the splitter's tracker write for it loads the
 entry directly. The written bits of the new H0 are read from the slot map.

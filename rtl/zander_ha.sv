@@ -1,6 +1,6 @@
 // Zander-HA address home agent: top level
 module zander_ha #(
-    parameter int NUM_REGIONS = 16
+    parameter int NUM_REGIONS = 12
 ) (
     // South edge: clock, reset and test
     input  logic         clk,

@@ -135,8 +135,8 @@ module zha_splitter (
     logic         write_order_clear;
     logic         read_able;
     logic         write_able;
-    logic         conflict;
-    logic         contest;
+    logic         slot_contest;
+    logic         port_conflict;
     logic         read_go;
     logic         write_go;
     logic         read_fire;
@@ -262,15 +262,17 @@ module zha_splitter (
                       & (~write_needs_order | po_ready);
 
     // Walker arbitration
-    // Every read line needs the slot allocation, so a write needing one
-    // always contends. Two lines for one die queue, or two unmapped lines
-    // for the single error port, contend too.
-    assign conflict = write_needs_slot
-                    | (read_mapped & write_mapped & (read_die == write_die))
-                    | (~read_mapped & ~write_mapped);
-    assign contest = read_able & write_able & conflict;
-    assign read_go = read_able & ~(contest & prefer_write_q);
-    assign write_go = write_able & ~(contest & ~prefer_write_q);
+    // A write that needs the slot allocation contends with every read line
+    // and the two take turns. Otherwise the write walker wins a shared die
+    // queue or the single error port. Write lines are paced by their data
+    // at one every two cycles, so the read walker still gets every other
+    // cycle, and a write line held back costs fab_wdat a beat that is never
+    // made up.
+    assign slot_contest = read_able & write_able & write_needs_slot;
+    assign port_conflict = (read_mapped & write_mapped & (read_die == write_die))
+                         | (~read_mapped & ~write_mapped);
+    assign read_go = read_able & ~(write_able & (write_needs_slot ? prefer_write_q : port_conflict));
+    assign write_go = write_able & ~(slot_contest & ~prefer_write_q);
 
     // alloc_valid does not depend on alloc_ready, so a walker that wins the
     // allocation but finds the tracker busy waits with it.
@@ -281,7 +283,7 @@ module zha_splitter (
     always_ff @(posedge clk) begin
         if (rst) begin
             prefer_write_q <= 1'b0;
-        end else if (contest & (read_fire | write_fire)) begin
+        end else if (slot_contest & (read_fire | write_fire)) begin
             prefer_write_q <= read_fire;
         end
     end
