@@ -192,7 +192,7 @@ package zha_ref_pkg;
   endfunction
 
   class zha_ref_model;
-    int num_regions = 16;
+    int num_regions = 0;
     bit [31:0] base_low[MAX_REGIONS];
     bit [7:0] base_high[MAX_REGIONS];
     bit [31:0] limit_low[MAX_REGIONS];
@@ -231,7 +231,6 @@ package zha_ref_pkg;
     int first_line_checked;
     int first_line_worst;
     longint busy_until;
-    longint unmapped_until;
     bit trace_bounds;
 
     // Cycle history for the response bound
@@ -450,8 +449,6 @@ package zha_ref_pkg;
         error_requests++;
       if (request.bad_last)
         count_last_mismatch++;
-      if (any_unmapped)
-        unmapped_until = cycle + 12 + request.lines;
       if (any_unmapped || request.opcode == OP_POSTED)
         busy_until = cycle + 12 + 2 * request.lines;
       else if (busy_until < cycle + 12)
@@ -759,45 +756,62 @@ package zha_ref_pkg;
       return 0;
     endfunction
 
-    // A write completion or an unmapped line of the stream drained just before
+    // A write completion or an unmapped line of the stream whose drain cycle, four cycles before it left on
+    // fab_rsp, lies within three cycles before the given start cycle
     function bit recent_short_drain(zha_item earlier, longint start);
       if (earlier == null)
         return 0;
       if (!(earlier.write || earlier.status == 2'd1) || earlier.beats_out == 0)
         return 0;
-      return earlier.out_cycle[earlier.write ? 0 : earlier.beats_out - 1] >= start - 4;
+      return earlier.out_cycle[earlier.write ? 0 : earlier.beats_out - 1] - 4 >= start - 3;
     endfunction
 
-    function bit staging_used(longint from, longint first, longint last, bit [1:0] bank);
+    // Cycle in which a beat that arrived on adp_rsp in cycle arrival was written into its bank, from a replay
+    // of the bank's staging; last + 1 when still staged. Two staged beats may be written in either order, so
+    // a staged beat counts as written only when its staging has emptied.
+    function longint bank_write_cycle(longint arrival, bit [1:0] bank, longint last);
       int occupancy;
-      bit arrival;
+      bit arrived;
       bit read;
+      bit staged;
       occupancy = 0;
-      for (longint c = from; c <= last; c++) begin
-        arrival = history_bank[(c - 2) % HISTORY][bank] != 0;
+      staged = 0;
+      for (longint c = arrival > 42 ? arrival - 40 : 2; c <= last; c++) begin
+        arrived = history_bank[(c - 2) % HISTORY][bank] != 0;
         read = history_drain[c % HISTORY][bank];
-        if (arrival && read && occupancy < 2)
-          occupancy++;
-        else if (!arrival && !read && occupancy > 0)
+        if (arrived && read) begin
+          if (occupancy < 2)
+            occupancy++;
+          if (c == arrival + 2)
+            staged = 1;
+        end else if (!arrived && !read && occupancy > 0) begin
           occupancy--;
-        if (c >= first && (occupancy != 0 || (arrival && read)))
-          return 1;
+          if (staged && occupancy == 0)
+            return c;
+        end
+        if (c == arrival + 2 && !staged)
+          return c;
       end
-      return 0;
+      return last + 1;
     endfunction
 
     // Response bound: the completing beat of a stream's oldest line leaves within 7 cycles
     function void evaluate_bounds();
       zha_item item;
       longint start;
+      longint first_start;
       int skip;
       int completing;
+      bit [1:0] other_bank;
       while (bound_pending.size() != 0 && bound_pending[0].ready_cycle + 10 <= cycle) begin
         item = bound_pending.pop_front();
         // Skip codes, printed by +trace_bounds: 1 back-pressure, 2 and 3 an older line of the stream still
-        // draining, 4 another head completed just before, 5 other beats on fab_rsp, 6 staging full, 7 unmapped
-        // lines being split, 8 the other beat still staged, 9 a write completion or unmapped line drained just before
+        // draining, 4 another head completed just before, 5 another line on fab_rsp in the bound's cycles,
+        // 6 staging full, 8 the other beat still staged, 9 a write completion or unmapped line of the stream
+        // drained within three cycles before the line could start
         start = item.ready_cycle;
+        completing = item.line.completing_beat;
+        first_start = start + (completing == 1 ? 2 : 3);
         skip = 0;
         for (longint c = start - 8; c <= start + 8; c++)
           if (!history_ready[c % HISTORY])
@@ -812,19 +826,19 @@ package zha_ref_pkg;
           if ((history_became_ready[c % HISTORY] & ~(17'(1) << item.request.stream)) != 0 || (c < start &&
               history_became_ready[c % HISTORY][item.request.stream]))
             skip = 4;
-        for (longint c = start + 5; c <= start + 8; c++)
+        for (longint c = first_start + 4; c <= first_start + 5; c++)
           if (history_out[c % HISTORY] >= 0 && history_out[c % HISTORY] != item.serial)
             skip = 5;
         if (staging_full(start - 40, start - 2, start + 7))
           skip = 6;
-        if (staging_used(start - 40, item.line.other_beat_cycle + 2, start + 2,
-                         {item.line.id[0], ~item.line.completing_beat[0]}))
+        other_bank = {item.line.id[0], ~item.line.completing_beat[0]};
+        if (start - item.line.other_beat_cycle < 150 &&
+            bank_write_cycle(item.line.other_beat_cycle, other_bank, start + 2) > start + 1)
           skip = 8;
         if (item.previous != null)
-          if (recent_short_drain(item.previous, start) || recent_short_drain(item.previous.previous, start))
+          if (recent_short_drain(item.previous, first_start) || recent_short_drain(item.previous.previous,
+                                                                                  first_start))
             skip = 9;
-        if (start < unmapped_until)
-          skip = 7;
         if (skip != 0) begin
           if (trace_bounds)
             $display("bound skipped (%0d) for %s ready in cycle %0d", skip, describe_item(item), start);
@@ -832,7 +846,6 @@ package zha_ref_pkg;
           continue;
         end
         bound_checked++;
-        completing = item.line.completing_beat;
         if (item.beats_out <= completing || item.out_cycle[completing] > start + 7)
           report_error($sformatf("completing beat %0d of %s returned in cycle %0d left %s", completing,
                                  item.line.describe(), start, item.beats_out <= completing ? "not within 10 cycles" :

@@ -87,13 +87,12 @@ module zha_adapter_agent
       report_error($sformatf("%s sent to die %0d", line.describe(), adp_req_die));
     if (line.kind == OP_POSTED) begin
       credit_pw[line.die]--;
-      if (credit_pw[line.die] < 0)
-        report_error($sformatf("die %0d posted-write credits exceeded", line.die));
+      take_credit(line, CREDIT_PW);
     end else begin
       credit_req[line.die]--;
       credit_rsp[line.die]--;
-      if (credit_req[line.die] < 0 || credit_rsp[line.die] < 0)
-        report_error($sformatf("die %0d request or response credits exceeded", line.die));
+      take_credit(line, CREDIT_REQ);
+      take_credit(line, CREDIT_RSP);
     end
     if (line.kind == OP_READ) begin
       schedule_read(line);
@@ -172,14 +171,17 @@ module zha_adapter_agent
       if (adp_crd_req[d]) begin
         credits_to_send[d][CREDIT_REQ]--;
         credit_req[d]++;
+        record_pulse(d, CREDIT_REQ);
       end
       if (adp_crd_pw[d]) begin
         credits_to_send[d][CREDIT_PW]--;
         credit_pw[d]++;
+        record_pulse(d, CREDIT_PW);
       end
       if (adp_crd_rsp[d]) begin
         credits_to_send[d][CREDIT_RSP]--;
         credit_rsp[d]++;
+        record_pulse(d, CREDIT_RSP);
       end
       if (credit_req[d] > 63 || credit_pw[d] > 63 || credit_rsp[d] > 63)
         report_error($sformatf("bench: more than 63 credits outstanding at die %0d", d));

@@ -16,7 +16,6 @@ module zha_tb;
   localparam bit [11:0] REG_CNT_RSP = 12'h02C;
   localparam bit [11:0] REG_CNT_UNMAP = 12'h030;
   localparam bit [11:0] REG_PO_OLDEST = 12'h034;
-  localparam bit [31:0] ID_VALUE = 32'h0110_5A48;
 
   logic         clk;
   logic         rst_n;
@@ -69,6 +68,7 @@ module zha_tb;
   string test_name;
   int seed = 0;
   real period_ns;
+  bit trace_ports = 0;
 
   // Clocks
   initial begin
@@ -264,10 +264,19 @@ module zha_tb;
     if (id[15:0] != 16'h5A48 || id[31:24] != 8'd1)
       report_error($sformatf("ID reads %08h", id));
     model.num_regions = int'(id[23:16]);
-    if (model.num_regions != 16)
-      report_error($sformatf("ID gives %0d regions", model.num_regions));
+    if (model.num_regions < 12 || model.num_regions > 24)
+      report_error($sformatf("ID gives %0d regions, outside 12 to 24", model.num_regions));
     program_map(regions);
   endtask
+
+  // ID as the design reports it; the region count is taken from the first read
+  function automatic bit [31:0] id_value();
+    return {8'h01, 8'(model.num_regions), 16'h5A48};
+  endfunction
+
+  function automatic bit [11:0] region_address(int region, int word);
+    return 12'h100 + 12'(region * 32 + word * 4);
+  endfunction
 
   // Traffic
   task automatic wait_cycles(int count);
@@ -425,6 +434,27 @@ module zha_tb;
     port_transfers[4] += int'(adp_cpl_valid);
     port_transfers[5] += int'(fab_rsp_valid && fab_rsp_ready);
   end
+
+  // Port trace with +trace_ports, sampled after the agents have driven the cycle's inputs
+  initial trace_ports = $test$plusargs("trace_ports");
+  always @(negedge clk)
+    if (trace_ports && rst_n) begin
+      #0.1;
+      if (fab_req_valid && fab_req_ready)
+        $display("%0d fab_req stream %0d op %0d tag %03h lines %0d", cycle, fab_req_hdr[6:3], fab_req_hdr[1:0],
+                 fab_req_hdr[18:7], fab_req_hdr[76:71] + 1);
+      if (adp_req_valid)
+        $display("%0d adp_req die %0d kind %0d id %0d", cycle, adp_req_die, adp_req_hdr[1:0], adp_req_hdr[10:2]);
+      if (adp_rsp_valid)
+        $display("%0d adp_rsp slot %0d beat %0d bank %0d", cycle, adp_rsp_hdr[11:3], adp_rsp_hdr[12],
+                 {adp_rsp_hdr[3], adp_rsp_hdr[12]});
+      if (adp_cpl_valid)
+        $display("%0d adp_cpl die %0d kind %0d id %0d", cycle, adp_cpl_hdr[2:0], adp_cpl_hdr[4:3], adp_cpl_hdr[13:5]);
+      if (fab_rsp_valid && fab_rsp_ready)
+        $display("%0d fab_rsp stream %0d tag %03h line %0d beat %0d status %0d%s", cycle, fab_rsp_hdr[15:12],
+                 fab_rsp_hdr[11:0], fab_rsp_hdr[21:16], fab_rsp_hdr[22], fab_rsp_hdr[25:24],
+                 fab_rsp_hdr[26] ? " write" : "");
+    end
 
   // Stall watchdog: no transfer on any port for a long time
   longint last_activity = 0;

@@ -70,6 +70,11 @@ package zha_tb_pkg;
   zha_completion_event posted_fifo[NUM_DIES][$];
   zha_credit_event credit_returns[$];
   int credits_to_send[NUM_DIES][3];
+  // Cycles of credit pulses not yet used, a ring per die and class (Verilator mishandles queues inside
+  // unpacked arrays)
+  longint pulse_ring[NUM_DIES][3][64];
+  int pulse_first[NUM_DIES][3];
+  int pulse_count[NUM_DIES][3];
   zha_line write_second_beat;
   longint last_posted_due[NUM_DIES];
 
@@ -111,11 +116,39 @@ package zha_tb_pkg;
       credit_req[d] = 0;
       credit_pw[d] = 0;
       credit_rsp[d] = 0;
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < 3; k++) begin
         credits_to_send[d][k] = 0;
+        pulse_count[d][k] = 0;
+      end
     end
     credit_returns.delete();
     write_second_beat = null;
+  endfunction
+
+  // A pulse in cycle n is counted at the end of cycle n, so a line picked in cycle n+1 reaches adp_req in
+  // cycle n+3 at the earliest
+  function automatic void take_credit(zha_line line, int kind);
+    longint pulse;
+    string names[3] = '{"request", "posted-write", "response"};
+    if (pulse_count[line.die][kind] == 0) begin
+      report_error($sformatf("%s sent without a %s credit at die %0d", line.describe(), names[kind], line.die));
+      return;
+    end
+    pulse = pulse_ring[line.die][kind][pulse_first[line.die][kind]];
+    pulse_first[line.die][kind] = (pulse_first[line.die][kind] + 1) % 64;
+    pulse_count[line.die][kind]--;
+    if (pulse > cycle - 3)
+      report_error($sformatf("%s on adp_req in cycle %0d on a %s credit pulsed in cycle %0d", line.describe(), cycle,
+                             names[kind], pulse));
+  endfunction
+
+  function automatic void record_pulse(int die, int kind);
+    if (pulse_count[die][kind] == 64) begin
+      report_error($sformatf("bench: more than 64 unused credit pulses at die %0d", die));
+      return;
+    end
+    pulse_ring[die][kind][(pulse_first[die][kind] + pulse_count[die][kind]) % 64] = cycle;
+    pulse_count[die][kind]++;
   endfunction
 
   function automatic void send_initial_credits();

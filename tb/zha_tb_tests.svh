@@ -5,14 +5,21 @@ task automatic test_registers();
   bit [39:0] page;
   bit [31:0] data;
   zha_request request;
-  bit [11:0] holes[15] = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C,
-                           12'h2F4, 12'h300, 12'h304, 12'h310, 12'h5FC, 12'hFFC};
+  bit [11:0] holes[$] = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C,
+                          12'h2F4, 12'h41C, 12'h5FC, 12'hFFC};
+  int field_regions[$];
 
   set_credits(4, 4, 8);
   bring_up(12);
-  reg_check(REG_ID, ID_VALUE);
+  reg_check(REG_ID, id_value());
   check_idle_status();
   reg_check(REG_ERR_STATUS, 0);
+
+  // The map ends after the last region that the ID register reports
+  holes.push_back(region_address(model.num_regions - 1, 7));
+  for (int k = 0; k < 5; k++)
+    holes.push_back(region_address(model.num_regions, k));
+  holes.push_back(region_address(24, 0));
 
   // Addresses outside the map
   foreach (holes[i]) begin
@@ -28,16 +35,22 @@ task automatic test_registers();
   reg_write(REG_ERR_PAGE_LO, 32'hFFFF_FFFF);
   reg_write(REG_ERR_PAGE_HI, 32'hFFFF_FFFF);
   reg_write(REG_PO_OLDEST, 32'hFFFF_FFFF);
-  reg_check(REG_ID, ID_VALUE);
+  reg_check(REG_ID, id_value());
   reg_check(REG_STATUS, 32'h7);
   reg_check(REG_ERR_INFO, 0);
   reg_check(REG_ERR_PAGE_LO, 0);
   reg_check(REG_ERR_PAGE_HI, 0);
   reg_check(REG_PO_OLDEST, 0);
 
-  // Region registers keep only their fields, and regions 12 to 15 end up disabled
-  for (int r = 12; r < 16; r++) begin
+  // Region registers keep only their fields. Regions 4 and 5 never match in the standard map and get it back
+  // afterwards; the regions above 11 end up disabled.
+  field_regions = '{4, 5};
+  for (int r = 12; r < model.num_regions; r++)
+    field_regions.push_back(r);
+  foreach (field_regions[i]) begin
+    int r;
     bit [11:0] offset;
+    r = field_regions[i];
     offset = 12'h100 + 12'(r * 32);
     reg_write(offset + 12'h00, 32'hFFFF_FFFF);
     reg_write(offset + 12'h04, 32'hFFFF_FFFF);
@@ -57,6 +70,8 @@ task automatic test_registers();
       reg_check(offset + 12'(4 * k), model.region_register(offset + 12'(4 * k)));
     end
   end
+  for (int r = 4; r < 6; r++)
+    program_region(r, standard_base(r), standard_limit(r), standard_control(r));
   for (int r = 0; r < 12; r++)
     for (int k = 0; k < 5; k++)
       reg_check(12'h100 + 12'(r * 32 + 4 * k), model.region_register(12'h100 + 12'(r * 32 + 4 * k)));
@@ -93,6 +108,20 @@ task automatic test_registers();
   send_request(request_at(OP_POSTED, 2, window_page(12, 2), 0, 8));
   send_request(request_at(OP_READ, 2, window_page(13, 2), 0, 8));
   wait_quiet();
+
+  // The highest region maps area 10 for a while; with twelve regions it is region 11, which the standard map
+  // already uses
+  if (model.num_regions > 12) begin
+    int unmapped_before;
+    unmapped_before = model.count_unmapped;
+    program_region(model.num_regions - 1, 40'hA000, 40'hAFFF, 32'h0090_0003);
+    send_request(request_at(OP_READ, 2, window_page(10, 2), 0, 4));
+    send_request(request_at(OP_WRITE, 2, window_page(10, 2), 8, 2));
+    wait_quiet();
+    reg_write(region_address(model.num_regions - 1, 4), 0);
+    if (model.count_unmapped != unmapped_before)
+      report_error($sformatf("region %0d did not map its pages", model.num_regions - 1));
+  end
 
   // Requests across page and area boundaries, mapped and unmapped, with traffic on the same stream
   for (int area = 1; area <= 12; area++) begin
@@ -189,8 +218,10 @@ task automatic test_registers();
     begin
       wait_cycles(200);
       reg_write(REG_CNT_REQ, 0);
-      for (int r = 12; r < 16; r++)
+      for (int r = 12; r < 16 && r < model.num_regions; r++)
         program_region(r, 40'h10_0000 + 40'(r) * 40'h1000, 40'h10_0FFF + 40'(r) * 40'h1000, 32'h00FF_0003);
+      if (model.num_regions == 12)
+        program_region(5, 40'h10_5000, 40'h10_5FFF, 32'h00FF_0003);
       reg_write(12'h100 + 12'(11 * 32) + 12'h10, 0);
       reg_write(12'h100 + 12'(11 * 32) + 12'h10, 32'h0008_0001);
       for (int i = 0; i < 8; i++)
@@ -261,6 +292,8 @@ task automatic test_ordering();
   zha_request ordered;
   zha_request other;
   zha_request behind;
+  zha_request passing;
+  zha_request later_write;
   zha_request request;
   bit [31:0] data;
   longint start;
@@ -268,14 +301,16 @@ task automatic test_ordering();
   longint pulse_cycles[$];
   longint issue_cycles[$];
 
-  // Die 3 gets no posted-write credits yet
+  // Dies 3 and 4 get no posted-write credits yet
   set_credits(4, 4, 8);
   initial_credits[3][CREDIT_PW] = 0;
+  initial_credits[4][CREDIT_PW] = 0;
   latency_min = 2;
   latency_max = 20;
   bring_up(12);
 
-  // A posted write to die 3 is stuck; an ordered write to die 5 behind it must wait
+  // A posted write to die 3 is stuck, so the ordered write to die 5 behind it waits. The read of its stream
+  // waits in the read walker, and the read of stream 6 queued behind that read waits with it.
   posted = request_at(OP_POSTED, 4, page_for_die(0, 4, 3), 7, 2);
   send_request(posted);
   wait_cycles(40);
@@ -289,8 +324,10 @@ task automatic test_ordering();
   wait_cycles(300);
   if (ordered.accept_cycle < 0 || behind.accept_cycle < 0 || other.accept_cycle < 0)
     report_error("requests behind the ordered write were not accepted");
-  if (model.expected[6].size() != 0)
-    report_error("a read on stream 6 waited for an ordered write on stream 5");
+  if (ordered.first_issue_cycle >= 0 || behind.first_issue_cycle >= 0)
+    report_error("the ordered write or the read of its stream went before the posted write completed");
+  if (other.first_issue_cycle >= 0)
+    report_error("a read of stream 6 passed a waiting read of stream 5 in the read walker");
   if (model.expected[5].size() != 2)
     report_error($sformatf("stream 5 has %0d responses outstanding, expected 2", model.expected[5].size()));
   reg_check(REG_STATUS, 32'h1, 32'h3);
@@ -301,6 +338,37 @@ task automatic test_ordering();
   wait_quiet();
   if (behind.accept_cycle >= 0 && model_issue_order(ordered, behind) == 0)
     report_error("the read behind an ordered write left first");
+  check_idle_status();
+
+  // The same with die 4 stuck, but a read of stream 6 goes ahead of the read of stream 5. It passes the
+  // ordered write, while the read of stream 7 behind the waiting read and a posted write of stream 8 wait.
+  posted = request_at(OP_POSTED, 4, page_for_die(0, 4, 4), 0, 1);
+  send_request(posted);
+  wait_cycles(40);
+  ordered = request_at(OP_WRITE, 5, page_for_die(0, 5, 5), 0, 1);
+  ordered.ordered = 1;
+  send_request(ordered);
+  passing = request_at(OP_READ, 6, page_for_die(0, 6, 5), 0, 4);
+  send_request(passing);
+  behind = request_at(OP_READ, 5, page_for_die(0, 5, 6), 0, 2);
+  send_request(behind);
+  other = request_at(OP_READ, 7, page_for_die(0, 7, 1), 0, 1);
+  send_request(other);
+  later_write = request_at(OP_POSTED, 8, page_for_die(0, 8, 2), 0, 1);
+  send_request(later_write);
+  wait_cycles(300);
+  if (model.expected[6].size() != 0)
+    report_error("a read of stream 6 with no read of stream 5 ahead of it waited for an ordered write on stream 5");
+  if (ordered.first_issue_cycle >= 0 || behind.first_issue_cycle >= 0)
+    report_error("the ordered write or the read of its stream went before the posted write completed");
+  if (other.first_issue_cycle >= 0)
+    report_error("a read of stream 7 passed a waiting read of stream 5 in the read walker");
+  if (later_write.first_issue_cycle >= 0)
+    report_error("a posted write of stream 8 passed an earlier ordered write");
+  credits_to_send[4][CREDIT_PW] = 2;
+  wait_quiet();
+  if (model_issue_order(ordered, behind) == 0 || model_issue_order(ordered, later_write) == 0)
+    report_error("a request behind the ordered write left before it");
   check_idle_status();
 
   // Ordered posted writes behind posted writes to several dies, with other streams moving
@@ -365,13 +433,20 @@ task automatic test_ordering();
     if (adp_req_valid && adp_req_die == 3'd2)
       issue_cycles.push_back(cycle);
   end
+  // The first pulse lets a line be picked in the next cycle and reach adp_req two cycles later. A line on
+  // adp_req in cycle m was picked in cycle m-2, when its credit was taken.
+  if (pulse_cycles.size() == 0 || issue_cycles.size() == 0)
+    report_error("die 2: no credit pulse or no line seen");
+  else if (issue_cycles[0] != pulse_cycles[0] + 3)
+    report_error($sformatf("die 2: first credit pulse in cycle %0d, first line on adp_req in cycle %0d, expected %0d",
+                           pulse_cycles[0], issue_cycles[0], pulse_cycles[0] + 3));
   coincident = 0;
   foreach (pulse_cycles[i])
     foreach (issue_cycles[j])
       if (issue_cycles[j] == pulse_cycles[i] + 2)
         coincident++;
-  $display("die 2: %0d of %0d credit pulses in a cycle in which a credit was taken", coincident,
-           pulse_cycles.size());
+  $display("die 2: %0d of %0d credit pulses in a cycle in which a credit was taken, %0d lines", coincident,
+           pulse_cycles.size(), issue_cycles.size());
   if (coincident == 0)
     report_error("no credit pulse arrived in a cycle in which a credit was taken");
   request = request_at(OP_POSTED, 3, window_page(9, 3), 0, 12);
@@ -432,6 +507,296 @@ task automatic check_pair(zha_item item, int allowance);
   else if (item.out_cycle[line.completing_beat] > line.return_cycle + 7 + allowance)
     report_error($sformatf("completing beat of %s returned in cycle %0d left in cycle %0d", line.describe(),
                            line.return_cycle, item.out_cycle[line.completing_beat]));
+endtask
+
+// A read line that completed a head with no conflict leaves in the cycles of the latency table
+task automatic check_stated_cycles(zha_item item);
+  zha_line line;
+  longint first;
+  line = item.line;
+  first = line.return_cycle + (line.completing_beat == 1 ? 6 : 7);
+  if (item.beats_out != 2 || item.out_cycle[0] != first || item.out_cycle[1] != first + 1)
+    report_error($sformatf("%s completed by beat %0d in cycle %0d left in cycles %0d and %0d, expected %0d and %0d",
+                           line.describe(), line.completing_beat, line.return_cycle, item.out_cycle[0],
+                           item.out_cycle[1], first, first + 1));
+endtask
+
+// Just after a falling edge, once the agents have driven this cycle's inputs; a beat forced now goes out on
+// adp_rsp in the next cycle
+task automatic settle();
+  @(negedge clk);
+  #0.2;
+endtask
+
+task automatic send_and_issue(zha_request request, output zha_item items[$]);
+  send_request(request);
+  while (request.accept_cycle < 0)
+    @(posedge clk);
+  items_of(request, items);
+  if (request.opcode == OP_READ && request.lines > 0)
+    wait_issued(items);
+endtask
+
+task automatic force_gap(int cycles);
+  repeat (cycles) forced_beats.push_back(null);
+endtask
+
+task automatic wait_forced_out();
+  while (forced_beats.size() != 0)
+    @(posedge clk);
+endtask
+
+// Directed cases for the findings of the ordering models, one task each. Every case starts and ends with the
+// block idle, with beats held and sent only as the case forces them.
+task automatic model_findings();
+  latency_min = 1;
+  latency_max = 3;
+  credit_delay_max = 0;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  data_gap_pct = 0;
+  data_lead = 0;
+  finding_same_cycle_write();
+  finding_head_bits();
+  finding_split_at_start();
+  finding_staged_other_beat();
+  finding_short_lines();
+  finding_held_tracker_entry();
+  hold_beats = 0;
+  hold_completions = 0;
+endtask
+
+// Finding 2: beats of one line in consecutive cycles, either order, make a fresh head
+task automatic finding_same_cycle_write();
+  zha_item lines[$];
+  for (int order = 0; order < 2; order++) begin
+    hold_beats = 1;
+    send_and_issue(request_at(OP_READ, 3, window_page(0, 3), order, 1), lines);
+    wait_cycles(8);
+    settle();
+    force_beat(lines[0].line, order);
+    force_beat(lines[0].line, !order);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(lines[0]);
+  end
+endtask
+
+// Finding 4: the last beat of the second line is written in the cycle in which the first line starts, so the
+// second line is ready as the new head and starts right after the first
+task automatic finding_head_bits();
+  zha_item lines[$];
+  hold_beats = 1;
+  send_and_issue(request_at(OP_READ, 4, window_page(0, 4), 0, 2), lines);
+  force_beat(lines[0].line, 1);
+  force_beat(lines[1].line, 0);
+  force_gap(8);
+  wait_forced_out();
+  settle();
+  force_beat(lines[0].line, 0);
+  force_beat(lines[1].line, 1);
+  wait_forced_out();
+  hold_beats = 0;
+  wait_quiet();
+  check_stated_cycles(lines[0]);
+  if (lines[1].out_cycle[0] != lines[0].out_cycle[1] + 1)
+    report_error($sformatf("second line of stream 4 left in cycle %0d, the first line's last beat in %0d",
+                           lines[1].out_cycle[0], lines[0].out_cycle[1]));
+endtask
+
+// Finding 5: with two lines outstanding and the first ready, a third line is split in the cycle in which the
+// first starts. The offset between the third request and the start is swept, and a stream that stops fails
+// on the drain time-out.
+task automatic finding_split_at_start();
+  zha_item lines[$];
+  zha_item second[$];
+  zha_item third[$];
+  zha_request request;
+  for (int offset = 0; offset < 6; offset++) begin
+    hold_beats = 1;
+    send_and_issue(request_at(OP_READ, 5, window_page(0, 5), 0, 1), lines);
+    send_and_issue(request_at(OP_READ, 5, window_page(0, 5), 1, 1), second);
+    force_beat(lines[0].line, 0);
+    force_gap(6);
+    wait_forced_out();
+    request = request_at(OP_READ, 5, window_page(0, 5), 2, 1);
+    send_request(request);
+    while (request.accept_cycle < 0)
+      settle();
+    force_gap(offset);
+    force_beat(lines[0].line, 1);
+    items_of(request, third);
+    wait_issued(third);
+    force_beat(second[0].line, 0);
+    force_beat(second[0].line, 1);
+    force_beat(third[0].line, 1);
+    force_beat(third[0].line, 0);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+  end
+endtask
+
+// Finding 6: line A of a stream starts, and the next line B has beat 1 staged behind A's second beat. B is
+// ready only after its staged beat is written, and another stream's head completes on B's beat-1 bank at that
+// time. A, B and the other head share a slot parity, found among lines of four streams allocated in turn.
+task automatic finding_staged_other_beat();
+  zha_item lines[4][$];
+  zha_item items[$];
+  zha_item first;
+  zha_item next;
+  zha_item head;
+  int stream_a;
+  int stream_b;
+  int index_a;
+  int index_b;
+  hold_beats = 1;
+  for (int round = 0; round < 6; round++)
+    for (int s = 0; s < 4; s++) begin
+      send_and_issue(request_at(OP_READ, 8 + s, window_page(0, 8 + s), round, 1), items);
+      lines[s].push_back(items[0]);
+    end
+  stream_a = -1;
+  for (int a = 0; a < 4 && stream_a < 0; a++)
+    for (int i = 0; i + 1 < 6 && stream_a < 0; i++)
+      if (lines[a][i].line.id[0] == lines[a][i + 1].line.id[0])
+        for (int b = 0; b < 4 && stream_a < 0; b++)
+          for (int j = 0; j < 6 && stream_a < 0; j++)
+            if (b != a && lines[b][j].line.id[0] == lines[a][i].line.id[0]) begin
+              stream_a = a;
+              index_a = i;
+              stream_b = b;
+              index_b = j;
+            end
+  if (stream_a < 0) begin
+    report_error("bench: no two lines of one stream and a third head of one slot parity");
+    hold_beats = 0;
+    wait_quiet();
+    return;
+  end
+
+  // Drain what is ahead of the three lines
+  for (int i = 0; i < index_a; i++) begin
+    force_beat(lines[stream_a][i].line, 0);
+    force_beat(lines[stream_a][i].line, 1);
+  end
+  for (int j = 0; j < index_b; j++) begin
+    force_beat(lines[stream_b][j].line, 0);
+    force_beat(lines[stream_b][j].line, 1);
+  end
+  first = lines[stream_a][index_a];
+  next = lines[stream_a][index_a + 1];
+  head = lines[stream_b][index_b];
+  force_beat(first.line, 0);
+  force_beat(head.line, 0);
+  force_gap(12);
+  wait_forced_out();
+
+  // A's beat 1 in cycle k-2 starts A in cycle k; B's beat 1 in k-1, B's beat 0 in k, the head's beat 1 in k+2
+  settle();
+  force_beat(first.line, 1);
+  force_beat(next.line, 1);
+  force_beat(next.line, 0);
+  force_gap(1);
+  force_beat(head.line, 1);
+  wait_forced_out();
+  hold_beats = 0;
+  wait_quiet();
+  check_stated_cycles(first);
+
+  // A starts in cycle k. An ordinary start of B in k+3 would read B's beat 1 in k+4, the bank that the head's
+  // beat in the east register writes then, so B starts in k+4 at the earliest.
+  if (next.out_cycle[0] - 4 < first.out_cycle[0] - 4 + 4)
+    report_error($sformatf("%s started in cycle %0d, when its second read takes the bank of the beat of %s %s",
+                           next.line.describe(), next.out_cycle[0] - 4, head.line.describe(),
+                           "in the east register"));
+  $display("finding 6: slots %0d %0d %0d; B completed in cycle %0d and left in %0d, %s %0d and left in %0d",
+           first.line.id, next.line.id, head.line.id, next.line.return_cycle, next.out_cycle[next.line.completing_beat],
+           "other head completed in", head.line.return_cycle, head.out_cycle[head.line.completing_beat]);
+endtask
+
+// Finding 7: two completed non-posted writes drain in one cycle each, and the read line behind them, whose
+// beats are in, waits at most two cycles for its tracker entry
+task automatic finding_short_lines();
+  zha_item first[$];
+  zha_item writes[2][$];
+  zha_item read[$];
+  zha_item items[$];
+  hold_beats = 1;
+  send_and_issue(request_at(OP_READ, 6, window_page(0, 6), 0, 1), first);
+  for (int w = 0; w < 2; w++) begin
+    send_and_issue(request_at(OP_WRITE, 6, window_page(0, 6), 8 + w, 1), items);
+    writes[w] = items;
+  end
+  send_and_issue(request_at(OP_READ, 6, window_page(0, 6), 12, 1), read);
+  force_beat(first[0].line, 0);
+  force_beat(read[0].line, 0);
+  force_beat(read[0].line, 1);
+  wait_forced_out();
+  while (writes[0][0].ready_cycle < 0 || writes[1][0].ready_cycle < 0)
+    @(posedge clk);
+  wait_cycles(8);
+  settle();
+  force_beat(first[0].line, 1);
+  wait_forced_out();
+  hold_beats = 0;
+  wait_quiet();
+  check_stated_cycles(first[0]);
+  if (read[0].out_cycle[0] > writes[1][0].out_cycle[0] + 3)
+    report_error($sformatf("read line left in cycle %0d after write completions in cycles %0d and %0d",
+                           read[0].out_cycle[0], writes[0][0].out_cycle[0], writes[1][0].out_cycle[0]));
+  $display("finding 7: first line out in %0d, completions in %0d and %0d, read line in %0d", first[0].out_cycle[1],
+           writes[0][0].out_cycle[0], writes[1][0].out_cycle[0], read[0].out_cycle[0]);
+endtask
+
+// Finding 8: forwarding of a held tracker entry. Behind a read line L0, the stream gets an unmapped non-posted
+// write W, which is complete at allocation and drains in one cycle, an unmapped read line U and a two-line
+// read R, split back to back. L0's completing beat is swept so that in one attempt W starts in the cycle in
+// which R's second line is allocated. W's start reads the tracker entry of R's first line, so the write of
+// R's second line waits in the holding register when both lines have one parity, and U's start in the next
+// cycle reads that held entry. Only R's slots are seen on adp_req, so the parity is counted for R alone.
+task automatic finding_held_tracker_entry();
+  zha_item base[$];
+  zha_item reads[$];
+  zha_request write;
+  zha_request unmapped;
+  zha_request request;
+  int matched;
+  matched = 0;
+  for (int offset = 0; offset < 16; offset++) begin
+    hold_beats = 1;
+    send_and_issue(request_at(OP_READ, 7, window_page(0, 7), offset, 1), base);
+    force_beat(base[0].line, 0);
+    force_gap(6);
+    wait_forced_out();
+    write = request_at(OP_WRITE, 7, window_page(4, 7), 0, 1);
+    unmapped = request_at(OP_READ, 7, window_page(5, 7), 0, 1);
+    request = request_at(OP_READ, 7, window_page(0, 7), 32, 2);
+    send_request(write);
+    send_request(unmapped);
+    send_request(request);
+    while (write.accept_cycle < 0)
+      settle();
+    force_gap(offset % 8);
+    force_beat(base[0].line, 1);
+    while (request.accept_cycle < 0)
+      @(posedge clk);
+    items_of(request, reads);
+    wait_issued(reads);
+    if (reads[0].line.id[0] == reads[1].line.id[0])
+      matched++;
+    force_beat(reads[0].line, 0);
+    force_beat(reads[0].line, 1);
+    force_beat(reads[1].line, 1);
+    force_beat(reads[1].line, 0);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+  end
+  $display("finding 8: %0d of 16 attempts with both lines of R in one slot parity", matched);
+  if (matched < 4)
+    report_error($sformatf("bench: only %0d attempts reached the held tracker entry case", matched));
 endtask
 
 task automatic test_latency();
@@ -510,7 +875,13 @@ task automatic test_latency();
     wait_quiet();
     check_pair(lines[0], 0);
     check_pair(other[0], 2);
+
+    // The earlier head leaves in its stated cycles: with beat 0 completing (finding 1 of the ordering models),
+    // the later head's rule for its own cycle 2 must not hold it back
+    check_stated_cycles(lines[0]);
   end
+
+  model_findings();
 
   // Fairness: a ready head waits while two streams complete fresh heads every other cycle
   hold_beats = 1;
@@ -620,7 +991,7 @@ endtask
 task automatic start_access_and_reset(int which, int delay_cycles, bit write, output bit [31:0] rdata,
                                       output bit err, output bit aborted);
   fork
-    csr.access(write, write ? 12'h100 + 12'(12 * 32) : REG_ID, 32'h1234_5678, rdata, err, aborted);
+    csr.access(write, write ? region_address(4, 0) : REG_ID, 32'h1234_5678, rdata, err, aborted);
     begin
       repeat (delay_cycles) @(negedge csr_clk);
       case (which)
@@ -642,7 +1013,7 @@ task automatic access_after_reset(bit main_alone);
     @(posedge csr_clk);
   @(negedge csr_clk);
   csr.access(0, REG_ID, 0, rdata, err, aborted);
-  if (aborted || (!err && rdata != ID_VALUE) || (err && !main_alone))
+  if (aborted || (!err && rdata != id_value()) || (err && !main_alone))
     report_error($sformatf("first access after reset: data %08h err %b aborted %b", rdata, err, aborted));
 endtask
 
@@ -689,11 +1060,11 @@ task automatic test_reset();
     random_traffic(150, 0, 15, 50, 25, unmapped_pct, 8);
     for (int offset = 0; offset < 10; offset++) begin
       start_access_and_reset(0, offset, offset % 2, rdata, err, aborted);
-      if (!aborted && !(offset % 2) && (err || rdata != ID_VALUE))
+      if (!aborted && !(offset % 2) && (err || rdata != id_value()))
         report_error($sformatf("read cut by csr_rst_n at %0d: data %08h err %b", offset, rdata, err));
       access_after_reset(0);
-      reg_read(12'h100 + 12'(12 * 32), rdata);
-      model.base_low[12] = rdata;
+      reg_read(region_address(4, 0), rdata);
+      model.base_low[4] = rdata;
     end
   join
   wait_quiet();
@@ -706,7 +1077,7 @@ task automatic test_reset();
   for (int offset = 0; offset < 10; offset++) begin
     send_request(random_request(random_range(0, 15), 50, 25, 0));
     start_access_and_reset(1, offset, 0, rdata, err, aborted);
-    if (aborted || (!err && rdata != ID_VALUE))
+    if (aborted || (!err && rdata != id_value()))
       report_error($sformatf("read cut by rst_n at %0d: data %08h err %b aborted %b", offset, rdata, err,
                              aborted));
     fabric_reset();
@@ -717,7 +1088,7 @@ task automatic test_reset();
   for (int offset = 0; offset < 10; offset++) begin
     send_request(random_request(random_range(0, 15), 50, 25, 0));
     start_access_and_reset(2, offset, offset % 2, rdata, err, aborted);
-    if (!aborted && !(offset % 2) && !err && rdata != ID_VALUE)
+    if (!aborted && !(offset % 2) && !err && rdata != id_value())
       report_error($sformatf("read cut by both resets at %0d: data %08h", offset, rdata));
     fabric_reset();
     access_after_reset(1);
