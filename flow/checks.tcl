@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 4_gpl
+load_stage 4_place
 set_parasitics
 set block [ord::get_db_block]
 set failures {}
@@ -38,6 +38,11 @@ foreach line [split $setup_log \n] {
   }
 }
 
+# Legal placement of the standard cells
+if { [catch { check_placement -verbose } message] } {
+  fail "placement: $message"
+}
+
 # Macros: placed, inside the core, on the sites and clear of each other
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -67,7 +72,7 @@ foreach inst $macros {
   }
 }
 
-# Supplies: every supply pin on its rail, and both rails joined to their pins
+# Supply pins, each on its rail
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -87,12 +92,14 @@ if { $loose > 10 } {
   fail "supply pins off their rail: $loose in all"
 }
 
-# The grid's own connectivity is checked as at the floorplan, because cells
-# are not on their rows before legalisation. Each macro must show M4 to M5
-# cuts on both rails instead.
+# Supplies: the grid of each rail, and M4 to M5 cuts on every macro
+# The grid is checked as at the floorplan, since the full check takes over a
+# minute a rail. Cells reach it through their rows, and the loop above holds
+# every supply pin to its net.
+file mkdir $build/reports/4_place
 foreach net {VDD VSS} {
   utl::teeStringBegin
-  set status [catch { check_power_grid -net $net -floorplanning -error_file $build/reports/4_gpl/grid_$net.rpt } message]
+  set status [catch { check_power_grid -net $net -floorplanning -error_file $build/reports/4_place/grid_$net.rpt } message]
   set grid_log [utl::teeStringEnd]
   if { $status } {
     fail "power grid $net: $message"

@@ -48,6 +48,18 @@ proc read_timing { } {
   }
 }
 
+# Inputs that the constraints hold by case analysis, with their values
+proc held_inputs { } {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if { $value in {0 1} } {
+      dict set held [get_full_name $port] $value
+    }
+  }
+  return $held
+}
+
 proc load_stage { name } {
   global build
   read_timing

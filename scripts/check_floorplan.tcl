@@ -1,5 +1,5 @@
 # Holds a placed database and the flow settings to the floorplan and scan targets.
-# Usage: CHECK_DB=build/flow/4_gpl.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# Usage: CHECK_DB=build/flow/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures 0
