@@ -154,3 +154,52 @@ workaround.
        region unmapped. An eight-entry table per region is computed when the
        region is written.
      - bench run ``map``
+
+Faults found later
+------------------
+
+Found by the testbench and by the ordering models after the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The read walker is in order, so a read of an ordered write's stream,
+       waiting under the walker rule, also holds reads of other streams
+       queued behind it.
+     - moderate
+     - None in the design: passing a blocked request would need a reorder
+       queue in the walker. The specification states the outcome.
+     - bench runs ``ordering``
+   * - L2
+     - The read and write walkers took turns on a shared die queue, and each
+       lost write-walker cycle costs a ``fab_wdat`` beat for good:
+       request_cycles_per_line 2.153.
+     - moderate
+     - The write walker goes first on a shared die queue (2.020). The goal of
+       2.0 is still missed; see signoff/pending.
+     - bench run ``workload``
+   * - L3
+     - When a line's other beat leaves staging in the compare cycle, its
+       completing beat is not taken as fresh and leaves one cycle past the
+       bound.
+     - moderate
+     - Open. A fix that counts the staging write in the compare passes the
+       bench but lengthened the drain's start path in every variant tried.
+     - bench run ``random`` seed 3 (open)
+   * - L4
+     - An ordinary start can take the bank that the beat in the east register
+       will write in the start's second read cycle, so a later head misses its
+       bound (pipeline model finding 6). The drain decides a start one cycle
+       before its macro read, when that beat is still on the ``adp_rsp`` pins.
+     - moderate
+     - Open. Either the adapter link passes the beat on the pins to the drain,
+       on its deepest path, or the specification drops the rule and counts
+       the case as a conflict, with the model and testbench following.
+     - bench runs ``latency`` (open)

@@ -321,6 +321,16 @@ utilisation the core is (10,300 + 12,684) / 0.52 = 44,200 um2, about 258 by
 172 um. The measured synthesis area replaces the estimate, and the outline is
 fixed at RTL freeze.
 
+The RTL is larger than the plan's estimate. Synthesis gives about 115,000
+cells, about 12,000 of them buffers, with 26,800 flops against the plan's
+20,000. The reorder buffer alone holds about 9,400 flops (staging, the slot
+map, per-stream heads and the macros' data registers) and the egress about
+9,300, and the mapping without ABC's area script gives about three logic cells
+per flop. NUM_REGIONS is therefore set to 12, the lowest accepted value, which
+brings the count nearest 50,000 without removing function. The placed
+standard-cell area is about 18,500 um2, so the 52% outline grows to about
+305 by 203 um (placement run 05).
+
 ==================  ===========================================================
 Region              Contents
 ==================  ===========================================================

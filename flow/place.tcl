@@ -65,7 +65,6 @@ write_def $build/4_place.def
 set block [ord::get_db_block]
 set cells 0
 set area 0.0
-set vt_area {}
 set vt_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -93,7 +92,7 @@ foreach vt [setting ASAP7_USE_VT] {
 foreach macro [setting MACRO_MASTERS] {
   lappend lefs $platform/lef/$macro.lef
 }
-set density [exec $::env(PYTHON_EXE) [file dirname [info script]]/pictures.py $build/4_place.def $report --lef {*}$lefs]
+set density [exec $::env(PYTHON_EXE) [file dirname [info script]]/pictures.py $build/4_place.def $report --lef {*}$lefs 2>@ stderr]
 puts $density
 set summary [open $report/area.txt a]
 puts $summary $density

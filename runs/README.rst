@@ -9,4 +9,8 @@ Hold, overflow and DRC are not measured before routing.
 Run        Commit      Stage reached    WNS (ps)   TNS (ns)    Hold  Overflow  DRC  Area (um2)   Record
 =========  ==========  ===============  =========  ==========  ====  ========  ===  ===========  =========================
 place-01   deb6150+    global place     -176       -124.6      --    --        --   31,660       place-01.rst
+place-02   3600799+    placement        -67.4      -0.379      --    --        --   31,751       place-05.rst
+place-04   ee1ff7e+    placement        -40.5      -24.0       --    --        --   --           place-05.rst
+place-05   b332b94+    placement        +3.5       0           --    --        --   31,440       place-05.rst
+place-06   2283157     placement        +2.6       0           --    --        --   31,366       place-06.rst
 =========  ==========  ===============  =========  ==========  ====  ========  ===  ===========  =========================
