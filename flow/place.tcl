@@ -42,8 +42,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 
 # Legalisation, and repair of what it costs
+# The last legalisation took up to 29 ps from a repaired path, so the second
+# pass repairs to a 30 ps margin.
 detailed_placement
-repair_timing -setup -skip_last_gasp -repair_tns 0
+repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 30
 detailed_placement
 unset_case_analysis [get_ports scan_en]
 optimize_mirroring

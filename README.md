@@ -68,7 +68,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/zander_ha.toml --only lock,design,bench,goals,mutants`,
 the four-state reset check (`make xcheck`), and the flow from synthesis
 through placement with its checks and `signoff run --early` on the placed
-database (`make ci-flow`). Other targets:
+database (`make ci-flow`). From an empty build folder it took 22 minutes on 8
+threads (commit 6fc6590). Other targets:
 
 | target | what it does |
 |---|---|
