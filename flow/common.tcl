@@ -1,4 +1,4 @@
-# Libraries, database and shared queries of the Tcl stages
+# Libraries, database and common queries of the Tcl stages
 
 set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7

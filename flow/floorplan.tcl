@@ -66,7 +66,7 @@ suppress_message PPL 70
 
 # Macro rows
 # Each pair is a mirrored macro (pins east) and an upright one (pins west)
-# around a shared channel. Both rows end at the east strip. The north row
+# around the channel between them. Both rows end at the east strip. The north row
 # holds banks 0 and 1 with the order queue at its east end, the south row the
 # tracker at its west end followed by banks 2 and 3.
 #
