@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place place flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route route final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -22,7 +22,14 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/3_scan.odb
 global-place: $(BUILD)/4_gpl.odb
+stitch: $(BUILD)/4_stitch.odb
 place: $(BUILD)/4_place.odb
+tree: $(BUILD)/5_1_tree.odb
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 CONSTRAINTS      = $(sort $(SDC_FILES) $(wildcard $(addsuffix *.sdc,$(dir $(SDC_FILES)))))
 STAGE_SCRIPTS    = flow/common.tcl flow/config.mk
@@ -31,7 +38,13 @@ INPUTS_floorplan = flow/floorplan.tcl $(STAGE_SCRIPTS) $(BUILD)/1_synth.v $(BUIL
 INPUTS_pdn       = flow/pdn.tcl $(STAGE_SCRIPTS) $(BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/scan.tcl $(STAGE_SCRIPTS) $(BUILD)/3_pdn.odb
 INPUTS_gpl       = flow/global_place.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/3_scan.odb
-INPUTS_place     = flow/place.tcl flow/timing.tcl flow/pictures.py $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_gpl.odb
+INPUTS_stitch    = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/4_gpl.odb
+INPUTS_place     = flow/place.tcl flow/timing.tcl flow/pictures.py $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_stitch.odb
+INPUTS_tree      = flow/cts.tcl flow/gate_clones.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_place.odb
+INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
+INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
+INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
+INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_route.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
 .DELETE_ON_ERROR:
@@ -88,6 +101,9 @@ $(BUILD)/4_gpl.odb: $(BUILD)/digest/gpl
 	$(call run_stage,global_place)
 	@cat $(BUILD)/reports/4_gpl/summary.txt
 
+$(BUILD)/4_stitch.odb: $(BUILD)/digest/stitch
+	$(call run_stage,scan_stitch)
+
 # The placed timing is reported twice, under the flow constraints that repair
 # works to and under the functional mode that sign-off judges.
 MODE_SDC ?= constraints/func.sdc
@@ -103,6 +119,38 @@ $(BUILD)/4_place.odb: $(BUILD)/digest/place
 	$(call run_timing,func,$(MODE_SDC))
 	@cat $(PLACE_REPORT)/area.txt $(PLACE_REPORT)/timing_flow.txt $(PLACE_REPORT)/timing_func.txt > $(PLACE_REPORT)/summary.txt
 	@for part in area timing_flow timing_func; do sed -n '1,/^$$/p' $(PLACE_REPORT)/$$part.txt; done
+
+# Clock tree, routing and the final database
+
+$(BUILD)/5_1_tree.odb: $(BUILD)/digest/tree
+	$(call run_stage,cts)
+
+$(BUILD)/5_cts.odb: $(BUILD)/digest/cts
+	$(call run_stage,cts_repair)
+
+$(BUILD)/5_grt.odb: $(BUILD)/digest/grt
+	$(call run_stage,global_route)
+
+$(BUILD)/5_route.odb: $(BUILD)/digest/route
+	$(call run_stage,detail_route)
+
+$(BUILD)/6_final.odb: $(BUILD)/digest/final
+	$(call run_stage,final)
+
+# GDS from the final DEF and the kit's cell layouts, cells kept as instances.
+# The fakeram macros have no layout in the kit, so they stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+VT_TAGS      = $(patsubst %VT,%,$(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk))
+MACRO_LEFS   = $(foreach m,$(shell sed -n 's/^MACRO_MASTERS *= *//p' flow/config.mk),$(PLATFORM_DIR)/lef/$(m).lef)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f 'gds %e s, %M kB' -o $(BUILD)/logs/gds.time \
+	  klayout -zz -rd design_name=zander_ha -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/logs/gds.log; exit 1; }
 
 # Checks on the placed design
 flow-checks: $(BUILD)/4_place.odb
@@ -123,3 +171,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include mk/verify.mk
+include mk/handoff.mk

@@ -371,9 +371,13 @@ The 7-cycle bound holds for the completing beat when ``fab_rsp_ready`` is high
 and the drain is free. The drain is not free (a conflict) when another line's
 beats are on ``fab_rsp`` in the bound's cycles, when another head completed in
 the previous cycle or the one before (the earlier completion goes first), when
-a bank's write staging is full, when the line's other beat is still in
-staging, or within three cycles after the same stream drained a write
-completion or an unmapped line. A ready head that lost four line starts
+a bank's write staging is full, when the completing beat itself goes to
+staging because the drain reads its bank in its write cycle, when the line's
+other beat is in staging in the cycle the completing beat reaches the east
+register (also when it is written out of staging in exactly that cycle), or
+within three cycles after the same stream drained a write completion or an
+unmapped line. These are the bank conflicts of the specification's latency
+rule. A ready head that lost four line starts
 in a row to newly completed heads takes the next start, which delays the new
 heads.
 

@@ -235,14 +235,20 @@ takes the next start ahead of fresh heads, so no stream waits without limit.
 The rules below settle how these steps meet in one cycle. The pipeline model
 (see `Ordering models`_) checks them.
 
-- A beat written into its macro in cycle n, from the bank write register or
-  from staging, counts as written for the compare in cycle n, unless a line
-  start reads that bank in the same cycle. Without this a line whose two
-  beats arrive in consecutive cycles, the usual case, is never fresh.
-- An ordinary start never takes the bank of such a write, nor the bank that
-  the beat in the east register will write in cycle 2. A fresh start ignores
-  both, because the earlier completion goes first, and a later completion
-  that loses its write to it becomes an ordinary ready head.
+- A beat written into its macro from the bank write register in cycle n
+  counts as written for the compare in cycle n, unless a line start reads
+  that bank in the same cycle. Without this a line whose two beats arrive in
+  consecutive cycles, the usual case, is never fresh. A beat written from
+  staging in cycle n counts from cycle n+1, because the staging decision is
+  made in cycle n and must stay off the compare path.
+- A line start does not wait for pending writes. A beat whose bank a start
+  reads in the beat's cycle 2 goes to staging, and a staged beat waits for a
+  cycle in which its bank is free. Only a beat that finds its bank's staging
+  full holds an ordinary start back, since that beat must be written in its
+  cycle 2. The start is decided one cycle before its first read, so its
+  second read can also take the bank of a beat that was still on the
+  ``adp_rsp`` pins when it was decided. A later completion that loses its
+  write to a start becomes an ordinary ready head.
 - A beat 0 fresh head blocks ordinary starts in its cycle 2 only. It never
   blocks an earlier fresh head, which starts in its own cycle.
 - The written bits of a new H0 include the writes of the cycle in which it
@@ -448,9 +454,10 @@ model follows the reorder and credit pipelines cycle by cycle with two
 streams, two dies and eight slots. It fixed the same-cycle rules listed under
 `Drain`_, and found the following, which this specification now states.
 
-- The conflicts that excuse the 7-cycle bound include a staged other beat of
-  the same line, a start deferred by the bank rule for a later completing
-  beat, and the tracker stall after a one-drain-cycle line.
+- The conflicts that excuse the 7-cycle bound include a completing beat sent
+  to staging by a start, an other beat of the same line that is in staging
+  or leaves it in the compare cycle, and the tracker stall after a
+  one-drain-cycle line.
 - An ordered write holds back later writes of every stream, because the write
   walker takes requests in order. It is not ordered against earlier
   non-posted writes.

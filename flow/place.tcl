@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 4_gpl
+load_stage 4_stitch
 set_parasitics
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc

@@ -305,6 +305,7 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
     write_bank: bank_t;
     override: boolean;
     write_now: boolean;
+    write_done: boolean;
     stage_write: array[bank_t] of boolean;
     written_now: array[slot_t] of array[beat_t] of boolean;
 
@@ -411,8 +412,9 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
           east_stream := s;
         end;
       end;
+      -- a staged beat written in this cycle counts only from the next one
       if east_stream < STREAMS then
-        east_other_now := written_now[east.slot][1 - east.beat];
+        east_other_now := write_now & bank_write.slot = east.slot & bank_write.beat = 1 - east.beat;
         east_completes := streams[east_stream].h0_loaded
           & (streams[east_stream].h0_written[1 - east.beat] | east_other_now);
       end;
@@ -423,13 +425,13 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
     ---------------------------------------------------------------- line start
     blocked := exists i: 0..1 do fresh[i].valid & fresh[i].wait = 1 end;
 
+    -- An ordinary start is picked a cycle ahead and never sees the east beat.
+    -- Its second read may displace that beat into staging.
     for s: stream_t do
       ready[s] := streams[s].count > 0 & streams[s].h0_loaded
         & streams[s].h0_written[0] & streams[s].h0_written[1];
       allowed[s] := (streams[s].count > 0 & slots[streams[s].h0].write)
-        | !(override & write_bank = bank_of(streams[s].h0, 0))
-        & !(east_completes & east_other_now & east_other_bank = bank_of(streams[s].h0, 0))
-        & !(east_completes & !displaced & east_bank = bank_of(streams[s].h0, 1));
+        | !(override & write_bank = bank_of(streams[s].h0, 0));
     end;
 
     fresh_now := 2;
@@ -499,7 +501,7 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
     if start_reads then
       start_bank := bank_of(start_slot, 0);
 
-      -- a fresh start may still displace the other beat or the east beat
+      -- any start may still displace the other beat or the east beat
       if east_completes & !streams[east_stream].h0_written[1 - east.beat] & start_bank = east_other_bank then
         east_completes := false;
       end;
@@ -509,6 +511,7 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
     end;
 
     ---------------------------------------------------------------- bank accesses
+    write_done := false;
     if half_read then
       x := half.slot;
       assert !isundefined(banks[half_bank][x / 2]) "second beat read before it was written";
@@ -539,7 +542,10 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
       else
         assert slots[x].state = USED "beat written into a slot not in use";
         assert !slots[x].written[b] "beat written twice";
+        assert !(half_read & half_bank = write_bank) & !(start_reads & start_bank = write_bank)
+          "bank read and written in one cycle";
         banks[write_bank][x / 2] := token(x, b);
+        write_done := true;
       end;
     end;
     for k: bank_t do
@@ -550,6 +556,8 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
           written_now[x][b] := false;
         else
           assert slots[x].state = USED "staged beat written into a slot not in use";
+          assert !(half_read & half_bank = k) & !(start_reads & start_bank = k) & !(write_done & write_bank = k)
+            "bank read and written in one cycle";
           banks[k][x / 2] := token(x, b);
           for j: 0..STAGING_DEPTH-1 do
             if j + 1 < staging[k].count then
@@ -610,7 +618,8 @@ ruleset split: 0..WRITE_SPLIT+STREAMS*DIES; arrival: 0..2*SLOTS; completion: 0..
           -- entry can still be on its way
           bounds[j].excused := recent_completion[1] | recent_completion[2]
             | (!streams[completing_stream].h0_loaded & streams[completing_stream].since_write > 0)
-            | (!slots[east.slot].written[1 - east.beat] & !written_now[east.slot][1 - east.beat]);
+            | (!slots[east.slot].written[1 - east.beat]
+               & !(write_done & bank_write.slot = east.slot & bank_write.beat = 1 - east.beat));
           completing_stream := STREAMS;
         end;
       end;

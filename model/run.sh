@@ -6,7 +6,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mkdir -p "$out"
 status=0
@@ -80,7 +80,8 @@ ordered-write-passes|messages.m|s/-> order_recorded & order_head = order_mark)/-
 no-walker-rule|messages.m|/& !blocked_by(write_queue\[0\], read_queue, read_count)/d|$messages|out of request order
 credits-kept-at-link-reset|messages.m|s/credits\[d\]\[c\] := 0;/credits[d][c] := capacity(c);/|$messages|credits are conserved
 head-bits-miss-same-cycle-write|pipeline.m|s/\(streams\[t\].h0_written\[\([01]\)\] := slots\[streams\[t\].h0\].written\[[01]\]\);/\1 \& !written_now[streams[t].h0][\2];/|$reorder|drain idles while a head line is in its macros
-no-same-cycle-write-in-compare|pipeline.m|s/east_other_now := written_now\[east.slot\]\[1 - east.beat\];/east_other_now := false;/|$reorder|completing beat missed its read cycle
+no-same-cycle-write-in-compare|pipeline.m|s/east_other_now := write_now \& bank_write.slot = east.slot \& bank_write.beat = 1 - east.beat;/east_other_now := false;/|$reorder|completing beat missed its read cycle
+write-ignores-start|pipeline.m|s/(start_reads \& start_bank = write_bank)) then$/(false)) then/|$reorder|bank read and written in one cycle
 beat-0-head-blocks-older-head|pipeline.m|s/^    if !half.valid then$/    if !half.valid \& !blocked then/|$reorder|completing beat missed its read cycle
 credit-return-lost-when-taken|pipeline.m|s/credits\[y\]\[READ\] := credits\[y\]\[READ\] - 1 + pulse_req\[y\];/credits[y][READ] := credits[y][READ] - 1;/|$credit|deadlock
 EOF

@@ -186,23 +186,49 @@ result [expr { [llength $misplaced] == 0 }] "pins" \
 # Each chain runs from scan_in[k] to scan_out[k] through scan flops, buffers
 # and inverters. While no scan input reaches a flop, the chains are not
 # stitched yet.
+# The next chain element on a net: a scan input, or the net that a buffer or
+# inverter on the way to one drives. Repair can hang functional buffers on a
+# flop's output too, so a buffer counts only if a scan input or a scan output
+# lies behind it.
+proc chain_hop { net depth } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      return [list [[[$iterm getInst] findITerm QN] getNet] 1]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      return [list $net 0]
+    }
+  }
+  if { $depth == 0 } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && [llength [chain_hop $output [expr { $depth - 1 }]]] > 0 } {
+        return [list $output 0]
+      }
+    }
+  }
+  return {}
+}
+
 proc trace_chain { net } {
   set length 0
   set guard 0
-  while { $net ne "NULL" && [incr guard] < 100000 } {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$iterm getMTerm] getName] eq "SI" } {
-        set next [[$inst findITerm QN] getNet]
-        incr length
-      } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] } {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if { $next eq "NULL" } {
+  while { [incr guard] < 100000 } {
+    set hop [chain_hop $net 8]
+    if { [llength $hop] == 0 } {
       break
     }
+    lassign $hop next flop
+    if { $next eq $net } {
+      break
+    }
+    incr length $flop
     set net $next
   }
   return [list $length $net]

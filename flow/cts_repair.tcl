@@ -1,0 +1,78 @@
+# Macro clock pins, and repair at the slow and fast corners with the tree built
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/macro_clock.tcl
+
+load_corners 5_1_tree
+set_parasitics
+set clock_layers {M5 M6}
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
+set_dont_use [setting FLOW_DONT_USE]
+
+# The constraints are read with the tree built, so that the port budgets
+# count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set report $build/reports/5_cts
+file mkdir $report
+
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL" } {
+    lappend macro_pins [$inst findITerm clk]
+  }
+}
+attach_macro_clocks $macro_pins $report/macro_clock.txt
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+
+utl::teeFileBegin $report/repair.txt
+puts "after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::teeFileEnd
+
+# Setup first, with scan_en held as in placement. Hold is then repaired with
+# scan_en free, so that the shift paths between neighbouring chain flops get
+# their hold buffers too.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp -repair_tns 0
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+utl::teeFileAppendBegin $report/repair.txt
+puts "after repair and detailed placement"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $build/5_cts.odb
+
+# Clock report of the placed tree
+utl::teeFileBegin $report/clock.txt
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_clock_skew -corner $corner
+  report_clock_latency -corner $corner
+}
+utl::teeFileEnd

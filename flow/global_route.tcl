@@ -1,0 +1,57 @@
+# Global routing, and repair with its parasitics
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corners 5_cts
+set_parasitics
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [setting FLOW_DONT_USE]
+
+set block [ord::get_db_block]
+set report $build/reports/5_grt
+file mkdir $report
+
+# Layers
+# The clock keeps the M5 and M6 that the tree was estimated on.
+set clock_layers {M5 M6}
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+utl::teeFileBegin $report/repair.txt
+puts "after global routing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::teeFileEnd
+
+# Repair
+# Slew and capacitance first, then setup with scan_en held as in placement,
+# then hold with it free. Each change is routed again incrementally.
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp -repair_tns 0
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+utl::teeFileAppendBegin $report/repair.txt
+puts "after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $build/5_grt.odb
