@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route route final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route route eco final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -28,6 +28,7 @@ tree: $(BUILD)/5_1_tree.odb
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -40,11 +41,12 @@ INPUTS_scan      = flow/scan.tcl $(STAGE_SCRIPTS) $(BUILD)/3_pdn.odb
 INPUTS_gpl       = flow/global_place.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/3_scan.odb
 INPUTS_stitch    = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/4_gpl.odb
 INPUTS_place     = flow/place.tcl flow/timing.tcl flow/pictures.py $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_stitch.odb
-INPUTS_tree      = flow/cts.tcl flow/gate_clones.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_place.odb
-INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
+INPUTS_tree      = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_place.odb
+INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
-INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_route.odb
+INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
+INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/6_eco.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
 .DELETE_ON_ERROR:
@@ -134,6 +136,9 @@ $(BUILD)/5_grt.odb: $(BUILD)/digest/grt
 $(BUILD)/5_route.odb: $(BUILD)/digest/route
 	$(call run_stage,detail_route)
 
+$(BUILD)/6_eco.odb: $(BUILD)/digest/eco
+	$(call run_stage,eco)
+
 $(BUILD)/6_final.odb: $(BUILD)/digest/final
 	$(call run_stage,final)
 
@@ -172,3 +177,17 @@ clean-flow:
 
 include mk/verify.mk
 include mk/handoff.mk
+include mk/targets.mk
+
+# Sign-off from a clean checkout: the flow to GDS, the command in both modes
+# at every corner, then the hand-off views and the project's own target
+# scripts. Every part runs, and the target fails where one failed.
+SIGNOFF_OUT ?= build/signoff
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory flow-times; \
+	exit $$status

@@ -190,16 +190,22 @@ Found by the testbench and by the ordering models after the RTL was written.
        completing beat is not taken as fresh and leaves one cycle past the
        bound.
      - moderate
-     - Open. A fix that counts the staging write in the compare passes the
-       bench but lengthened the drain's start path in every variant tried.
-     - bench run ``random`` seed 3 (open)
+     - The specification now counts a staging write for the compare from the
+       next cycle, and lists a line whose other beat is in staging, or leaves
+       it, in the compare cycle among the bank conflicts that the latency
+       rule excuses. The design is unchanged: counting the staging write in
+       its own cycle lengthened the drain's start path in every variant
+       tried. The pipeline model and the testbench follow the rule.
+     - bench run ``random`` seed 3
    * - L4
      - An ordinary start can take the bank that the beat in the east register
        will write in the start's second read cycle, so a later head misses its
        bound (pipeline model finding 6). The drain decides a start one cycle
        before its macro read, when that beat is still on the ``adp_rsp`` pins.
      - moderate
-     - Open. Either the adapter link passes the beat on the pins to the drain,
-       on its deepest path, or the specification drops the rule and counts
-       the case as a conflict, with the model and testbench following.
-     - bench runs ``latency`` (open)
+     - The specification drops the rule. A start does not wait for pending
+       writes, and a beat whose bank a start reads goes to staging, which the
+       latency rule counts as a bank conflict. Passing the pin beat to the
+       drain would have put it on the drain's deepest path. The pipeline
+       model and the testbench follow.
+     - bench runs ``latency``

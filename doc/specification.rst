@@ -294,6 +294,18 @@ Clocks, resets and test
 ``clk`` is one tree balanced over all flops and macro clock pins. ``csr_clk``
 clocks the register port and its side of the crossing.
 
+The tree builder runs from the southwest ``clk`` pin over every register and
+clock gate, with SLVT BUFx12 buffers under a BUFx24 root, leaf clusters of up
+to 30 sinks within 60 um, and clock wires estimated and routed on M5 and M6.
+The clock gates are SLVT ICGs. The macro clock pins are left off while the
+tree is built. Each macro then gets its own BUFx4 beside its clock pin, fed
+from the tree net whose latency puts the pin closest to 15 ps before the
+flops' mean at the slow corner, within the budget of 5 to 25 ps before it.
+The tree's root stands at the centre of its sinks, so every path first runs
+about 250 um from the pin to the centre. On the present 305 by 203 um die
+this gives the flops a mean latency of about 380 ps at the slow corner after
+placement, above the specification's 350 ps (see the run record cts-01).
+
 Each reset enters through its own ``zha_reset_sync`` (two flops) in its own
 domain, and each is also synchronised into the other domain for the crossing
 flops. All flops use synchronous reset or none. The crossing flops on each
@@ -313,7 +325,13 @@ and read data registers, staging entries) use clock gates.
 
 Scan. Every flop except the first stage of each synchroniser becomes a scan
 flop, in 16 chains on ``clk`` and one on ``csr_clk``, stitched by location
-after global placement. ``scan_en`` and ``scan_mode`` are held at 0 by case
+after global placement. The ``clk`` flops are cut into 16 strips of equal
+count from west to east, and each chain climbs the west half of its strip and
+returns down the east half, so it starts and ends next to the scan pins at
+the south edge. Once the tree is built, each chain takes the flops of one
+clock leaf together, in the order in which it first meets the leaf. Shift
+paths then mostly join flops of one leaf, which cut the hold misses after the
+tree from 6,800 endpoints to 1,500. ``scan_en`` and ``scan_mode`` are held at 0 by case
 analysis in ``func`` and at 1 in ``shift``, where both clocks run at 10 ns.
 
 Floorplan

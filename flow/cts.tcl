@@ -32,9 +32,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-source [file dirname [info script]]/gate_clones.tcl
-clone_clock_gates $block 30
-
 # Clock gates in SLVT, like the tree's buffers
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {

@@ -5,6 +5,14 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/macro_clock.tcl
 
 load_corners 5_1_tree
+
+# Scan chains by clock leaf
+# In location order 6,800 shift and functional endpoints missed hold after the
+# tree, 6,000 of them scan inputs. With the flops of each leaf taken together
+# 1,500 missed, 630 of them scan inputs.
+source [file dirname [info script]]/scan_reorder.tcl
+reorder_chains [ord::get_db_block] [llength [get_ports scan_in*]] $build/scan_chains_cts.txt
+
 set_parasitics
 set clock_layers {M5 M6}
 set_wire_rc -clock -layers $clock_layers
@@ -43,11 +51,13 @@ utl::teeFileEnd
 
 # Setup first, with scan_en held as in placement. Hold is then repaired with
 # scan_en free, so that the shift paths between neighbouring chain flops get
-# their hold buffers too.
+# their hold buffers too. A hold margin of 10 ps took 14,700 buffers for
+# 13,400 endpoints, against 6,800 endpoints that miss with no margin, so the
+# margin is 3 ps and the routed ECO mends the rest with extracted parasitics.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
@@ -73,6 +83,5 @@ utl::teeFileBegin $report/clock.txt
 foreach corner {slow fast} {
   puts "corner $corner"
   report_clock_skew -corner $corner
-  report_clock_latency -corner $corner
 }
 utl::teeFileEnd

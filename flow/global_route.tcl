@@ -39,7 +39,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
