@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route route eco final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -28,7 +28,7 @@ tree: $(BUILD)/5_1_tree.odb
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -45,8 +45,8 @@ INPUTS_tree      = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
-INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
-INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/6_eco.odb
+INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_route.odb
+INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/6_final.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
 .DELETE_ON_ERROR:
@@ -133,14 +133,22 @@ $(BUILD)/5_cts.odb: $(BUILD)/digest/cts
 $(BUILD)/5_grt.odb: $(BUILD)/digest/grt
 	$(call run_stage,global_route)
 
+# Congestion picture of the global route, for the run records
+congestion: $(BUILD)/5_grt.odb
+	env BUILD=$(BUILD) PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -threads $(THREADS) -no_splash flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/congestion.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/congestion.log
+
 $(BUILD)/5_route.odb: $(BUILD)/digest/route
 	$(call run_stage,detail_route)
 
-$(BUILD)/6_eco.odb: $(BUILD)/digest/eco
-	$(call run_stage,eco)
-
 $(BUILD)/6_final.odb: $(BUILD)/digest/final
 	$(call run_stage,final)
+
+# Timing ECO on the final database, run when sign-off leaves a few violations
+$(BUILD)/7_eco.odb: $(BUILD)/digest/eco
+	$(call run_stage,eco)
 
 # GDS from the final DEF and the kit's cell layouts, cells kept as instances.
 # The fakeram macros have no layout in the kit, so they stay empty cells.

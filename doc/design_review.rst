@@ -182,8 +182,18 @@ Found by the testbench and by the ordering models after the RTL was written.
        lost write-walker cycle costs a ``fab_wdat`` beat for good:
        request_cycles_per_line 2.153.
      - moderate
-     - The write walker goes first on a shared die queue (2.020). The goal of
-       2.0 is still missed; see signoff/pending.
+     - The write walker goes first on a shared die queue (2.020). Two
+       further attempts were measured and not applied. A write-first egress
+       pick gave 2.013 and changes the round-robin issue rule. Letting reads
+       go to one die at a time, with a stream's read waiting while its
+       previous line is queued at another die, an early slot for a
+       non-posted write's first line and the write walker first on slot
+       allocation gave 2.000, and 2.002 for a single stream, for 20 flops.
+       In one placed run of that RTL the slow corner missed by 77 ps from
+       the write walker's fire signal into the order queue and write table,
+       against +26 ps before, so it waits for a timing fix and a
+       specification change of the splitter's rules. The goal stays open in
+       signoff/pending.
      - bench run ``workload``
    * - L3
      - When a line's other beat leaves staging in the compare cycle, its

@@ -1,9 +1,10 @@
-# Timing ECO on the routed database
+# Timing ECO on the final database, for the last violations that sign-off
+# finds. It writes 7_eco.odb beside the final database.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners 5_route
+load_corners 6_final
 set_parasitics
 set ::clock_tree_built 1
 read_constraints
@@ -11,6 +12,9 @@ set_dont_use [setting FLOW_DONT_USE]
 set block [ord::get_db_block]
 set report $build/reports/6_eco
 file mkdir $report
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
 
 # Parasitics from the routed wires, with the platform's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -32,6 +36,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance, with the inputs that the constraints hold released:
+# repair_design leaves held nets alone, and the scan_mode and scan_en trees
+# had slews up to 1.1 ns after global routing.
+set held [held_inputs]
+dict for {port value} $held {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+dict for {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
@@ -58,11 +75,16 @@ global_connect
 global_route -end_incremental
 
 if { [llength $changed] > 0 } {
-  detailed_route -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER] \
+  detailed_route \
     -output_drc $report/drc.rpt -droute_end_iter 64 -verbose 1
 }
-set vt [vt_tag [lindex [setting ASAP7_USE_VT] 0]]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat $cell _ASAP7_75t_ $vt }]
+set fillers {}
+foreach vt [setting ASAP7_USE_VT] {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_[vt_tag $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -73,4 +95,5 @@ report_worst_slack -min
 report_tns
 utl::teeFileEnd
 
-write_db $build/6_eco.odb
+write_db $build/7_eco.odb
+write_def $build/7_eco.def

@@ -32,14 +32,16 @@ report_tns
 utl::teeFileEnd
 
 # Repair
-# Slew and capacitance first, then setup with scan_en held as in placement,
-# then hold with it free. Each change is routed again incrementally.
+# Slew and capacitance first, then setup with scan_en held as in placement.
+# Each change is routed again incrementally. Hold was repaired after the
+# tree and is repaired again by the ECO on the routed database: here it made
+# no progress in 12 minutes on 1,764 endpoints, each move waiting for the
+# router's incremental update.
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect

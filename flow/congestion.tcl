@@ -1,0 +1,17 @@
+# Routing congestion map of the globally routed design
+# The router's heat map is filled only in a session with the GUI, so the
+# Makefile runs this script with -gui on Qt's offscreen platform.
+
+source [file dirname [info script]]/common.tcl
+
+read_db $build/5_grt.odb
+set report $build/reports/5_grt
+file mkdir $report
+
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
+global_route -congestion_iterations 50
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::dump_heatmap Routing $report/congestion.csv
+puts [exec $::env(PYTHON_EXE) [file dirname [info script]]/heatmap.py $report/congestion.csv $report/congestion.png 2>@ stderr]
+exit
