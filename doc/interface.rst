@@ -451,7 +451,10 @@ ready, ``fab_req_ready``, ``fab_wdat_ready``, ``fab_rsp_valid``,
 ``adp_req_valid``, ``adp_wdat_valid`` and ``adp_ready`` are low. The fabric
 ready signals and ``adp_ready`` rise together, at most eight ``clk`` cycles
 after ``rst_n`` rises. Register accesses during the main reset end with
-``csr_err``.
+``csr_err``. The register port sees the end of the main reset through a
+synchroniser, so an access that starts within four ``csr_clk`` edges after
+``rst_n`` rises can still end with ``csr_err``. Software waits those four
+edges before the first access.
 
 ``csr_rst_n`` resets the register port: ``csr_ack`` is low during the reset and
 rises for no access started before it. Traffic and the region set-up are not

@@ -701,8 +701,12 @@ package zha_ref_pkg;
           report_error($sformatf("beats of %s left in cycles %0d and %0d", item.line.describe(), item.out_cycle[0],
                                  cycle));
       end
-      if (!item.write && item.status != 2'd1)
+      if (!item.write && item.status != 2'd1) begin
         history_drain[(cycle - 4) % HISTORY][{item.line.id[0], beat[0]}] = 1;
+        if (trace_bounds)
+          $display("%0d drain read slot %0d beat %0d bank %0d", cycle - 4, item.line.id, beat, {item.line.id[0],
+                                                                                            beat[0]});
+      end
       if (item.write)
         rate_response_lines += item.lines.size();
       else if (beat == 1)
@@ -768,12 +772,12 @@ package zha_ref_pkg;
 
     // Cycle in which a beat that arrived on adp_rsp in cycle arrival was written into its bank, from a replay
     // of the bank's staging; last + 1 when still staged. Two staged beats may be written in either order, so
-    // a staged beat counts as written only when its staging has emptied.
-    function longint bank_write_cycle(longint arrival, bit [1:0] bank, longint last);
+    // a staged beat counts as written only when its staging has emptied. Staged tells whether the beat was
+    // displaced by a drain read in its own write cycle.
+    function longint bank_write_cycle(longint arrival, bit [1:0] bank, longint last, output bit staged);
       int occupancy;
       bit arrived;
       bit read;
-      bit staged;
       occupancy = 0;
       staged = 0;
       for (longint c = arrival > 42 ? arrival - 40 : 2; c <= last; c++) begin
@@ -795,6 +799,42 @@ package zha_ref_pkg;
       return last + 1;
     endfunction
 
+    // Write cycles of a read line's two beats, from the replay
+    function longint completing_beat_written(zha_item item, output bit staged);
+      return bank_write_cycle(item.line.return_cycle, {item.line.id[0], item.line.completing_beat[0]},
+                              item.line.return_cycle + 2, staged);
+    endfunction
+
+    function longint other_beat_written(zha_item item, output bit staged);
+      return bank_write_cycle(item.line.other_beat_cycle, {item.line.id[0], ~item.line.completing_beat[0]},
+                              item.line.return_cycle + 2, staged);
+    endfunction
+
+    // Cycle in which the completing beat was written, replayed up to cycle last
+    function longint completing_write_cycle(zha_item item, longint last);
+      bit staged;
+      return bank_write_cycle(item.line.return_cycle, {item.line.id[0], item.line.completing_beat[0]}, last,
+                              staged);
+    endfunction
+
+    // The drain read the completing beat's bank in its write cycle, so the beat went to staging
+    function bit completing_beat_staged(zha_item item);
+      bit staged;
+      void'(completing_beat_written(item, staged));
+      return staged;
+    endfunction
+
+    // The other beat is in staging while the completing beat is in the east register (one cycle after it
+    // arrived). A staging write counts for the compare only from the cycle after it, a direct write in its own
+    // cycle.
+    function bit other_beat_late(zha_item item);
+      bit staged;
+      longint written;
+      written = other_beat_written(item, staged);
+      return item.line.return_cycle - item.line.other_beat_cycle < 150 &&
+             (written > item.line.return_cycle + 1 || (staged && written == item.line.return_cycle + 1));
+    endfunction
+
     // Response bound: the completing beat of a stream's oldest line leaves within 7 cycles
     function void evaluate_bounds();
       zha_item item;
@@ -802,13 +842,16 @@ package zha_ref_pkg;
       longint first_start;
       int skip;
       int completing;
-      bit [1:0] other_bank;
+      bit other_staged;
+      bit own_staged;
+      longint other_written;
+      longint own_written;
       while (bound_pending.size() != 0 && bound_pending[0].ready_cycle + 10 <= cycle) begin
         item = bound_pending.pop_front();
         // Skip codes, printed by +trace_bounds: 1 back-pressure, 2 and 3 an older line of the stream still
         // draining, 4 another head completed just before, 5 another line on fab_rsp in the bound's cycles,
-        // 6 staging full, 8 the other beat still staged, 9 a write completion or unmapped line of the stream
-        // drained within three cycles before the line could start
+        // 6 staging full, 7 the completing beat itself staged, 8 the other beat still staged, 9 a write
+        // completion or unmapped line of the stream drained within three cycles before the line could start
         start = item.ready_cycle;
         completing = item.line.completing_beat;
         first_start = start + (completing == 1 ? 2 : 3);
@@ -831,9 +874,11 @@ package zha_ref_pkg;
             skip = 5;
         if (staging_full(start - 40, start - 2, start + 7))
           skip = 6;
-        other_bank = {item.line.id[0], ~item.line.completing_beat[0]};
-        if (start - item.line.other_beat_cycle < 150 &&
-            bank_write_cycle(item.line.other_beat_cycle, other_bank, start + 2) > start + 1)
+        own_written = completing_beat_written(item, own_staged);
+        if (own_staged)
+          skip = 7;
+        other_written = other_beat_written(item, other_staged);
+        if (other_beat_late(item))
           skip = 8;
         if (item.previous != null)
           if (recent_short_drain(item.previous, first_start) || recent_short_drain(item.previous.previous,
@@ -841,7 +886,12 @@ package zha_ref_pkg;
             skip = 9;
         if (skip != 0) begin
           if (trace_bounds)
-            $display("bound skipped (%0d) for %s ready in cycle %0d", skip, describe_item(item), start);
+            $display("bound skipped (%0d) for %s ready in cycle %0d%s", skip, describe_item(item), start,
+                     skip == 7 ? $sformatf(", slot %0d, written %0s", item.line.id,
+                                           own_written > start + 2 ? "later" : $sformatf("in %0d", own_written)) :
+                     skip == 8 ? $sformatf(", slot %0d other beat in %0d, %0s in %0d", item.line.id,
+                                           item.line.other_beat_cycle, other_staged ? "staged, written" : "written",
+                                           other_written) : "");
           bound_skipped++;
           continue;
         end

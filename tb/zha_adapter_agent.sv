@@ -48,14 +48,14 @@ module zha_adapter_agent
 
   // Inputs that the block must ignore while adp_ready is low
   task automatic drive_junk();
-    adp_crd_req = 8'($urandom);
-    adp_crd_pw = 8'($urandom);
-    adp_crd_rsp = 8'($urandom);
-    adp_rsp_valid = 1'($urandom);
-    adp_rsp_hdr = 16'($urandom) & 16'h7FFF;
-    adp_rsp_data = {8{$urandom}};
-    adp_cpl_valid = 1'($urandom);
-    adp_cpl_hdr = 16'($urandom);
+    adp_crd_req = 8'(draw(SOURCE_ADAPTER));
+    adp_crd_pw = 8'(draw(SOURCE_ADAPTER));
+    adp_crd_rsp = 8'(draw(SOURCE_ADAPTER));
+    adp_rsp_valid = 1'(draw(SOURCE_ADAPTER));
+    adp_rsp_hdr = 16'(draw(SOURCE_ADAPTER)) & 16'h7FFF;
+    adp_rsp_data = {8{draw(SOURCE_ADAPTER)}};
+    adp_cpl_valid = 1'(draw(SOURCE_ADAPTER));
+    adp_cpl_hdr = 16'(draw(SOURCE_ADAPTER));
   endtask
 
   // Request and write data
@@ -149,7 +149,7 @@ module zha_adapter_agent
     adp_cpl_valid = 1;
     adp_cpl_hdr[2:0] = completion.line.die;
     adp_cpl_hdr[4:3] = completion.line.kind;
-    adp_cpl_hdr[13:5] = (completion.line.kind == OP_WRITE) ? 9'(completion.line.id) : 9'($urandom);
+    adp_cpl_hdr[13:5] = (completion.line.kind == OP_WRITE) ? 9'(completion.line.id) : 9'(draw(SOURCE_ADAPTER));
     adp_cpl_hdr[15:14] = completion.status;
     model.line_completed(completion.line);
     completions_sent++;

@@ -53,20 +53,21 @@ module zha_fabric_agent
     if (!rst_n || !block_ready) begin
       header_current = null;
       if (junk_inputs && !rst_n && fab_req_ready === 1'b0) begin
-        fab_req_valid = 1'($urandom);
-        fab_req_hdr = {4{$urandom}};
+        fab_req_valid = 1'(draw(SOURCE_HEADER));
+        fab_req_hdr = {4{draw(SOURCE_HEADER)}};
       end else begin
         fab_req_valid = 0;
         fab_req_hdr = 0;
       end
     end else begin
-      if (header_current == null && request_queue.size() != 0 && $urandom_range(99) >= request_gap_pct)
+      if (header_current == null && request_queue.size() != 0 && draw_range(SOURCE_HEADER, 0, 99) >= request_gap_pct)
         header_current = request_queue.pop_front();
+      // Draw the idle filler first and give no else branch, so that Verilator does not fold the choice into
+      // a select that calls header() on a null handle
       fab_req_valid = header_current != null;
+      fab_req_hdr = {4{draw(SOURCE_HEADER)}};
       if (header_current != null)
         fab_req_hdr = header_current.header();
-      else
-        fab_req_hdr = {4{$urandom}};
       if (fab_req_valid && fab_req_ready) begin
         model.accept(header_current);
         header_current = null;
@@ -80,9 +81,9 @@ module zha_fabric_agent
       data_current = null;
       data_waiting = 0;
       if (junk_inputs && !rst_n && fab_wdat_ready === 1'b0) begin
-        fab_wdat_valid = 1'($urandom);
-        fab_wdat_data = {8{$urandom}};
-        fab_wdat_last = 1'($urandom);
+        fab_wdat_valid = 1'(draw(SOURCE_DATA));
+        fab_wdat_data = {8{draw(SOURCE_DATA)}};
+        fab_wdat_last = 1'(draw(SOURCE_DATA));
       end else begin
         fab_wdat_valid = 0;
         fab_wdat_data = 0;
@@ -92,19 +93,18 @@ module zha_fabric_agent
       if (data_current == null && data_queue.size() != 0) begin
         data_current = data_queue.pop_front();
         data_beat = 0;
-        data_may_lead = (data_lead == 1) || (data_lead == 2 && $urandom_range(1) == 1);
+        data_may_lead = (data_lead == 1) || (data_lead == 2 && draw_range(SOURCE_DATA, 0, 1) == 1);
       end
       present = 0;
       if (data_current != null)
         if (data_may_lead || (data_current.accept_cycle >= 0 && data_current.accept_cycle < cycle))
-          present = data_waiting || $urandom_range(99) >= data_gap_pct;
+          present = data_waiting || draw_range(SOURCE_DATA, 0, 99) >= data_gap_pct;
       fab_wdat_valid = present;
+      fab_wdat_data = {8{draw(SOURCE_DATA)}};
+      fab_wdat_last = 1'(draw(SOURCE_DATA));
       if (present) begin
         fab_wdat_data = data_current.data[data_beat / 2][256 * (data_beat % 2) +: 256];
         fab_wdat_last = beat_last(data_current, data_beat);
-      end else begin
-        fab_wdat_data = {8{$urandom}};
-        fab_wdat_last = 1'($urandom);
       end
       data_waiting = present && !fab_wdat_ready;
       if (present && fab_wdat_ready) begin
@@ -121,7 +121,7 @@ module zha_fabric_agent
   always @(negedge clk) begin
     bit ready;
     case (ready_mode)
-      1: ready = $urandom_range(99) >= ready_low_pct;
+      1: ready = draw_range(SOURCE_READY, 0, 99) >= ready_low_pct;
       2: begin
         ready_phase = (ready_phase + 1) % 96;
         ready = ready_phase < 64 || ready_phase % 5 == 0;

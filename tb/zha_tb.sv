@@ -232,10 +232,17 @@ module zha_tb;
         program_region(r, standard_base(r), standard_limit(r), standard_control(r));
   endtask
 
+  // The register port sees the end of the main reset through its own synchroniser, up to three csr_clk edges
+  // and one more to act, and ends every access before that with csr_err. Bring-up waits for those four edges,
+  // so its first access never races the release.
+  int csr_edges_after_main = 0;
+  always @(posedge csr_clk)
+    csr_edges_after_main = rst_n ? csr_edges_after_main + 1 : 0;
+
   task automatic wait_block_ready();
     int count;
     count = 0;
-    while (!block_ready || !rst_n) begin
+    while (!block_ready || !rst_n || csr_edges_after_main < 4) begin
       @(posedge clk);
       count++;
       if (count > 20000) begin
@@ -415,6 +422,7 @@ module zha_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    seed_sources(seed);
     error_salt = $urandom;
     model = new();
     model.trace_bounds = $test$plusargs("trace_bounds");

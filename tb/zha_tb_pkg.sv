@@ -94,12 +94,44 @@ package zha_tb_pkg;
     return low + int'($urandom_range(high - low));
   endfunction
 
+  // The fabric and die models draw from generators of their own. Processes of one clock edge run in an order
+  // that the simulator chooses per build, and with one shared $urandom stream the RTL and a netlist of it would
+  // see different traffic from the same seed.
+  localparam int SOURCE_HEADER = 0;
+  localparam int SOURCE_DATA = 1;
+  localparam int SOURCE_READY = 2;
+  localparam int SOURCE_ADAPTER = 3;
+
+  bit [31:0] source_state[4];
+
+  function automatic void seed_sources(int seed);
+    for (int i = 0; i < 4; i++)
+      source_state[i] = mix32(32'(seed) * 32'h9e3779b9 + 32'(i + 1)) | 32'h1;
+  endfunction
+
+  // Xorshift
+  function automatic bit [31:0] draw(int source);
+    bit [31:0] value;
+    value = source_state[source];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    source_state[source] = value;
+    return value;
+  endfunction
+
+  function automatic int draw_range(int source, int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(draw(source) % 32'(high - low + 1));
+  endfunction
+
   function automatic void return_credit(int die, int kind);
     zha_credit_event event_item;
     if (credit_returns_off[die][kind])
       return;
     event_item = new();
-    event_item.due = cycle + random_range(0, credit_delay_max);
+    event_item.due = cycle + draw_range(SOURCE_ADAPTER, 0, credit_delay_max);
     event_item.die = die;
     event_item.kind = kind;
     credit_returns.push_back(event_item);
@@ -169,8 +201,8 @@ package zha_tb_pkg;
     bit [511:0] data;
     longint due[2];
     data = die_read(line.line_address);
-    due[0] = cycle + random_range(latency_min, latency_max);
-    due[1] = cycle + random_range(latency_min, latency_max);
+    due[0] = cycle + draw_range(SOURCE_ADAPTER, latency_min, latency_max);
+    due[1] = cycle + draw_range(SOURCE_ADAPTER, latency_min, latency_max);
     if (beat1_first && due[0] <= due[1])
       due[0] = due[1] + 1;
     for (int b = 0; b < 2; b++) begin
@@ -192,11 +224,11 @@ package zha_tb_pkg;
     completion.line = line;
     completion.status = line.die_error[0] ? injected_code(line.line_address) : 2'd0;
     if (line.kind == OP_WRITE) begin
-      completion.due = cycle + random_range(latency_min, latency_max);
+      completion.due = cycle + draw_range(SOURCE_ADAPTER, latency_min, latency_max);
       pending_writes.push_back(completion);
       return_credit(line.die, CREDIT_REQ);
     end else begin
-      completion.due = cycle + random_range(latency_min, latency_max);
+      completion.due = cycle + draw_range(SOURCE_ADAPTER, latency_min, latency_max);
       if (completion.due < last_posted_due[line.die])
         completion.due = last_posted_due[line.die];
       last_posted_due[line.die] = completion.due;
@@ -235,9 +267,9 @@ package zha_tb_pkg;
         foreach (eligible[i])
           if ({pending_beats[eligible[i]].line.id[0], pending_beats[eligible[i]].beat} == 2'(target_bank))
             return eligible[i];
-        return eligible[$urandom_range(eligible.size() - 1)];
+        return eligible[draw_range(SOURCE_ADAPTER, 0, eligible.size() - 1)];
       end
-      default: return eligible[$urandom_range(eligible.size() - 1)];
+      default: return eligible[draw_range(SOURCE_ADAPTER, 0, eligible.size() - 1)];
     endcase
   endfunction
 
@@ -253,7 +285,7 @@ package zha_tb_pkg;
         candidates.push_back(1000 + d);
     if (candidates.size() == 0)
       return null;
-    choice = candidates[$urandom_range(candidates.size() - 1)];
+    choice = candidates[draw_range(SOURCE_ADAPTER, 0, candidates.size() - 1)];
     if (choice >= 1000)
       return posted_fifo[choice - 1000].pop_front();
     completion = pending_writes[choice];

@@ -42,10 +42,9 @@ task automatic test_registers();
   reg_check(REG_ERR_PAGE_HI, 0);
   reg_check(REG_PO_OLDEST, 0);
 
-  // Region registers keep only their fields. Regions 4 and 5 never match in the standard map and get it back
-  // afterwards; the regions above 11 end up disabled.
-  field_regions = '{4, 5};
-  for (int r = 12; r < model.num_regions; r++)
+  // Region registers keep only their fields. Every region is overwritten, the standard map is written back
+  // afterwards, and the regions above 11 end up disabled.
+  for (int r = 0; r < model.num_regions; r++)
     field_regions.push_back(r);
   foreach (field_regions[i]) begin
     int r;
@@ -70,8 +69,7 @@ task automatic test_registers();
       reg_check(offset + 12'(4 * k), model.region_register(offset + 12'(4 * k)));
     end
   end
-  for (int r = 4; r < 6; r++)
-    program_region(r, standard_base(r), standard_limit(r), standard_control(r));
+  program_map(12);
   for (int r = 0; r < 12; r++)
     for (int k = 0; k < 5; k++)
       reg_check(12'h100 + 12'(r * 32 + 4 * k), model.region_register(12'h100 + 12'(r * 32 + 4 * k)));
@@ -557,6 +555,7 @@ task automatic model_findings();
   data_gap_pct = 0;
   data_lead = 0;
   finding_same_cycle_write();
+  finding_staged_compare();
   finding_head_bits();
   finding_split_at_start();
   finding_staged_other_beat();
@@ -581,6 +580,79 @@ task automatic finding_same_cycle_write();
     wait_quiet();
     check_stated_cycles(lines[0]);
   end
+endtask
+
+// Lines picked by slot parity for the directed cases below. Every line issued for a case is kept with the
+// stream that it belongs to, so that the lines ahead of a chosen head can be drained first.
+zha_item case_lines[$];
+int case_streams[$];
+
+// Single-line reads on a stream until one has the given slot parity. A line of stream 14 after every other
+// try moves the free list on, since a stream alone, or strictly alternating with another, may keep getting
+// slots of one parity.
+task automatic read_of_parity(int stream, bit parity, output zha_item found);
+  zha_item items[$];
+  found = null;
+  for (int attempt = 0; attempt < 16 && found == null; attempt++) begin
+    send_and_issue(request_at(OP_READ, stream, window_page(0, stream), attempt, 1), items);
+    case_lines.push_back(items[0]);
+    case_streams.push_back(stream);
+    if (items[0].line.id[0] == parity)
+      found = items[0];
+    else if (attempt % 2 == 0)
+      send_and_issue(request_at(OP_READ, 14, window_page(0, 14), attempt, 1), items);
+  end
+  if (found == null)
+    report_error($sformatf("bench: no line of slot parity %0d on stream %0d", parity, stream));
+endtask
+
+// Both beats of every kept line that is ahead of the given head in its stream
+task automatic drain_ahead_of(zha_item head);
+  foreach (case_lines[n])
+    if (case_streams[n] == head.request.stream && case_lines[n].line.request.number < head.line.request.number) begin
+      force_beat(case_lines[n].line, 0);
+      force_beat(case_lines[n].line, 1);
+    end
+endtask
+
+// Finding 2, staged part: a beat written from staging counts for the compare only from the next cycle. X and Y
+// are the heads of streams 12 and 13, of one slot parity. X has beat 1 in and gets beat 0 in cycle k-3, so it
+// starts in cycle k. Y's beat 0 arrives in k-2, meets that read and is staged, and leaves staging in k+1, when
+// Y's beat 1 (arrived in k) is in the east register. Y is then not fresh and may miss its bound by a cycle.
+task automatic finding_staged_compare();
+  zha_item first;
+  zha_item second;
+  hold_beats = 1;
+  case_lines.delete();
+  case_streams.delete();
+  read_of_parity(12, 0, first);
+  read_of_parity(13, 0, second);
+  if (first == null || second == null) begin
+    hold_beats = 0;
+    wait_quiet();
+    return;
+  end
+  drain_ahead_of(first);
+  drain_ahead_of(second);
+  force_beat(first.line, 1);
+  force_gap(12);
+  wait_forced_out();
+
+  settle();
+  force_beat(first.line, 0);
+  force_beat(second.line, 0);
+  force_gap(1);
+  force_beat(second.line, 1);
+  wait_forced_out();
+  hold_beats = 0;
+  wait_quiet();
+  check_stated_cycles(first);
+  if (!model.other_beat_late(second))
+    report_error($sformatf("%s: beat 0 not staged by the read of %s", second.line.describe(), first.line.describe()));
+  check_pair(second, 1);
+  $display("finding 2: slots %0d and %0d; X started in %0d, Y completed in %0d and left in %0d",
+           first.line.id, second.line.id, first.out_cycle[0] - 4, second.line.return_cycle,
+           second.out_cycle[second.line.completing_beat]);
 endtask
 
 // Finding 4: the last beat of the second line is written in the cycle in which the first line starts, so the
@@ -705,15 +777,21 @@ task automatic finding_staged_other_beat();
   wait_quiet();
   check_stated_cycles(first);
 
-  // A starts in cycle k. An ordinary start of B in k+3 would read B's beat 1 in k+4, the bank that the head's
-  // beat in the east register writes then, so B starts in k+4 at the earliest.
-  if (next.out_cycle[0] - 4 < first.out_cycle[0] - 4 + 4)
-    report_error($sformatf("%s started in cycle %0d, when its second read takes the bank of the beat of %s %s",
-                           next.line.describe(), next.out_cycle[0] - 4, head.line.describe(),
-                           "in the east register"));
-  $display("finding 6: slots %0d %0d %0d; B completed in cycle %0d and left in %0d, %s %0d and left in %0d",
-           first.line.id, next.line.id, head.line.id, next.line.return_cycle, next.out_cycle[next.line.completing_beat],
-           "other head completed in", head.line.return_cycle, head.out_cycle[head.line.completing_beat]);
+  // A starts in cycle k. B's staged beat 1 is written in k+2 at the earliest, so B starts in k+3 at the
+  // earliest. Its ordinary start in k+3 is decided before the head's beat reaches the east register, and its
+  // second read in k+4 then takes the bank that this beat writes in k+4, so the head's beat goes to staging.
+  // The bound does not apply to that head, and the replay must see its beat as staged.
+  if (next.out_cycle[0] - 4 < first.out_cycle[0] - 4 + 3 || next.out_cycle[0] - 4 > first.out_cycle[0] - 4 + 4)
+    report_error($sformatf("%s started in cycle %0d, line A in %0d", next.line.describe(), next.out_cycle[0] - 4,
+                           first.out_cycle[0] - 4));
+  else if (next.out_cycle[0] - 4 == first.out_cycle[0] - 4 + 3 && !model.completing_beat_staged(head))
+    report_error($sformatf("%s started in cycle %0d, but the beat of %s in the east register was not staged",
+                           next.line.describe(), next.out_cycle[0] - 4, head.line.describe()));
+  $display("finding 6: slots %0d %0d %0d; A started in %0d, B completed in %0d, started in %0d and left in %0d, %s",
+           first.line.id, next.line.id, head.line.id, first.out_cycle[0] - 4, next.line.return_cycle,
+           next.out_cycle[0] - 4, next.out_cycle[next.line.completing_beat],
+           $sformatf("other head completed in %0d%s and left in %0d", head.line.return_cycle,
+                     model.completing_beat_staged(head) ? " (staged)" : "", head.out_cycle[head.line.completing_beat]));
 endtask
 
 // Finding 7: two completed non-posted writes drain in one cycle each, and the read line behind them, whose
@@ -799,7 +877,263 @@ task automatic finding_held_tracker_entry();
     report_error($sformatf("bench: only %0d attempts reached the held tracker entry case", matched));
 endtask
 
+// A read line R right behind a non-posted write W of its stream, with R's beat 1 alone in the east register
+// around the cycle in which W starts. W uses one drain cycle, so the drain is free again at once, and R must
+// not start before its beat 0 is in. The offset from W's completion to R's beat 1 is swept on two streams.
+task automatic case_read_behind_write();
+  zha_item reads[$];
+  zha_request write;
+  int stream;
+  for (int attempt = 0; attempt < 16; attempt++) begin
+    stream = attempt < 8 ? 7 : 2;
+    hold_beats = 1;
+    hold_completions = 1;
+    write = request_at(OP_WRITE, stream, window_page(0, stream), attempt, 1);
+    send_request(write);
+    send_and_issue(request_at(OP_READ, stream, window_page(0, stream), 8 + attempt, 1), reads);
+    while (write.first_issue_cycle < 0)
+      @(posedge clk);
+    wait_cycles(8);
+    settle();
+    hold_completions = 0;
+    force_gap(attempt % 8);
+    force_beat(reads[0].line, 1);
+    force_gap(10);
+    force_beat(reads[0].line, 0);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+  end
+endtask
+
+// A staged beat waits while newer beats write its bank. X, Y and one or two lines F of a third stream share a
+// slot parity. X has beat 1 in and gets beat 0 in cycle a, so it starts in a+3. Y's beat 0 arrives in a+1 and
+// is staged by that read, and F's beats 0 write the bank from a+4. In the first two rounds Y's beat 1 arrives
+// in a+3, while Y's beat 0 is still staged, so Y must not be fresh and must not read the bank before its beat
+// is written. Both rounds use one parity, so that the beat goes to each staging entry in turn. In the last
+// round the head Z of stream 0, of the same parity, is completed by beat 1 in a+4 while the unrelated staged
+// beat waits, and Z must still leave in its stated cycles.
+task automatic case_staging_held();
+  int streams[3][3] = '{'{5, 4, 6}, '{5, 4, 6}, '{12, 11, 13}};
+  zha_item heads[3];
+  zha_item fillers[2];
+  zha_item last;
+  bit parity;
+  for (int round = 0; round < 3; round++) begin
+    parity = round == 2;
+    hold_beats = 1;
+    case_lines.delete();
+    case_streams.delete();
+    read_of_parity(streams[round][0], parity, heads[0]);
+    read_of_parity(streams[round][1], parity, heads[1]);
+    read_of_parity(streams[round][2], parity, fillers[0]);
+    heads[2] = null;
+    fillers[1] = null;
+    if (round == 2) begin
+      read_of_parity(streams[round][2], parity, fillers[1]);
+      read_of_parity(0, parity, heads[2]);
+    end
+    if (heads[0] == null || heads[1] == null || fillers[0] == null || (round == 2 && (fillers[1] == null ||
+        heads[2] == null))) begin
+      hold_beats = 0;
+      wait_quiet();
+      return;
+    end
+
+    // Drain what is ahead of X, Y and Z, and send X's beat 1 and Z's beat 0
+    foreach (heads[k])
+      if (heads[k] != null)
+        drain_ahead_of(heads[k]);
+    force_beat(heads[0].line, 1);
+    if (heads[2] != null)
+      force_beat(heads[2].line, 0);
+    force_gap(12);
+    wait_forced_out();
+
+    settle();
+    force_beat(heads[0].line, 0);
+    force_beat(heads[1].line, 0);
+    foreach (fillers[i])
+      if (fillers[i] != null)
+        force_beat(fillers[i].line, 0);
+    if (heads[2] != null)
+      force_beat(heads[2].line, 1);
+    force_beat(heads[1].line, 1);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(heads[0]);
+    if (heads[2] != null)
+      check_stated_cycles(heads[2]);
+    last = heads[1];
+    $display("staging held: slots %0d %0d, Y completed in %0d and left in %0d", heads[0].line.id, last.line.id,
+             last.line.return_cycle, last.out_cycle[last.line.completing_beat]);
+  end
+endtask
+
+// A write's status is kept in the slot map when the write completes while read lines of its stream are ahead
+// of it, and the drain reads it from there. Each round has four writes, whose slots are taken one after another
+// from the free list and so come in both parities. The first rounds cross from a mapped page into an unmapped
+// one (status 1), the others have die errors (status 2).
+task automatic case_write_status_deep();
+  zha_item reads[$];
+  zha_request writes[4];
+  zha_item items[$];
+  for (int round = 0; round < 4; round++) begin
+    hold_beats = 1;
+    for (int line = 0; line < 2 + round % 2; line++)
+      send_and_issue(request_at(OP_READ, 9, window_page(0, 9), line, 1), reads);
+    if (round >= 2)
+      die_error_pct = 100;
+    for (int w = 0; w < 4; w++) begin
+      if (round < 2)
+        writes[w] = request_at(OP_WRITE, 9, 40'h3FFF, 63 - w, 4);
+      else
+        writes[w] = request_at(OP_WRITE, 9, window_page(0, 9), 4 * w, 2);
+      send_request(writes[w]);
+    end
+    while (writes[3].accept_cycle < 0)
+      @(posedge clk);
+    die_error_pct = 0;
+    for (int w = 0; w < 4; w++) begin
+      items_of(writes[w], items);
+      while (items[0].ready_cycle < 0)
+        @(posedge clk);
+    end
+    wait_cycles(8);
+    hold_beats = 0;
+    wait_quiet();
+  end
+endtask
+
+// A staged beat 1 waits while its bank is busy, and the heads around it keep their stated cycles. X, Y, W and
+// Z are the heads of streams 5, 4, 6 and 0, and F a line of stream 12, all of one slot parity, with beat 0 of
+// X, W and Z already in. X's beat 1 arrives in cycle a and X starts at once. Y's beat 1 arrives in a+1 and is
+// staged by X's second read. W's beat 1 in a+2 writes the bank and starts W, Y's beat 0 arrives in a+3 while
+// W's second read has the bank, and F's beat 1 in a+4 writes it again. Y is neither fresh nor ready before its
+// beat 1 leaves staging. Z's beat 1 in a+5 finds the drain free and must start at once, although an unrelated
+// beat waits in staging. Two rounds of each parity send Y's beat to each staging entry in turn.
+task automatic case_staging_busy_bank();
+  int streams[5] = '{5, 4, 6, 0, 12};
+  zha_item chosen[5];
+  bit complete;
+  for (int round = 0; round < 4; round++) begin
+    hold_beats = 1;
+    case_lines.delete();
+    case_streams.delete();
+    complete = 1;
+    foreach (streams[k]) begin
+      read_of_parity(streams[k], round >= 2, chosen[k]);
+      if (chosen[k] == null)
+        complete = 0;
+    end
+    if (!complete) begin
+      hold_beats = 0;
+      wait_quiet();
+      return;
+    end
+
+    // Drain what is ahead of the four heads, and send beat 0 of X, W and Z
+    for (int k = 0; k < 4; k++)
+      drain_ahead_of(chosen[k]);
+    force_beat(chosen[0].line, 0);
+    force_beat(chosen[2].line, 0);
+    force_beat(chosen[3].line, 0);
+    force_gap(12);
+    wait_forced_out();
+
+    settle();
+    force_beat(chosen[0].line, 1);
+    force_beat(chosen[1].line, 1);
+    force_beat(chosen[2].line, 1);
+    force_beat(chosen[1].line, 0);
+    force_beat(chosen[4].line, 1);
+    force_beat(chosen[3].line, 1);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(chosen[0]);
+    check_stated_cycles(chosen[2]);
+    check_stated_cycles(chosen[3]);
+  end
+endtask
+
+// Every free slot in turn holds a non-posted write that completes while a held read line of its stream is
+// ahead of it, so that each slot's status bits in the slot map are written by a completion and read by the
+// drain. Each write has one mapped line and one on an unmapped page (status 1).
+task automatic case_deep_write_every_slot();
+  zha_item reads[$];
+  int pending;
+  hold_beats = 1;
+  send_and_issue(request_at(OP_READ, 10, window_page(0, 10), 0, 1), reads);
+  for (int w = 0; w < 470; w++) begin
+    wait_queue_below(4);
+    send_request(request_at(OP_WRITE, 10, 40'h3FFF, 63, 2));
+  end
+  do begin
+    @(posedge clk);
+    pending = request_queue.size() + data_queue.size();
+    foreach (model.expected[10][i])
+      if (model.expected[10][i].write && model.expected[10][i].ready_cycle < 0)
+        pending++;
+  end while (pending != 0);
+  wait_cycles(8);
+  hold_beats = 0;
+  wait_quiet();
+endtask
+
+// Full staging on a beat-0 bank. Heads X, X' and X'' of streams 5, 6 and 7 have beat 1 in, and lines F1 to F3 of
+// stream 12 do not, all of one slot parity, so that every beat below goes to the same bank. X's beat 0 in cycle
+// a starts X in a+3, and F1's beat 0 in a+1 is staged by that read. X' completes in a+2 and starts in a+5, when
+// F2's beat 0 (a+3) fills the staging. X'' completes in a+4 and wants the bank in a+7, when F3's beat 0 (a+5)
+// meets full staging and takes the bank, so X'' must wait a cycle. Both parities are run.
+task automatic case_staging_full();
+  int streams[3] = '{5, 6, 7};
+  zha_item heads[3];
+  zha_item fillers[3];
+  bit complete;
+  for (int parity = 0; parity < 2; parity++) begin
+    hold_beats = 1;
+    case_lines.delete();
+    case_streams.delete();
+    complete = 1;
+    for (int k = 0; k < 3; k++) begin
+      read_of_parity(streams[k], parity[0], heads[k]);
+      read_of_parity(12, parity[0], fillers[k]);
+      if (heads[k] == null || fillers[k] == null)
+        complete = 0;
+    end
+    if (!complete) begin
+      hold_beats = 0;
+      wait_quiet();
+      return;
+    end
+
+    // Drain what is ahead of the heads, and send their beats 1
+    foreach (heads[k])
+      drain_ahead_of(heads[k]);
+    foreach (heads[k])
+      force_beat(heads[k].line, 1);
+    force_gap(12);
+    wait_forced_out();
+
+    settle();
+    for (int k = 0; k < 3; k++) begin
+      force_beat(heads[k].line, 0);
+      force_beat(fillers[k].line, 0);
+    end
+    force_gap(8);
+    foreach (fillers[k])
+      force_beat(fillers[k].line, 1);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(heads[0]);
+  end
+endtask
+
 task automatic test_latency();
+  longint ready;
   zha_request request;
   zha_request first;
   zha_request second;
@@ -882,6 +1216,12 @@ task automatic test_latency();
   end
 
   model_findings();
+  case_read_behind_write();
+  case_staging_held();
+  case_staging_busy_bank();
+  case_staging_full();
+  case_write_status_deep();
+  case_deep_write_every_slot();
 
   // Fairness: a ready head waits while two streams complete fresh heads every other cycle
   hold_beats = 1;
@@ -916,11 +1256,17 @@ task automatic test_latency();
   end
   hold_beats = 0;
   wait_quiet();
+  // A completing beat that the other streams' reads send to staging stays there while they keep its bank
+  // busy, and the head is ready only once the beat is written, two cycles later than usual at the earliest
   item = lines[0];
-  if (item.out_cycle[0] > item.ready_cycle + 24)
-    report_error($sformatf("ready head of stream 5 ready in cycle %0d left in cycle %0d", item.ready_cycle,
-                           item.out_cycle[0]));
-  $display("fairness: ready head waited %0d cycles", item.out_cycle[0] - item.ready_cycle);
+  ready = item.ready_cycle;
+  if (model.completing_beat_staged(item))
+    ready = model.completing_write_cycle(item, item.out_cycle[0]) - 2;
+  if (item.out_cycle[0] > ready + 24)
+    report_error($sformatf("ready head of stream 5 ready in cycle %0d (beat written in %0d) left in cycle %0d",
+                           item.ready_cycle, ready + 2, item.out_cycle[0]));
+  $display("fairness: ready head waited %0d cycles after its beat came in, %0d after it was written",
+           item.out_cycle[0] - item.ready_cycle, item.out_cycle[0] - ready - 2);
 
   // One stream draining while fresh allocations complete at once
   latency_min = 0;
@@ -930,6 +1276,15 @@ task automatic test_latency();
     if (i % 4 == 0)
       send_request(request_at(OP_READ, 1 + i % 3, window_page(0, 1 + i % 3), 0, random_range(1, 6)));
   end
+  wait_quiet();
+
+  // A write with a die error just before must leave no status behind for the reads that follow
+  die_error_pct = 100;
+  request = request_at(OP_WRITE, 3, window_page(0, 3), 0, 1);
+  send_request(request);
+  while (request.accept_cycle < 0)
+    @(posedge clk);
+  die_error_pct = 0;
   wait_quiet();
 
   // Every reorder slot in use: with beats held, one stream gets the 480 slots of the free list and no more,
@@ -1017,6 +1372,24 @@ task automatic access_after_reset(bit main_alone);
     report_error($sformatf("first access after reset: data %08h err %b aborted %b", rdata, err, aborted));
 endtask
 
+// Every register field reads zero after rst_n
+task automatic check_reset_values();
+  reg_check(REG_STATUS, 32'h7);
+  reg_check(REG_ERR_STATUS, 0);
+  reg_check(REG_ERR_INFO, 0);
+  reg_check(REG_ERR_PAGE_LO, 0);
+  reg_check(REG_ERR_PAGE_HI, 0);
+  reg_check(REG_CNT_REQ, 0);
+  reg_check(REG_CNT_RD, 0);
+  reg_check(REG_CNT_WR, 0);
+  reg_check(REG_CNT_RSP, 0);
+  reg_check(REG_CNT_UNMAP, 0);
+  reg_check(REG_PO_OLDEST, 0);
+  for (int r = 0; r < model.num_regions; r++)
+    for (int k = 0; k < 5; k++)
+      reg_check(region_address(r, k), 0);
+endtask
+
 task automatic test_reset();
   bit [31:0] rdata;
   bit err;
@@ -1046,9 +1419,7 @@ task automatic test_reset();
     fabric_reset();
     access_after_reset(1);
     wait_block_ready();
-    reg_check(REG_CNT_REQ, 0);
-    reg_check(12'h100 + 12'h10, 0);
-    check_idle_status();
+    check_reset_values();
     program_map(12);
     random_traffic(30, 0, 15, 50, 25, unmapped_pct, 8);
     wait_quiet();
