@@ -22,6 +22,26 @@ Check                      Bad input                                       Resul
                            no same-cycle bypass in the compare, a beat 0
                            head blocking an older head, a credit return
                            lost when taken in the same cycle
+``check_floorplan.tcl``    one scan flop's SI looped back to its own QN    FAIL scan chains: 26525 of 26586
+(chains)                   (``tests/cases/flow_make_bad_chain.tcl``)       scan flops in 17 chains, exit 1
+``scripts/scan_shift.sh``  a netlist with two SI pins swapped              FAIL shift chain 3: 705 of 3702
+                           (``tests/cases/scan_swap_inputs.py``)           bits wrong, exit 2
+``clock_report.tcl``       eight buffers ahead of one ``csr_clk`` flop     ``FAIL csr_clk skew: 158.2 ps``
+                           (``target_clock_detour.tcl``)
+``hold_buffers.tcl``       hold buffers padded (``target_hold_padding``)   ``FAIL hold buffers: ... 13.72%``
+``layout_targets.tcl``     half the cells swapped to SLVT                  ``FAIL SLVT share: 54.5%``
+                           (``target_slvt_swap.tcl``)
+``power_sources.tcl``      the VSS M9 straps removed                       FAIL power sources VSS: 0 M9
+                           (``target_power_no_m9.tcl``)                    straps
+``handoff_check.tcl``      views with a LEF pin removed, two pin-order     8 FAIL lines, ``make handoff``
+                           runs swapped, a hold arc turned to setup, an    exits 1
+                           SDC naming a missing port, a SPEF of another
+                           design
+``model/run.sh``           the staging write counted in the compare        ``FAIL pipeline_reorder``, exit 1
+                           cycle (the rule before the specification
+                           change)
+``tb/`` exemption rules    the reference model without the staging-write   latency 1 and 2 fail three checks
+                           and start-to-staging exemptions                 each
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by

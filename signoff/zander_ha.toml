@@ -1,5 +1,5 @@
 # Zander-HA sign-off configuration: the implementation's part
-include = "signoff/zander_ha.limits.toml"
+include = ["signoff/zander_ha.limits.toml", "signoff/zander_ha.power.toml"]
 design = "design.json"
 patience = 4
 
