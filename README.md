@@ -7,54 +7,79 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Placed layout, placement run 05](runs/placed.png)
+![Placed layout, run place-07; router congestion in runs/congestion.png](runs/placed.png)
 
-The design is at the trial-netlist stage: full RTL, testbench, constraints,
-and the flow through placement. It is not signed off.
+The design has scan chains, a clock tree and a global route without overflow.
+Detailed routing, the GDS and the full sign-off run are not reached yet. It is
+not signed off, and the RTL is not frozen (see Status).
 
 ## Targets
 
-Measured on the RTL and flow of commit 2283157 unless the run says otherwise.
-Bench figures rest on the abstract SRAM models and are estimates.
+Measured on the commit and run named in each row. Bench figures rest on the
+abstract SRAM models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| placed setup slack, slow corner, functional SDC with OCV, scan flops and clock gates | no worse than -47 ps (5% of 941 ps) | +2.6 ps, TNS 0 | place-06 |
-| standard cells | about 50,000 | 115,163 (NUM_REGIONS = 12) | place-06 |
-| starting utilisation | 52% | 52.2% | place-06 |
-| outline | 3:2, west and east short | 304.56 x 203.04 um (not yet frozen) | place-06 |
-| SLVT share of cells | at most 25% | 6.8% | place-06 |
-| local density after repair (review R12) | about 60% at most | 55.7% peak over 20 um windows | place-06 |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.020 (missed)** | bench workload |
-| `bench_response_cycles_per_line` | at most 2.0 | 1.329 | bench workload |
-| single-stream read rate | 2.0 cycles per line | **2.187 (missed)** | bench workload |
-| first line on `adp_req` | at most 8 cycles | 7 | bench latency |
-| completing beat on `fab_rsp` | at most 7 cycles without a conflict | met except two open cases (review L3, L4) | bench random 3, latency 1 and 2 |
-| testbench | every run passes | 9 of 12 pass, 3 listed open | make bench |
-| mutants | 26 of 30 and 14 of 20 caught | not judged while runs fail (27 of 30 and 15 of 20 on a copy without the failing runs, earlier RTL) | make mutants |
+| placed setup slack, slow corner, functional SDC with OCV | no worse than -47 ps (5% of 941 ps) | +26.3 ps, TNS 0 | place-07, ec33f3c |
+| setup slack after the tree and after global routing, slow corner, scan_en held | 0 | **-52.2 ps, then -131.3 ps, every worst path into a clock gate enable** | cts-01, grt-01 |
+| hold after the tree, fast corner, 3 ps margin | 0 | met; -53 ps after global routing, left to the ECO | cts-01, grt-01 |
+| clock insertion delay, slow corner | at most 350 ps | **mean 378.8 ps at placement; up to 582 ps (late, derated) on the global-route estimate** | cts-01, make targets on grt-01 |
+| clock skew, macro pins included | at most 80 ps | **71 ps over flops at placement; 238 ps (late arrivals, derated) on the global-route estimate** | cts-01, make targets on grt-01 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 104.8 ps and 4.1 ps | make targets on grt-01 |
+| hold buffers | under 10% of standard-cell area | 1.54% (4,052 buffers) | make targets on cts-01 |
+| SLVT share of cells | at most 25% | 9.3% | make targets on grt-01 |
+| starting utilisation | 52% | 51.7% (52.2% at the floorplan's own count) | make targets, place-07 |
+| outline | 3:2, west and east short | 304.56 x 203.04 um (not frozen) | place-07 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets |
+| global-route overflow | none | 0, 1.52 m of wire | grt-01 |
+| detailed routing, GDS, IR drop, DRC, LVS, full sign-off | see the specification | **not reached in this pass** (see Status) | route-01 |
+| standard cells | about 50,000 | 115,254 after placement (NUM_REGIONS = 12) | place-07 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,586 flops, every bit flushed in the shift simulation | make targets on grt-01 |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, 8ffe2c0 |
+| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, 8ffe2c0 |
+| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, 8ffe2c0 |
+| testbench | every run passes | 12 of 12 | make bench, 8ffe2c0 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | make coverage, 8ffe2c0 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | make mutants, 8ffe2c0 |
 | four-state reset check | no unknown control output | passes | make xcheck |
-| ordering models | no error or deadlock | both pass, five sizes, 3 minutes | make model |
-| clock tree, hold, routing, IR drop, DRC, LVS | see the specification | not yet run | |
+| ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
 ## Status
 
 Closed: the specification with the ports and registers and the design review
 table; two Murphi models; the RTL of every unit at full size; the testbench
-with its reference model; constraints for both modes; the flow through
-placement with placed timing met; CI.
+with its reference model (every run passes, coverage and mutants pass); the
+constraints of both modes; scan chains stitched by location and reordered by
+clock leaf; the flow through global routing; the project's own target
+scripts; CI. The detailed routing, final, GDS, ECO and hand-off stages are
+written and the hand-off views were checked on the placed database, but none
+has finished on this design yet.
 
-Open, each with its cause in `signoff/pending` and `doc/design_review.rst`:
+Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
+the run records:
 
-- Two latency cases of the reorder buffer drain (review L3 and L4) fail three
-  testbench runs, so the mutant check cannot be judged.
-- The request rate is 2.020 cycles per line against 2.0. Both ends of the
-  write path run at one beat per cycle with nothing between them to catch up.
-- A single stream drains at 2.187 cycles per line in the workload: on a
+- Clock gate enables miss setup by 131 ps after global routing. A gate's
+  clock arrives 90 to 130 ps before its registers' and the ICG's own setup
+  time is about 180 ps at the slow corner, so enables computed late in the
+  cycle, such as those of the egress entries, need an RTL change: an enable
+  registered a cycle ahead, or gating only where the enable comes from a
+  register. Cloning the gates next to their registers made it worse
+  (run record cts-01). For this reason the RTL is not frozen and the outline
+  is not fixed yet.
+- The clock insertion delay is above 350 ps: the tree's root sits at the
+  centre of a 305 by 203 um die, 250 um from the southwest pin. The die is
+  larger than planned because the design has about 115,000 cells, not 50,000.
+- Detailed routing left 54,916 violations after its first pass, mostly on
+  M2, where global routing used 51% of the tracks against 12 to 20% on M5 and
+  M6. It did not finish in this pass, so there is no GDS, no IR or DRC
+  figure and no full sign-off run yet (run record route-01).
+- The request rate is 2.021 cycles per line against 2.0. Three attempts are
+  recorded in the design review (L2). The one that reaches 2.000 missed
+  placed timing by 77 ps and is not applied.
+- A single stream drains at 2.22 cycles per line in the workload: on a
   saturated `adp_rsp`, a late head line costs drain cycles for good.
-- The design is about 115,000 cells against the planned 50,000
-  (see the specification's Floorplan section), so the outline is larger.
-- Scan chains are not stitched yet; clock tree, routing, GDS and the full
-  sign-off have not been run.
+- CI takes about 35 minutes, above the 20 minutes aimed at, mostly the
+  mutants (9 minutes) and the flow through placement.
 
 Runs and their records are in `runs/`; the checks that the project writes,
 and how each was seen to fail, are in `runs/own-checks.rst`.
@@ -65,22 +90,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/zander_ha.toml --only lock,design,bench,goals,mutants`,
+It runs `signoff run signoff/zander_ha.toml --only lock,design,bench,goals,mutants,coverage`,
 the four-state reset check (`make xcheck`), and the flow from synthesis
 through placement with its checks and `signoff run --early` on the placed
-database (`make ci-flow`). From an empty build folder it took 22 minutes on 8
-threads (commit 6fc6590). Other targets:
+database (`make ci-flow`). The function checks take about 9 minutes (mutants
+most of it) and the flow about 24, so CI takes about 35 minutes from an empty
+build folder. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the testbench runs on the RTL |
-| `make coverage` | line and branch coverage of the testbench |
-| `make model` | the two Murphi models of the ordering protocol (about three minutes, outside CI) |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` |
+| `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants on the RTL |
+| `make model` | the two Murphi models of the ordering protocol (about seven minutes, outside CI) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
+| `make tree`, `cts`, `global-route`, `route`, `final`, `gds` | clock tree, repair, routing, fill and the GDS |
+| `make congestion` | the router's congestion picture |
+| `make eco` | timing ECO on the final database, for the last violations that sign-off finds |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
+| `make handoff` | GDS, LEF abstract with pin order per edge, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, under `build/flow/views/` |
+| `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views and the target scripts; fails where one fails |
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
-inputs changes.
+inputs changes. Detailed routing needs about 44 GB of memory at eight threads.
 
 ## Tools
 
@@ -99,7 +130,7 @@ inputs changes.
 | `tests/` | the four-state reset check and test inputs |
 | `model/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow SDC |
-| `flow/`, `scripts/`, `Makefile`, `mk/` | synthesis settings and the own Tcl stages |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `flow/`, `scripts/`, `Makefile`, `mk/` | synthesis settings, the own Tcl stages, target scripts and hand-off views |
+| `signoff/` | sign-off configuration, locked limits, IR feed points and open items |
 | `doc/` | specification, ports and registers, design review |
 | `runs/` | run table, run records and layout pictures |
