@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something, newest last. WNS and TNS are setup at
 the slow corner with the functional SDC unless the record says otherwise.
-Hold, overflow and DRC are not measured before routing.
+Hold, overflow and DRC are not measured before routing. route-01 stopped in
+the router's second pass, with 54,916 violations after the first.
 
 =========  ==========  ===============  =========  ==========  ======  ========  ===  ===========  =========================
 Run        Commit      Stage reached    WNS (ps)   TNS (ns)    Hold    Overflow  DRC  Area (um2)   Record
@@ -16,4 +17,5 @@ place-06   2283157     placement        +2.6       0           --      --       
 place-07   ec33f3c     placement        +26.3      0           --      --        --   31,379       cts-01.rst
 cts-01     b6d1d04     clock tree       -52.2      -8.7        +3.0    --        --   --           cts-01.rst
 grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0         --   --           grt-01.rst
+route-01   8ffe2c0     detailed route   --         --          --      --        --   --           route-01.rst
 =========  ==========  ===============  =========  ==========  ======  ========  ===  ===========  =========================
