@@ -219,3 +219,33 @@ Found by the testbench and by the ordering models after the RTL was written.
        drain would have put it on the drain's deepest path. The pipeline
        model and the testbench follow.
      - bench runs ``latency``
+   * - L5
+     - Once the tree is built, a clock gate's clock arrives 90 to 130 ps
+       before its registers', and the ICG needs about 180 ps of setup at the
+       slow corner. Enables that are computed late in the cycle, such as the
+       egress entries' load enables from the splitter's walker queues, then
+       miss by up to 131 ps after global routing.
+     - serious
+     - Open. Cloning each gate beside its registers made it worse (-339 ps
+       against -237 ps before repair), because each enable then fans out
+       across the die. The fix is in the RTL: register the enable one cycle
+       ahead, or gate only registers whose enable comes from a flop. The RTL
+       is not frozen until this is done.
+     - runs cts-01 and grt-01
+   * - L6
+     - The clock insertion delay exceeds 350 ps. The tree's root stands at
+       the centre of its sinks, 250 um from the southwest pin, and the die is
+       305 by 203 um because the design has about 115,000 cells against the
+       plan's 50,000.
+     - serious
+     - Open. SLVT buffers took the mean from 432 to 372 ps. A faster trunk
+       from the pin, or a smaller die, is still needed.
+     - run cts-01, clock report
+   * - L7
+     - Global routing fills 51% of M2 and leaves M5 to M7 almost empty, and
+       detailed routing then ends its first pass with 54,916 violations, two
+       thirds of them on M2, using 46 GB of memory at eight threads.
+     - moderate
+     - Open. Less M2 capacity for the global router, long nets on M5 to M7,
+       and fill cells after routing (done) come next.
+     - run route-01
