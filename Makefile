@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds routed-picture flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -145,6 +145,10 @@ $(BUILD)/5_route.odb: $(BUILD)/digest/route
 
 $(BUILD)/6_final.odb: $(BUILD)/digest/final
 	$(call run_stage,final)
+
+# Routed layout picture for the README
+routed-picture: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed.png
 
 # Timing ECO on the final database, run when sign-off leaves a few violations
 $(BUILD)/7_eco.odb: $(BUILD)/digest/eco

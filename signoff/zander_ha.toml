@@ -105,3 +105,31 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement, 16 chains on clk and one on csr_clk, so the synthesised netlist has the RTL's tied scan outputs"
+
+# Header fields that the interface leaves unused
+
+[[allow]]
+what = "unread_input"
+names = ["fab_req_hdr[19]", "fab_req_hdr[20]", "fab_req_hdr[21]", "fab_req_hdr[22]",
+  "fab_req_hdr[23]", "fab_req_hdr[24]", "fab_req_hdr[77]", "fab_req_hdr[78]", "fab_req_hdr[79]",
+  "fab_req_hdr[80]", "fab_req_hdr[81]", "fab_req_hdr[82]", "fab_req_hdr[83]", "fab_req_hdr[84]",
+  "fab_req_hdr[85]", "fab_req_hdr[86]", "fab_req_hdr[87]", "fab_req_hdr[88]", "fab_req_hdr[89]",
+  "fab_req_hdr[90]", "fab_req_hdr[91]", "fab_req_hdr[92]", "fab_req_hdr[93]", "fab_req_hdr[94]",
+  "fab_req_hdr[95]", "fab_req_hdr[96]", "fab_req_hdr[97]", "fab_req_hdr[98]", "fab_req_hdr[99]",
+  "fab_req_hdr[100]", "fab_req_hdr[101]", "fab_req_hdr[102]", "fab_req_hdr[103]",
+  "fab_req_hdr[104]", "fab_req_hdr[105]", "fab_req_hdr[106]", "fab_req_hdr[107]",
+  "fab_req_hdr[108]", "fab_req_hdr[109]", "fab_req_hdr[110]", "fab_req_hdr[111]",
+  "fab_req_hdr[112]", "fab_req_hdr[113]", "fab_req_hdr[114]", "fab_req_hdr[115]",
+  "fab_req_hdr[116]", "fab_req_hdr[117]", "fab_req_hdr[118]", "fab_req_hdr[119]",
+  "fab_req_hdr[120]", "fab_req_hdr[121]", "fab_req_hdr[122]", "fab_req_hdr[123]",
+  "fab_req_hdr[124]", "fab_req_hdr[125]", "fab_req_hdr[126]", "fab_req_hdr[127]",
+  "adp_cpl_hdr[10]", "adp_cpl_hdr[11]", "adp_cpl_hdr[12]", "adp_cpl_hdr[13]", "adp_rsp_hdr[0]",
+  "adp_rsp_hdr[1]", "adp_rsp_hdr[2]", "adp_rsp_hdr[15]", "csr_addr[0]", "csr_addr[1]"]
+reason = "Fields the interface ignores: request address bits 5:0 (a request starts on a line) and the reserved bits 127:77, completion id bits 13:10 (the write table has 32 entries), the die field and reserved bit of a read beat (the slot identifies the beat), and register address bits 1:0"
+
+[[allow]]
+what = "constant_output"
+names = ["adp_req_hdr[57]", "adp_req_hdr[58]", "adp_req_hdr[59]", "adp_req_hdr[60]",
+  "adp_req_hdr[61]", "adp_req_hdr[62]", "adp_req_hdr[63]", "fab_rsp_hdr[27]", "fab_rsp_hdr[28]",
+  "fab_rsp_hdr[29]", "fab_rsp_hdr[30]", "fab_rsp_hdr[31]"]
+reason = "Reserved header bits that the interface defines as zero"
