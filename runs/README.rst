@@ -3,19 +3,19 @@ Runs
 
 One row per run that decided something, newest last. WNS and TNS are setup at
 the slow corner with the functional SDC unless the record says otherwise.
-Hold, overflow and DRC are not measured before routing. route-01 stopped in
-the router's second pass, with 54,916 violations after the first.
+Hold, overflow and DRC are not measured before routing. route-01 stopped after
+the router's second pass by design; its DRC column is the router's count.
 
-=========  ==========  ===============  =========  ==========  ======  ========  ===  ===========  =========================
-Run        Commit      Stage reached    WNS (ps)   TNS (ns)    Hold    Overflow  DRC  Area (um2)   Record
-=========  ==========  ===============  =========  ==========  ======  ========  ===  ===========  =========================
-place-01   deb6150+    global place     -176       -124.6      --      --        --   31,660       place-01.rst
-place-02   3600799+    placement        -67.4      -0.379      --      --        --   31,751       place-05.rst
-place-04   ee1ff7e+    placement        -40.5      -24.0       --      --        --   --           place-05.rst
-place-05   b332b94+    placement        +3.5       0           --      --        --   31,440       place-05.rst
-place-06   2283157     placement        +2.6       0           --      --        --   31,366       place-06.rst
-place-07   ec33f3c     placement        +26.3      0           --      --        --   31,379       cts-01.rst
-cts-01     b6d1d04     clock tree       -52.2      -8.7        +3.0    --        --   --           cts-01.rst
-grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0         --   --           grt-01.rst
-route-01   8ffe2c0     detailed route   --         --          --      --        --   --           route-01.rst
-=========  ==========  ===============  =========  ==========  ======  ========  ===  ===========  =========================
+=========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
+Run        Commit      Stage reached    WNS (ps)   TNS (ns)    Hold    Overflow  DRC     Area (um2)   Record
+=========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
+place-01   deb6150+    global place     -176       -124.6      --      --        --      31,660       place-01.rst
+place-02   3600799+    placement        -67.4      -0.379      --      --        --      31,751       place-05.rst
+place-04   ee1ff7e+    placement        -40.5      -24.0       --      --        --      --           place-05.rst
+place-05   b332b94+    placement        +3.5       0           --      --        --      31,440       place-05.rst
+place-06   2283157     placement        +2.6       0           --      --        --      31,366       place-06.rst
+place-07   ec33f3c     placement        +26.3      0           --      --        --      31,379       cts-01.rst
+cts-01     b6d1d04     clock tree       -52.2      -8.7        +3.0    --        --      --           cts-01.rst
+grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0         --      --           grt-01.rst
+route-01   aa8ba9a     GDS              --         --          --      --        8,171   --           route-01.rst
+=========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================

@@ -25,17 +25,52 @@ pass peaked at 46 GB and ended after 44 minutes with::
 
 Two thirds of the violations are on M2, where global routing put 51% of
 the tracks in use against 12% on M5, 20% on M6 and almost nothing on M7.
+Each later pass takes about 50 minutes at this size, so the stage now stops
+after passes 0 and 1 (``-droute_end_iter 1``), and the whole sign-off ran on
+that dirty layout to show every class of violation once. The second pass
+took the count to 8,171::
+
+    [INFO DRT-0199]   Number of violations = 8171.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0    131      0     20      0     36      0
+    EOL                  0    741     71      0     44      0      4      0      1
+    Metal Spacing       16    159   1047      0     73      0      9      0     11
+    Recheck             29    770    646      0     91      0      1      0      0
+    Short                0    305    165      1     72      0      4      0      0
+    eolKeepOut           0   3129    331      0    241      0     19      0      3
+
+The fill stage then placed 201,724 fill and decap cells and the GDS was
+streamed in 21 s (206 MB, the fakeram macros as empty cells). Sign-off's own
+layout trace finds 319 shorts between nets on this layout (check lvs), the
+router's shorts above.
+
 The next run should lower M2's capacity for the global router and let long
-nets use M5 to M7, and it needs a machine with more than 47 GB or fewer
-threads. Each later pass of the router takes about half an hour at this
-size, so the run did not reach a clean database in this pass.
+nets use M5 to M7, so that the router converges in a few passes. It also
+needs a machine with more than 47 GB or fewer threads: the second pass
+peaked at 47.7 GB, and it finished only because swap was added to the build
+machine.
+
+Clock report from this routed database with extracted parasitics (make
+targets, late arrivals with the 5% derate):
+
+======================  ===========  ===========
+clk                     SS           FF
+======================  ===========  ===========
+insertion, largest      472.0 ps     334.4 ps
+skew, flops and macros  168.3 ps     129.4 ps
+flops around the mean   73.5 ps      --
+macro pins vs mean      -94.8..+9.2  -68.9..-5.5
+======================  ===========  ===========
+
+``csr_clk`` has 88.1 ps of insertion and 3.2 ps of skew at SS.
 
 =======================  ============
 Figure                   route-01
 =======================  ============
 violations after pass 0  54,916
-wire length              1.275 m
-vias                     1,616,265
-peak memory              46 GB
-first pass               44 minutes
+violations after pass 1  8,171
+wire length              1.271 m
+vias                     1,582,911
+peak memory              47.7 GB
+router time              97 minutes
 =======================  ============
