@@ -7,11 +7,12 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Placed layout, run place-07; router congestion in runs/congestion.png](runs/placed.png)
+![Routed layout, signal and grid metals M2 to M7, run route-01](runs/routed.png)
 
-The design has scan chains, a clock tree and a global route without overflow.
-Detailed routing, the GDS and the full sign-off run are not reached yet. It is
-not signed off, and the RTL is not frozen (see Status).
+The design has been taken once through the whole flow to a GDS, however
+dirty: scan chains, clock tree, a global route without overflow, and two
+passes of the detailed router that leave 8,171 violations. It is not signed
+off, and the RTL is not frozen (see Status).
 
 ## Targets
 
@@ -23,16 +24,17 @@ abstract SRAM models and are estimates.
 | placed setup slack, slow corner, functional SDC with OCV | no worse than -47 ps (5% of 941 ps) | +26.3 ps, TNS 0 | place-07, ec33f3c |
 | setup slack after the tree and after global routing, slow corner, scan_en held | 0 | **-52.2 ps, then -131.3 ps, every worst path into a clock gate enable** | cts-01, grt-01 |
 | hold after the tree, fast corner, 3 ps margin | 0 | met; -53 ps after global routing, left to the ECO | cts-01, grt-01 |
-| clock insertion delay, slow corner | at most 350 ps | **mean 378.8 ps at placement; up to 582 ps (late, derated) on the global-route estimate** | cts-01, make targets on grt-01 |
-| clock skew, macro pins included | at most 80 ps | **71 ps over flops at placement; 238 ps (late arrivals, derated) on the global-route estimate** | cts-01, make targets on grt-01 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 104.8 ps and 4.1 ps | make targets on grt-01 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **472.0 ps at SS**, 334.4 ps at FF | make targets on route-01 |
+| clock skew, macro pins included | at most 80 ps | **168.3 ps at SS, 129.4 ps at FF**; macro pins 95 ps to 9 ps before the flop mean against a budget of 25 to 5 | make targets on route-01 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 88.1 ps and 3.2 ps at SS | make targets on route-01 |
 | hold buffers | under 10% of standard-cell area | 1.54% (4,052 buffers) | make targets on cts-01 |
 | SLVT share of cells | at most 25% | 9.3% | make targets on grt-01 |
 | starting utilisation | 52% | 51.7% (52.2% at the floorplan's own count) | make targets, place-07 |
 | outline | 3:2, west and east short | 304.56 x 203.04 um (not frozen) | place-07 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets |
 | global-route overflow | none | 0, 1.52 m of wire | grt-01 |
-| detailed routing, GDS, IR drop, DRC, LVS, full sign-off | see the specification | **not reached in this pass** (see Status) | route-01 |
+| detailed routing | no violation | **8,171 router violations after two passes**; sign-off's layout trace finds 319 shorts | route-01, signoff run on aa8ba9a |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 19 checks pass; rtl, structure, routing, drc, lvs, slack (setup -419 ps at SS, all into clock gate enables; hold -41 ps at FF), clocks, electrical and record fail | signoff run on aa8ba9a |
 | standard cells | about 50,000 | 115,254 after placement (NUM_REGIONS = 12) | place-07 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,586 flops, every bit flushed in the shift simulation | make targets on grt-01 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, 8ffe2c0 |
@@ -51,9 +53,9 @@ table; two Murphi models; the RTL of every unit at full size; the testbench
 with its reference model (every run passes, coverage and mutants pass); the
 constraints of both modes; scan chains stitched by location and reordered by
 clock leaf; the flow through global routing; the project's own target
-scripts; CI. The detailed routing, final, GDS, ECO and hand-off stages are
-written and the hand-off views were checked on the placed database, but none
-has finished on this design yet.
+scripts; CI. The detailed routing, fill and GDS stages ran once. The ECO
+stage is written but has not run, and the hand-off views were checked on the
+placed database only.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
@@ -69,10 +71,10 @@ the run records:
 - The clock insertion delay is above 350 ps: the tree's root sits at the
   centre of a 305 by 203 um die, 250 um from the southwest pin. The die is
   larger than planned because the design has about 115,000 cells, not 50,000.
-- Detailed routing left 54,916 violations after its first pass, mostly on
-  M2, where global routing used 51% of the tracks against 12 to 20% on M5 and
-  M6. It did not finish in this pass, so there is no GDS, no IR or DRC
-  figure and no full sign-off run yet (run record route-01).
+- Detailed routing stops after two passes of the router on purpose, with
+  8,171 violations, mostly on M2, where global routing used 51% of the tracks
+  against 12 to 20% on M5 and M6. Each pass takes about 50 minutes and 47 GB
+  (run record route-01). The ECO stage is written but has not run.
 - The request rate is 2.021 cycles per line against 2.0. Three attempts are
   recorded in the design review (L2). The one that reaches 2.000 missed
   placed timing by 77 ps and is not applied.
