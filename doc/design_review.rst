@@ -226,12 +226,16 @@ Found by the testbench and by the ordering models after the RTL was written.
        egress entries' load enables from the splitter's walker queues, then
        miss by up to 131 ps after global routing.
      - serious
-     - Open. Cloning each gate beside its registers made it worse (-339 ps
-       against -237 ps before repair), because each enable then fans out
-       across the die. The fix is in the RTL: register the enable one cycle
-       ahead, or gate only registers whose enable comes from a flop. The RTL
-       is not frozen until this is done.
-     - runs cts-01 and grt-01
+     - Fixed in the RTL. Cloning each gate beside its registers had made it
+       worse (-339 ps against -237 ps before repair), because each enable
+       then fans out across the die. An egress entry's gates now open while
+       the entry is free, next to be written and a ready walker head points
+       at its die, all from flops through a few gates. A free entry may
+       capture a line meant elsewhere, which is harmless. The write data
+       gates of the SRAM ports still take their enable from the requester's
+       logic.
+     - runs cts-01, grt-01 and grt-02; the bench's assertions that every
+       push lands in an open entry
    * - L6
      - The clock insertion delay exceeds 350 ps. The tree's root stands at
        the centre of its sinks, 250 um from the southwest pin, and the die is

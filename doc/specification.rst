@@ -149,6 +149,16 @@ beat. The pick takes the credits and registers die and queue entry. Cycle 6
 selects header and first beat into the adapter link's output register
 (cycle 7), and cycle 7 selects the second beat for cycle 8.
 
+The entries' header and data registers sit behind clock gates. A push is
+decided too late in the cycle for a gate's enable, so an entry's gates open
+whenever the entry is free (or issued in this cycle), is the next one of its
+die to be written, and a walker head that is ready points at its die (for
+the data gate, the write walker's head with both beats paired). An open
+entry that takes no push captures a line meant for another die, which is
+harmless because the entry is free. The enables come from flops through a
+few gates, which leaves the clock gate the setup time that it needs after
+the tree (design review L5).
+
 Posted-write order queue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -344,6 +354,13 @@ tracker macros and two 8.36 x 42 um order-queue macros). At 52% starting
 utilisation the core is (10,300 + 12,684) / 0.52 = 44,200 um2, about 258 by
 172 um. The measured synthesis area replaces the estimate, and the outline is
 fixed at RTL freeze.
+
+The RTL is frozen from the change that opens the egress gates from flops
+(design review L5). Its synthesis gives 113,964 cells and 28,866 um2 of
+instances with the macros, and the floorplan derives a die of 304.56 by
+203.04 um (61,838 um2) with a core of 300.24 by 198.72 um, which is now
+fixed in the flow settings. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 The RTL is larger than the plan's estimate. Synthesis gives about 115,000
 cells, about 12,000 of them buffers, with 26,800 flops against the plan's

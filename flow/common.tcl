@@ -75,6 +75,17 @@ proc set_parasitics { } {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
+# Router capacity for the stages from global routing on
+# M2 and M3 hold the cells' pin access, and detailed routing could not clear
+# them in run route-01 while M5 to M7 stayed under 20% full. Their capacity
+# is cut further so that long nets are assigned to the upper layers.
+proc set_routing_capacity { } {
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+  set_global_routing_layer_adjustment M2 [setting GRT_ADJUST_M2]
+  set_global_routing_layer_adjustment M3 [setting GRT_ADJUST_M3]
+  set_global_routing_layer_adjustment M4-[setting MAX_ROUTING_LAYER] [setting GRT_ADJUST_UPPER]
+}
+
 # Sequential cells that take a scan twin: every DFFHQN but the first stage
 # of each synchroniser (stage0_q in zha_sync, sync_q[0] in zha_reset_sync),
 # which stays a plain flop so that no chain ends on it.

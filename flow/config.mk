@@ -31,9 +31,11 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 1.5
 export CORE_MARGIN      = 2.16
-# Width and height of the die in um, fixed at RTL freeze. While it is empty,
-# the floorplan sizes the outline from the synthesised area.
-export DIE_SIZE         =
+# Width and height of the die in um, fixed at RTL freeze: the outline that
+# 52% starting utilisation and the 3:2 shape give from the frozen synthesis
+# (die area 61,838 um2). With DIE_SIZE empty the floorplan sizes the outline
+# from the synthesised area again.
+export DIE_SIZE         = 304.56 203.04
 export PAIR_CHANNEL     = 6.48
 export EAST_STRIP       = 30
 export WEST_PIN_LAYERS  = M4 M6
@@ -50,3 +52,11 @@ export MAX_ROUTING_LAYER = M7
 # The target leaves room for repair, so that no region, the egress queues
 # included, ends above about 60%.
 export PLACE_DENSITY = 0.50
+# Longest net that repair leaves without a buffer, in um. Unbuffered hops of
+# about 100 um on M2 and M3 took 160 to 260 ps each in run route-01.
+export MAX_WIRE_LENGTH = 60
+
+# Global routing capacity adjustments (see set_routing_capacity)
+export GRT_ADJUST_M2    = 0.5
+export GRT_ADJUST_M3    = 0.4
+export GRT_ADJUST_UPPER = 0.2

@@ -8,9 +8,8 @@ read_db $build/5_grt.odb
 set report $build/reports/5_grt
 file mkdir $report
 
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
-set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
-global_route -congestion_iterations 50
+set_routing_capacity
+global_route -congestion_iterations 50 -resistance_aware
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::dump_heatmap Routing $report/congestion.csv
 puts [exec $::env(PYTHON_EXE) [file dirname [info script]]/heatmap.py $report/congestion.csv $report/congestion.png 2>@ stderr]

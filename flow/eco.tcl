@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 set report $build/reports/6_eco
 file mkdir $report
 
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
-set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
+set_routing_capacity
 
 # Parasitics from the routed wires, with the platform's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -44,7 +43,7 @@ set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }

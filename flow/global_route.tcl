@@ -17,11 +17,12 @@ file mkdir $report
 # The clock keeps the M5 and M6 that the tree was estimated on.
 set clock_layers {M5 M6}
 set_wire_rc -clock -layers $clock_layers
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] 0.25
+set_routing_capacity
 
+# Resistance-aware layer assignment puts the timing-critical long nets on
+# the upper layers. In route-01, 100 um hops on M2 and M3 cost up to 260 ps.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report/congestion.rpt -verbose
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $report/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 utl::teeFileBegin $report/repair.txt
@@ -38,7 +39,7 @@ utl::teeFileEnd
 # no progress in 12 minutes on 1,764 endpoints, each move waiting for the
 # router's incremental update.
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]

@@ -26,7 +26,7 @@ set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }

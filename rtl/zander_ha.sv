@@ -148,6 +148,10 @@ module zander_ha #(
     logic [63:0]  wr_push_hdr;
     logic [511:0] wr_push_data;
     logic [7:0]   eq_ready;
+    logic         rd_head_valid;
+    logic [2:0]   rd_head_die;
+    logic         wr_head_valid;
+    logic [2:0]   wr_head_die;
 
     // Splitter to order queue
     logic         po_push_valid;
@@ -267,6 +271,10 @@ module zander_ha #(
         .wr_push_hdr       (wr_push_hdr),
         .wr_push_data      (wr_push_data),
         .eq_ready          (eq_ready),
+        .rd_head_valid     (rd_head_valid),
+        .rd_head_die       (rd_head_die),
+        .wr_head_valid     (wr_head_valid),
+        .wr_head_die       (wr_head_die),
         .po_push_valid     (po_push_valid),
         .po_push_entry     (po_push_entry),
         .po_ready          (po_ready),
@@ -290,6 +298,10 @@ module zander_ha #(
         .wr_push_hdr    (wr_push_hdr),
         .wr_push_data   (wr_push_data),
         .eq_ready       (eq_ready),
+        .rd_head_valid  (rd_head_valid),
+        .rd_head_die    (rd_head_die),
+        .wr_head_valid  (wr_head_valid),
+        .wr_head_die    (wr_head_die),
         .crd_req        (adp_crd_req),
         .crd_pw         (adp_crd_pw),
         .crd_rsp        (adp_crd_rsp),

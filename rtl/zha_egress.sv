@@ -19,6 +19,10 @@ module zha_egress (
     input  logic [63:0]  wr_push_hdr,
     input  logic [511:0] wr_push_data,
     output logic [7:0]   eq_ready,
+    input  logic         rd_head_valid,
+    input  logic [2:0]   rd_head_die,
+    input  logic         wr_head_valid,
+    input  logic [2:0]   wr_head_die,
 
     // Credit pulses, straight from the pins
     input  logic [7:0]   crd_req,
@@ -68,6 +72,8 @@ module zha_egress (
     logic [DIES-1:0]    wr_push;
     logic [ENTRIES-1:0] hdr_load;
     logic [ENTRIES-1:0] data_load;
+    logic [ENTRIES-1:0] hdr_open;
+    logic [ENTRIES-1:0] data_open;
     logic [63:0]        push_hdr [DIES];
 
     always_comb begin
@@ -83,6 +89,26 @@ module zha_egress (
         end
     end
 
+    // Entry clock gates
+    // The pushes settle too late in the cycle for a clock gate's enable, so a
+    // gate opens whenever its entry is free, is next to be written and a
+    // walker head points at its die. A free entry may then capture a line that
+    // goes elsewhere, which is harmless. The entry being issued counts as free
+    // because its header and data are read in that cycle.
+    always_comb begin
+        for (int d = 0; d < DIES; d++) begin
+            for (int p = 0; p < 2; p++) begin
+                hdr_open[2*d+p] = (write_pos_q[d] == 1'(p))
+                                & (~busy_q[2*d+p] | hdr_sel_q[2*d+p])
+                                & ((rd_head_valid & (rd_head_die == 3'(d))) | (wr_head_valid & (wr_head_die == 3'(d))));
+                data_open[2*d+p] = (write_pos_q[d] == 1'(p))
+                                 & (~busy_q[2*d+p] | hdr_sel_q[2*d+p])
+                                 & wr_head_valid
+                                 & (wr_head_die == 3'(d));
+            end
+        end
+    end
+
     // Entry storage on gated clocks
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic hdr_clk;
@@ -92,14 +118,14 @@ module zha_egress (
 
         zha_clock_gate u_hdr_gate (
             .clk         (clk),
-            .enable      (hdr_load[e]),
+            .enable      (hdr_open[e]),
             .test_enable (scan_en),
             .gated_clk   (hdr_clk)
         );
 
         zha_clock_gate u_data_gate (
             .clk         (clk),
-            .enable      (data_load[e]),
+            .enable      (data_open[e]),
             .test_enable (scan_en),
             .gated_clk   (data_clk)
         );
@@ -328,6 +354,10 @@ module zha_egress (
                 else $error("two pushes to die %0d in one cycle", rd_push_die);
             assert ((hdr_load & busy_q & ~issued) == '0)
                 else $error("push into a full die queue");
+            assert ((hdr_load & ~hdr_open) == '0)
+                else $error("header push into a closed entry");
+            assert ((data_load & ~data_open) == '0)
+                else $error("data push into a closed entry");
             assert (!(pick_write_q & beat1_valid_q))
                 else $error("write picked in the cycle after a write");
             for (int d = 0; d < DIES; d++) begin

@@ -54,6 +54,10 @@ module zha_splitter (
     output logic [63:0]  wr_push_hdr,
     output logic [511:0] wr_push_data,
     input  logic [7:0]   eq_ready,
+    output logic         rd_head_valid,
+    output logic [2:0]   rd_head_die,
+    output logic         wr_head_valid,
+    output logic [2:0]   wr_head_die,
 
     // Posted-write order queue
     output logic         po_push_valid,
@@ -319,6 +323,13 @@ module zha_splitter (
     assign wr_push_die = write_die;
     assign wr_push_hdr = {7'd0, write_addr, write_posted ? 9'd0 : {4'd0, write_table_index}, write_opcode};
     assign wr_push_data = {beat1[255:0], beat0[255:0]};
+
+    // Walker heads, a few gates from flops, for the die queues' clock gates.
+    // Each push comes from a head that is flagged here.
+    assign rd_head_valid = read_ready & read_mapped;
+    assign rd_head_die = read_die;
+    assign wr_head_valid = write_ready & write_mapped & (beat_count_q >= 2'd2);
+    assign wr_head_die = write_die;
 
     // Order queue
     assign po_push_valid = write_fire & write_needs_order;
