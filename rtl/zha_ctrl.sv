@@ -187,13 +187,13 @@ module zha_ctrl #(
     endfunction
 
     // Region set-up
-    logic [39:0] base_q [NUM_REGIONS];
-    logic [39:0] limit_q [NUM_REGIONS];
-    logic        enable_q [NUM_REGIONS];
-    logic        interleave_q [NUM_REGIONS];
-    logic [4:0]  granule_q [NUM_REGIONS];
-    logic [7:0]  mask_q [NUM_REGIONS];
-    logic [23:0] table_q [NUM_REGIONS];
+    logic [NUM_REGIONS-1:0][39:0] base_q;
+    logic [NUM_REGIONS-1:0][39:0] limit_q;
+    logic [NUM_REGIONS-1:0] enable_q;
+    logic [NUM_REGIONS-1:0] interleave_q;
+    logic [NUM_REGIONS-1:0][4:0] granule_q;
+    logic [NUM_REGIONS-1:0][7:0] mask_q;
+    logic [NUM_REGIONS-1:0][23:0] table_q;
     logic [23:0] new_table;
 
     assign new_table = home_table(wdata_q[23:16], wdata_q[1]);
@@ -245,7 +245,7 @@ module zha_ctrl #(
     end
 
     // Counters, a clear wins over the event of its cycle
-    logic [31:0]         counter_q [COUNTERS];
+    logic [COUNTERS-1:0][31:0] counter_q;
     logic [COUNTERS-1:0] counter_event;
 
     assign counter_event = {err_unmap_valid, ev_rsp, ev_wr_line, ev_rd_line, ev_req};

@@ -52,9 +52,9 @@ module zha_egress (
     logic [63:0]        entry_hdr [ENTRIES];
     logic [511:0]       entry_data [ENTRIES];
 
-    logic [5:0]      credit_req_q [DIES];
-    logic [5:0]      credit_pw_q [DIES];
-    logic [5:0]      credit_rsp_q [DIES];
+    logic [DIES-1:0][5:0] credit_req_q;
+    logic [DIES-1:0][5:0] credit_pw_q;
+    logic [DIES-1:0][5:0] credit_rsp_q;
     logic [DIES-1:0] take_req_q;
     logic [DIES-1:0] take_pw_q;
 

@@ -63,7 +63,7 @@ module zha_fab_link (
     logic [256:0] wdat_out_q;
     logic         wdat_ready_q;
 
-    logic [287:0] rsp_entry_q [RSP_QUEUE];
+    logic [RSP_QUEUE-1:0][287:0] rsp_entry_q;
     logic [2:0]   rsp_count_q;
     logic [2:0]   rsp_read_q;
     logic [2:0]   rsp_write_q;

@@ -33,11 +33,11 @@ module zha_pw_order (
     logic [2:0] fetch_stage_q;
     logic [2:0] fetch_odd_q;
     logic [BUFFER-1:0] buffer_valid_q;
-    logic [24:0] buffer_q [BUFFER];
-    logic [9:0] unmatched_q [DIES];
+    logic [BUFFER-1:0][24:0] buffer_q;
+    logic [DIES-1:0][9:0] unmatched_q;
     logic [1:0] hold_valid_q;
-    logic [7:0] hold_addr_q [2];
-    logic [24:0] hold_entry_q [2];
+    logic [1:0][7:0] hold_addr_q;
+    logic [1:0][24:0] hold_entry_q;
 
     // Posted completions
     logic       cpl_posted;

@@ -509,12 +509,10 @@ module zha_rob_drain (
 
     // Beat issue
     logic       issue_valid;
-    logic       issue_beat;
     logic [1:0] issue_bank;
     logic       issue_zero;
 
     assign issue_valid = start_go | second_go;
-    assign issue_beat  = second_go;
     assign issue_bank  = second_go ? second_bank : {start_slot[0], 1'b0};
     assign issue_zero  = second_go ? line_unmapped_q : ~first_read;
 
@@ -535,7 +533,7 @@ module zha_rob_drain (
 
     // Read pipeline: request, macro, read register, halfway register
     logic        stage1_valid_q;
-    logic        stage1_beat_q;
+    logic        stage1_beat;
     logic [1:0]  stage1_bank_q;
     logic        stage1_zero_q;
     logic        stage2_valid_q;
@@ -566,9 +564,13 @@ module zha_rob_drain (
         end
     end
 
+    // A second beat always reads the odd bank and a first beat the even one,
+    // so bit 0 of the bank tells the beat.
+    assign stage1_beat = stage1_bank_q[0];
+
     // Slot return on the last beat, from the line registers, which still hold
     // the line of the beat issued last cycle
-    assign free_valid = stage1_valid_q & (stage1_beat_q | line_write_q);
+    assign free_valid = stage1_valid_q & (stage1_beat | line_write_q);
     assign free_slot  = line_slot_q;
 
     // The slot map clears a link slot one cycle after it is reserved, which
@@ -589,19 +591,18 @@ module zha_rob_drain (
     logic [31:0] beat_hdr;
     logic        beat_last;
 
-    assign beat_last = line_write_q | (stage1_beat_q & line_last_q);
-    assign beat_hdr  = {5'd0, line_write_q, line_status_q, beat_last, stage1_beat_q,
+    assign beat_last = line_write_q | (stage1_beat & line_last_q);
+    assign beat_hdr  = {5'd0, line_write_q, line_status_q, beat_last, stage1_beat,
                         line_line_q, line_stream_q, line_tag_q};
 
     // The error log takes opcode, stream and tag from the beat header
     always_ff @(posedge clk) begin
-        stage1_beat_q   <= issue_beat;
         stage1_bank_q   <= issue_bank;
         stage1_zero_q   <= issue_zero;
         stage2_bank_q   <= stage1_bank_q;
         stage2_zero_q   <= stage1_zero_q;
         stage2_hdr_q    <= beat_hdr;
-        stage2_error_q  <= ~stage1_beat_q & (line_status_q == 2'd2);
+        stage2_error_q  <= ~stage1_beat & (line_status_q == 2'd2);
         for (int b = 0; b < 4; b++) begin
             for (int p = 0; p < 4; p++) begin
                 stage3_select_q[4 * b + p] <= ~stage2_zero_q & (stage2_bank_q == 2'(b));

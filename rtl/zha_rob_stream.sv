@@ -70,14 +70,14 @@ module zha_rob_stream #(
 
     localparam logic [8:0] FIRST_SLOT = 9'(2 * STREAM);
 
-    logic [8:0]  slot_q    [2];
-    logic        loaded_q  [2];
-    logic        reading_q [2];
-    logic        looking_q [2];
-    logic        known_q   [2];
-    logic [29:0] entry_q   [2];
-    logic [1:0]  arrived_q [2];
-    logic [1:0]  error_q   [2];
+    logic [1:0][8:0] slot_q;
+    logic [1:0] loaded_q;
+    logic [1:0] reading_q;
+    logic [1:0] looking_q;
+    logic [1:0] known_q;
+    logic [1:0][29:0] entry_q;
+    logic [1:0][1:0] arrived_q;
+    logic [1:0][1:0] error_q;
 
     // Slot count and its flags
     logic [9:0] count_q;

@@ -49,8 +49,8 @@ module zha_rob_tracker (
 
     logic        alloc_fire;
     logic [1:0]  hold_valid_q;
-    logic [7:0]  hold_addr_q  [2];
-    logic [33:0] hold_entry_q [2];
+    logic [1:0][7:0] hold_addr_q;
+    logic [1:0][33:0] hold_entry_q;
 
     // Ready does not look at the slot, so the splitter sees no path from its
     // own payload. Either full holding register stalls every allocation until
@@ -97,8 +97,8 @@ module zha_rob_tracker (
 
     // Read pipeline, aligned with the macro read data
     logic [2:0] stage_valid_q;
-    logic [3:0] stage_stream_q [3];
-    logic [8:0] stage_slot_q   [3];
+    logic [2:0][3:0] stage_stream_q;
+    logic [2:0][8:0] stage_slot_q;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -30,9 +30,9 @@ module zha_rob_wtable (
 );
 
     logic [31:0] valid_q;
-    logic [8:0]  slot_q      [32];
-    logic [6:0]  remaining_q [32];
-    logic [1:0]  status_q    [32];
+    logic [31:0][8:0] slot_q;
+    logic [31:0][6:0] remaining_q;
+    logic [31:0][1:0] status_q;
 
     // Non-posted line completion
     logic       line_done;

@@ -117,7 +117,7 @@ module zha_splitter (
     logic         slot_valid;
     logic [8:0]   slot_next;
 
-    logic [256:0] beat_q [3];
+    logic [2:0][256:0] beat_q;
     logic [1:0]   beat_count_q;
     logic [1:0]   beat_write_q;
     logic [1:0]   beat_read_q;

@@ -50,16 +50,16 @@ module zha_splitter_queue (
 
     logic [1:0]  valid_q;
     logic [1:0]  pending_q;
-    logic [1:0]  wait_q [2];
-    logic [18:0] info_q [2];
-    logic [45:0] addr_q [2];
-    logic [5:0]  line_q [2];
-    logic [5:0]  lines_q [2];
+    logic [1:0][1:0] wait_q;
+    logic [1:0][18:0] info_q;
+    logic [1:0][45:0] addr_q;
+    logic [1:0][5:0] line_q;
+    logic [1:0][5:0] lines_q;
     logic [1:0]  upper_q;
     logic [1:0]  cross_q;
-    logic [2:0]  die0_q [2];
+    logic [1:0][2:0] die0_q;
     logic [1:0]  mapped0_q;
-    logic [2:0]  die1_q [2];
+    logic [1:0][2:0] die1_q;
     logic [1:0]  mapped1_q;
 
     logic [2:0]  die1 [2];

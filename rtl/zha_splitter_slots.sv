@@ -31,8 +31,8 @@ module zha_splitter_slots (
     localparam int GROUPS = 16;
     localparam int GROUP_SIZE = 32;
 
-    logic [8:0]         reserve0_q [STREAMS];
-    logic [8:0]         reserve1_q [STREAMS];
+    logic [STREAMS-1:0][8:0] reserve0_q;
+    logic [STREAMS-1:0][8:0] reserve1_q;
     logic               take;
     logic [STREAMS-1:0] advance;
     logic [SLOTS-1:0]   free_map_q;
@@ -42,7 +42,7 @@ module zha_splitter_slots (
     logic [GROUPS-1:0]  group_any;
     logic [4:0]         group_index [GROUPS];
     logic [GROUPS-1:0]  group_any_q;
-    logic [4:0]         group_index_q [GROUPS];
+    logic [GROUPS-1:0][4:0] group_index_q;
     logic               last_valid_q;
     logic [3:0]         last_group_q;
 
@@ -55,7 +55,7 @@ module zha_splitter_slots (
     logic               grab;
     logic [8:0]         pick;
 
-    logic [8:0]         ready_q [2];
+    logic [1:0][8:0] ready_q;
     logic [1:0]         ready_count_q;
     logic [1:0]         ready_left;
 
