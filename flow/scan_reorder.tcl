@@ -4,7 +4,7 @@
 # flops of the same leaf, with almost no skew between them, and only the step
 # from one leaf to the next needs hold buffers.
 
-# The next flop of a chain from a shift net, through at most four repeaters.
+# The next flop of a chain from a shift net, through at most ten repeaters.
 # Repair also hangs functional buffers on a flop's output, so a repeater
 # counts only if a scan input lies behind it.
 proc next_flop { net depth } {
@@ -39,7 +39,7 @@ proc chain_flops { block chain } {
       set net [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  while { [llength [set found [next_flop $net 4]]] > 0 } {
+  while { [llength [set found [next_flop $net 10]]] > 0 } {
     set flop [lindex $found 0]
     lappend flops $flop
     lappend repeaters {*}[lrange $found 1 end]
