@@ -5,6 +5,9 @@ One row per run that decided something, newest last. WNS and TNS are setup at
 the slow corner with the functional SDC unless the record says otherwise.
 Hold, overflow and DRC are not measured before routing. route-01 stopped after
 the router's second pass by design; its DRC column is the router's count.
+signoff-01 is the sign-off command on route-01's layout: WNS and TNS from
+its extracted SS timing, hold at FF, DRC its deck's markers in the rules
+that stock blocks do not break.
 
 =========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
 Run        Commit      Stage reached    WNS (ps)   TNS (ns)    Hold    Overflow  DRC     Area (um2)   Record
@@ -18,4 +21,5 @@ place-07   ec33f3c     placement        +26.3      0           --      --       
 cts-01     b6d1d04     clock tree       -52.2      -8.7        +3.0    --        --      --           cts-01.rst
 grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0         --      --           grt-01.rst
 route-01   aa8ba9a     GDS              --         --          --      --        8,171   --           route-01.rst
+signoff-01 aa8ba9a     sign-off         -418.8     -808.8      -40.8   --        117     --           signoff-01.rst
 =========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
