@@ -356,11 +356,12 @@ utilisation the core is (10,300 + 12,684) / 0.52 = 44,200 um2, about 258 by
 fixed at RTL freeze.
 
 The RTL is frozen from the change that opens the egress gates from flops
-(design review L5). Its synthesis gives 113,964 cells and 28,866 um2 of
-instances with the macros, and the floorplan derives a die of 304.56 by
-203.04 um (61,838 um2) with a core of 300.24 by 198.72 um, which is now
-fixed in the flow settings. Later RTL changes need a reason from a report,
-a review or a failing test.
+(design review L5) and the packed register arrays that the sign-off's
+register matching needs. Its synthesis gives 114,534 cells and 28,955 um2 of
+instances with the macros, and at 52% the floorplan derives a die of 304.56
+by 203.04 um (61,838 um2) with a core of 300.24 by 198.72 um, a starting
+utilisation of 51.8%. The outline is now fixed in the flow settings. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 The RTL is larger than the plan's estimate. Synthesis gives about 115,000
 cells, about 12,000 of them buffers, with 26,800 flops against the plan's
