@@ -242,9 +242,14 @@ Found by the testbench and by the ordering models after the RTL was written.
        305 by 203 um because the design has about 115,000 cells against the
        plan's 50,000.
      - serious
-     - Open. SLVT buffers took the mean from 432 to 372 ps. A faster trunk
-       from the pin, or a smaller die, is still needed.
-     - run cts-01, clock report
+     - Open after three attempts. SLVT buffers took the mean from 432 to
+       372 ps, and larger leaf clusters cut the spread. Twelve settings of
+       the tree builder then left the latest arrival between 436 and 565 ps
+       at SS: the path from the pin to the centre and back out to a corner
+       is about 500 um, and the builder adds delay buffers to balance the
+       gated branches. A smaller die or a stronger clock driver at the pin
+       is needed.
+     - runs cts-01 and cts-02, clock report
    * - L7
      - Global routing fills 51% of M2 and leaves M5 to M7 almost empty, and
        detailed routing then ends its first pass with 54,916 violations, two

@@ -47,8 +47,12 @@ foreach inst [$block getInsts] {
 # of 30 sinks within 60 um, in place of 20 within 50, cut the spread of the
 # flops' latencies from 98 to 71 ps and the tree from 3,600 buffers to 1,600,
 # for 7 ps more mean latency.
+# The root stands at the centre of the sinks, 250 um from the southwest pin.
+# -repair_clock_nets repeats that wire with three BUFx12f, which bring the
+# root's input to about 115 ps at the slow corner. Repeating it in BUFx24
+# alone was 35 ps slower (run cts-02).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -balance_levels -repair_clock_nets
+  -repair_clock_nets
 
 write_db $build/5_1_tree.odb

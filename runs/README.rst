@@ -21,5 +21,6 @@ place-07   ec33f3c     placement        +26.3      0           --      --       
 cts-01     b6d1d04     clock tree       -52.2      -8.7        +3.0    --        --      --           cts-01.rst
 grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0         --      --           grt-01.rst
 route-01   aa8ba9a     GDS              --         --          --      --        8,171   --           route-01.rst
+cts-02     2c09d37+    clock tree       --         --          --      --        --      --           cts-02.rst
 signoff-01 aa8ba9a     sign-off         -418.8     -808.8      -40.8   --        117     --           signoff-01.rst
 =========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
