@@ -23,4 +23,5 @@ grt-01     b6d1d04+    global route     -131.3     -47.8       -53.1   0        
 route-01   aa8ba9a     GDS              --         --          --      --        8,171   --           route-01.rst
 cts-02     2c09d37+    clock tree       --         --          --      --        --      --           cts-02.rst
 signoff-01 aa8ba9a     sign-off         -418.8     -808.8      -40.8   --        117     --           signoff-01.rst
+grt-02     0a35a01     global route     -63.3      -59.1       -56.2   0         --      --           grt-02.rst
 =========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================
