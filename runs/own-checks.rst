@@ -42,6 +42,12 @@ Check                      Bad input                                       Resul
                            change)
 ``tb/`` exemption rules    the reference model without the staging-write   latency 1 and 2 fail three checks
                            and start-to-staging exemptions                 each
+egress gate assertions     the header gate's enable without the entry      all 12 bench runs fail with
+(``rtl/zha_egress.sv``)    being issued (a copy of the RTL)                ``header push into a closed
+                                                                           entry``
+``flow/scan_reorder.tcl``  the first grt-02 attempt, whose scan_in[15]     ``scan chain 15 has no flops``,
+                           wire had five repeaters against the four that   the stage stopped
+                           the trace then followed
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by
