@@ -1082,6 +1082,143 @@ task automatic case_deep_write_every_slot();
   wait_quiet();
 endtask
 
+// Streams for the sweeps below in turn. Stream 14 is left out because read_of_parity uses it to move the free
+// list on, and its lines stay held ahead of any head of stream 14.
+function automatic int sweep_stream(int index);
+  return index % 15 < 14 ? index % 15 : 15;
+endfunction
+
+// Waits until each chosen line is the oldest response of its stream, so that the lines ahead have left
+task automatic wait_heads(zha_item items[$]);
+  int count;
+  foreach (items[k]) begin
+    count = 0;
+    while (model.expected[items[k].request.stream].size() != 0 &&
+           model.expected[items[k].request.stream][0] != items[k]) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        report_error($sformatf("bench: %s never became the head of its stream", items[k].line.describe()));
+        return;
+      end
+    end
+  end
+endtask
+
+// A head completed by a beat that goes to staging is not ready until the beat is written. X, Y and F are the
+// heads of three streams of one slot parity, with beat 0 of X and Y in. X's beat 1 arrives in cycle a and X
+// starts at once. Y's beat 1 completes Y in a+1 and is staged by X's second read. F's beat 1 in a+2 writes the
+// same bank and keeps Y's beat in staging for another cycle, so a Y that started as soon as the drain is free
+// would read its beat 1 before it is written. Every stream but 14 takes the place of Y once in each parity.
+task automatic case_staged_completion();
+  zha_item chosen[3];
+  zha_item heads[$];
+  bit parity;
+  bit complete;
+  for (int round = 0; round < 30; round++) begin
+    parity = round >= 15;
+    hold_beats = 1;
+    case_lines.delete();
+    case_streams.delete();
+    complete = 1;
+    for (int k = 0; k < 3; k++) begin
+      read_of_parity(sweep_stream(round + 16 - k), parity, chosen[k]);
+      if (chosen[k] == null)
+        complete = 0;
+    end
+    if (!complete) begin
+      hold_beats = 0;
+      wait_quiet();
+      return;
+    end
+
+    // Drain what is ahead of X, Y and F, and send beat 0 of X and Y
+    heads.delete();
+    foreach (chosen[k]) begin
+      drain_ahead_of(chosen[k]);
+      heads.push_back(chosen[k]);
+    end
+    force_beat(chosen[0].line, 0);
+    force_beat(chosen[1].line, 0);
+    force_gap(4);
+    wait_forced_out();
+    wait_heads(heads);
+    wait_cycles(8);
+
+    settle();
+    force_beat(chosen[0].line, 1);
+    force_beat(chosen[1].line, 1);
+    force_beat(chosen[2].line, 1);
+    force_gap(6);
+    force_beat(chosen[2].line, 0);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(chosen[0]);
+    if (!model.completing_beat_staged(chosen[1]))
+      report_error($sformatf("%s: completing beat not staged by the read of %s", chosen[1].line.describe(),
+                             chosen[0].line.describe()));
+  end
+endtask
+
+// A ready start reads only the bank of its own line. X and H are the heads of two streams of one slot parity and
+// P the head of a stream of the other, with beat 0 of X and P in. X's beat 1 arrives in cycle a and X starts at
+// once. P's beat 1 completes P in a+1 while the drain is busy, so P starts as a ready head two cycles later. H's
+// beat 0 arrives in a+2, for the bank of the other parity, and is written while P reads. H's beat 1 in a+4 finds
+// the drain free, so H starts at once and leaves in its stated cycles. Every stream but 14 takes the place of P
+// once in each parity.
+task automatic case_ready_start_bank();
+  zha_item chosen[3];
+  zha_item heads[$];
+  bit parity;
+  bit complete;
+  for (int round = 0; round < 30; round++) begin
+    parity = round >= 15;
+    hold_beats = 1;
+    case_lines.delete();
+    case_streams.delete();
+    complete = 1;
+    for (int k = 0; k < 3; k++) begin
+      read_of_parity(sweep_stream(round + 16 - k), parity ^ (k == 1), chosen[k]);
+      if (chosen[k] == null)
+        complete = 0;
+    end
+    if (!complete) begin
+      hold_beats = 0;
+      wait_quiet();
+      return;
+    end
+
+    // Drain what is ahead of X, P and H, and send beat 0 of X and P
+    heads.delete();
+    foreach (chosen[k]) begin
+      drain_ahead_of(chosen[k]);
+      heads.push_back(chosen[k]);
+    end
+    force_beat(chosen[0].line, 0);
+    force_beat(chosen[1].line, 0);
+    force_gap(4);
+    wait_forced_out();
+    wait_heads(heads);
+    wait_cycles(8);
+
+    settle();
+    force_beat(chosen[0].line, 1);
+    force_beat(chosen[1].line, 1);
+    force_beat(chosen[2].line, 0);
+    force_gap(1);
+    force_beat(chosen[2].line, 1);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    check_stated_cycles(chosen[0]);
+    check_stated_cycles(chosen[2]);
+    if (chosen[1].out_cycle[0] != chosen[0].out_cycle[1] + 1)
+      report_error($sformatf("%s left in cycle %0d, the line ahead of it in %0d", chosen[1].line.describe(),
+                             chosen[1].out_cycle[0], chosen[0].out_cycle[1]));
+  end
+endtask
+
 // Full staging on a beat-0 bank. Heads X, X' and X'' of streams 5, 6 and 7 have beat 1 in, and lines F1 to F3 of
 // stream 12 do not, all of one slot parity, so that every beat below goes to the same bank. X's beat 0 in cycle
 // a starts X in a+3, and F1's beat 0 in a+1 is staged by that read. X' completes in a+2 and starts in a+5, when
@@ -1130,6 +1267,63 @@ task automatic case_staging_full();
     wait_quiet();
     check_stated_cycles(heads[0]);
   end
+endtask
+
+// Continues the case of every reorder slot in use. Most beats of stream 3 come back long before their lines
+// drain, so the heads take their arrived and error bits from the slot map. The lines in slots 320 to 351 keep
+// one beat back (beat 0 in even slots, beat 1 in odd ones) while the others drain, and 32 one-line non-posted
+// writes on streams 8 to 15 take the slots that free up and complete. A line whose beat is withheld must wait
+// as the head of its stream until that beat arrives, which we send some cycles after it becomes the head, in
+// stream order. A write completion marks only its own slot in the slot map, or one of these lines leaves early
+// or loses its error status.
+task automatic case_withheld_beats();
+  zha_item targets[$];
+  zha_beat_event withheld[$];
+  zha_item item;
+  int count;
+
+  // Beat 1 of every line in an odd slot reports a die error, which the slot map keeps until the line's look-up
+  foreach (model.expected[3][i]) begin
+    item = model.expected[3][i];
+    if (item.line.issued && item.line.id[0] && item.line.die_error == 2'b00) begin
+      item.line.die_error = 2'b10;
+      item.status = 2'd2;
+      model.count_die_errors++;
+    end
+  end
+  foreach (pending_beats[i])
+    if (pending_beats[i].line.request.stream == 3 && pending_beats[i].beat && pending_beats[i].line.die_error[1])
+      pending_beats[i].status = injected_code(pending_beats[i].line.line_address);
+
+  foreach (model.expected[3][i])
+    if (model.expected[3][i].line.issued && model.expected[3][i].line.id >= 320 &&
+        model.expected[3][i].line.id <= 351)
+      targets.push_back(model.expected[3][i]);
+  foreach (targets[k])
+    foreach (pending_beats[i])
+      if (pending_beats[i].line == targets[k].line && pending_beats[i].beat == targets[k].line.id[0]) begin
+        withheld.push_back(pending_beats[i]);
+        pending_beats.delete(i);
+        break;
+      end
+  if (targets.size() < 16 || withheld.size() != targets.size())
+    report_error($sformatf("bench: %0d lines of stream 3 in slots 320 to 351, %0d beats withheld", targets.size(),
+                           withheld.size()));
+  hold_beats = 0;
+  for (int w = 0; w < 32; w++)
+    send_request(request_at(OP_WRITE, 8 + w % 8, window_page(0, 8 + w % 8), w / 8, 1));
+
+  foreach (targets[k]) begin
+    count = 0;
+    while (model.expected[3].size() != 0 && model.expected[3][0] != targets[k] && targets[k].beats_out == 0 &&
+           count < 5000) begin
+      @(posedge clk);
+      count++;
+    end
+    wait_cycles(8);
+    forced_beats.push_back(withheld[k]);
+  end
+  wait_quiet();
 endtask
 
 task automatic test_latency();
@@ -1222,6 +1416,8 @@ task automatic test_latency();
   case_staging_full();
   case_write_status_deep();
   case_deep_write_every_slot();
+  case_staged_completion();
+  case_ready_start_bank();
 
   // Fairness: a ready head waits while two streams complete fresh heads every other cycle
   hold_beats = 1;
@@ -1308,8 +1504,7 @@ task automatic test_latency();
   if (outstanding != 480)
     report_error($sformatf("%0d read lines of one stream issued with every beat held, expected 480", outstanding));
   reg_check(REG_STATUS, 32'h3);
-  hold_beats = 0;
-  wait_quiet();
+  case_withheld_beats();
 
   // Write table full: 40 non-posted writes with their completions held
   hold_completions = 1;
