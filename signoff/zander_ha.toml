@@ -130,6 +130,5 @@ reason = "Fields the interface ignores: request address bits 5:0 (a request star
 [[allow]]
 what = "constant_output"
 names = ["adp_req_hdr[57]", "adp_req_hdr[58]", "adp_req_hdr[59]", "adp_req_hdr[60]",
-  "adp_req_hdr[61]", "adp_req_hdr[62]", "adp_req_hdr[63]", "fab_rsp_hdr[27]", "fab_rsp_hdr[28]",
-  "fab_rsp_hdr[29]", "fab_rsp_hdr[30]", "fab_rsp_hdr[31]"]
+  "adp_req_hdr[61]", "adp_req_hdr[62]", "adp_req_hdr[63]"]
 reason = "Reserved header bits that the interface defines as zero"
