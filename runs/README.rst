@@ -24,4 +24,6 @@ route-01   aa8ba9a     GDS              --         --          --      --       
 cts-02     2c09d37+    clock tree       --         --          --      --        --      --           cts-02.rst
 signoff-01 aa8ba9a     sign-off         -418.8     -808.8      -40.8   --        117     --           signoff-01.rst
 grt-02     0a35a01     global route     -63.3      -59.1       -56.2   0         --      --           grt-02.rst
+route-02   0a35a01     GDS              --         --          --      --        4,926   --           route-02.rst
+signoff-02 0a35a01     sign-off         -178.5     -309.7      -41.2   --        260     20,099       signoff-02.rst
 =========  ==========  ===============  =========  ==========  ======  ========  ======  ===========  =========================

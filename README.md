@@ -7,12 +7,13 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal and grid metals M2 to M7, run route-01](runs/routed.png)
+![Routed layout, signal and grid metals M2 to M7, run route-02](runs/routed.png)
 
-The design has been taken once through the whole flow to a GDS, however
-dirty: scan chains, clock tree, a global route without overflow, and two
-passes of the detailed router that leave 8,171 violations. It is not signed
-off, and the RTL is not frozen (see Status).
+The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design has
+been taken through the whole flow to a GDS twice. The second time was one
+`make signoff` from an empty build folder (runs grt-02, route-02 and
+signoff-02), with detailed routing stopped after two passes of the router,
+which left 4,926 violations. It is not signed off (see Status).
 
 ## Targets
 
@@ -21,67 +22,78 @@ abstract SRAM models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| placed setup slack, slow corner, functional SDC with OCV | no worse than -47 ps (5% of 941 ps) | +26.3 ps, TNS 0 | place-07, ec33f3c |
-| setup slack after the tree and after global routing, slow corner, scan_en held | 0 | **-52.2 ps, then -131.3 ps, every worst path into a clock gate enable** | cts-01, grt-01 |
-| hold after the tree, fast corner, 3 ps margin | 0 | met; -53 ps after global routing, left to the ECO | cts-01, grt-01 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **472.0 ps at SS**, 334.4 ps at FF | make targets on route-01 |
-| clock skew, macro pins included | at most 80 ps | **168.3 ps at SS, 129.4 ps at FF**; macro pins 95 ps to 9 ps before the flop mean against a budget of 25 to 5 | make targets on route-01 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 88.1 ps and 3.2 ps at SS | make targets on route-01 |
-| hold buffers | under 10% of standard-cell area | 1.54% (4,052 buffers) | make targets on cts-01 |
-| SLVT share of cells | at most 25% | 9.3% | make targets on grt-01 |
-| starting utilisation | 52% | 51.7% (52.2% at the floorplan's own count) | make targets, place-07 |
-| outline | 3:2, west and east short | 304.56 x 203.04 um (not frozen) | place-07 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets |
-| global-route overflow | none | 0, 1.52 m of wire | grt-01 |
-| detailed routing | no violation | **8,171 router violations after two passes**; sign-off's layout trace finds 319 shorts | route-01, signoff run on aa8ba9a |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 19 checks pass; rtl, structure, routing, drc, lvs, slack (setup -419 ps at SS, all into clock gate enables; hold -41 ps at FF), clocks, electrical and record fail | signoff run on aa8ba9a |
-| standard cells | about 50,000 | 115,254 after placement (NUM_REGIONS = 12) | place-07 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,586 flops, every bit flushed in the shift simulation | make targets on grt-01 |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, 8ffe2c0 |
-| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, 8ffe2c0 |
-| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, 8ffe2c0 |
-| testbench | every run passes | 12 of 12 | make bench, 8ffe2c0 |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | make coverage, 8ffe2c0 |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | make mutants, 8ffe2c0 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-178.5 ps, 3,690 endpoints, TNS -309.7 ns**; TT and FF met | signoff-02, 0a35a01 |
+| setup slack, `shift` | 0 | **-1.3 ps at SS, 18 endpoints from `rst_n`** | signoff-02, 0a35a01 |
+| hold slack, routed, extracted | 0 | **-41.2 ps at FF, 919 endpoints**, all scan inputs; -21.9 ps at SS | signoff-02, 0a35a01 |
+| setup after global routing, SS, scan_en held | 0 | -63.3 ps (-131.3 ps in grt-01) | grt-02, 0a35a01 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **472.0 ps at SS**, 334.4 ps at FF; 436 to 565 ps at SS in twelve tree settings | route-01, cts-02 |
+| clock skew, macro pins included | at most 80 ps | **168.3 ps at SS, 129.4 ps at FF**; macro pins 95 ps to 9 ps before the flop mean against a budget of 25 to 5 | route-01 |
+| clock slew at TT | at most 60 ps | **73.9 ps, 69 of 26,588 clock pins over** (110.3 ps and 297 in signoff-01) | signoff-02 |
+| port register skew, `clk` | at most 47 ps | **49.2 ps, 40 of 1,733 port registers over** | signoff-02 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 88.1 ps and 3.2 ps at SS | route-01 |
+| hold buffers | under 10% of standard-cell area | 1.54% (4,052 buffers); 5,033 hold buffers inserted after the tree in grt-02 | cts-01, grt-02 log |
+| SLVT share of cells | at most 25% | 8.5% after placement | place of grt-02 |
+| static IR drop | at most 3% per rail | passes, feed points every 30 um on M9 | signoff-02 |
+| starting utilisation | 52% | 51.8% on the fixed outline | floorplan of grt-02 |
+| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | grt-02 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on grt-01 |
+| global-route overflow | none | 0, 1.498 m of wire | grt-02 |
+| detailed routing | no violation | **4,926 router violations after two passes** (8,171 in route-01); 127 shorts in sign-off's layout trace | route-02, signoff-02 |
+| DRC in rules that stock blocks keep clean | none | **260 markers in 12 rules** on the unfinished routing | signoff-02 |
+| full sign-off | SIGNOFF PASS | **not signed off**: see Status | signoff-02, 0a35a01 |
+| standard cells | about 50,000 | 114,534 after synthesis, 118,278 after placement | grt-02 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,582 flops, traced by the floorplan check | grt-02 |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
+| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload |
+| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload |
+| testbench | every run passes | 12 of 12 | make bench |
+| coverage | 90% of lines and branches | 100% of lines, 99.55% of branches | make coverage |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | make mutants |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
 ## Status
 
+The RTL is frozen with the change that opens the egress entries' clock gates
+from flops (design review L5) and with packed register arrays, and the
+outline is fixed in `flow/config.mk`. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 Closed: the specification with the ports and registers and the design review
 table; two Murphi models; the RTL of every unit at full size; the testbench
-with its reference model (every run passes, coverage and mutants pass); the
-constraints of both modes; scan chains stitched by location and reordered by
-clock leaf; the flow through global routing; the project's own target
-scripts; CI. The detailed routing, fill and GDS stages ran once. The ECO
-stage is written but has not run, and the hand-off views were checked on the
-placed database only.
+with its reference model (every run passes, coverage and every drawn mutant
+caught); the constraints of both modes; scan chains stitched by location and
+reordered by clock leaf; the flow through global routing without overflow;
+the project's own target scripts; CI. In signoff-02 these checks pass: lock,
+size, placement, structure (checked again after the allow list was
+corrected), design, grid, bench, equiv, coverage, crossings, mutants,
+parasitics, corners, power, macros, gatesim, ir, exceptions, constrained and
+sdc.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- Clock gate enables miss setup by 131 ps after global routing. A gate's
-  clock arrives 90 to 130 ps before its registers' and the ICG's own setup
-  time is about 180 ps at the slow corner, so enables computed late in the
-  cycle, such as those of the egress entries, need an RTL change: an enable
-  registered a cycle ahead, or gating only where the enable comes from a
-  register. Cloning the gates next to their registers made it worse
-  (run record cts-01). For this reason the RTL is not frozen and the outline
-  is not fixed yet.
-- The clock insertion delay is above 350 ps: the tree's root sits at the
-  centre of a 305 by 203 um die, 250 um from the southwest pin. The die is
-  larger than planned because the design has about 115,000 cells, not 50,000.
-- Detailed routing stops after two passes of the router on purpose, with
-  8,171 violations, mostly on M2, where global routing used 51% of the tracks
-  against 12 to 20% on M5 and M6. Each pass takes about 50 minutes and 47 GB
-  (run record route-01). The ECO stage is written but has not run.
-- The request rate is 2.021 cycles per line against 2.0. Three attempts are
-  recorded in the design review (L2). The one that reaches 2.000 missed
-  placed timing by 77 ps and is not applied.
-- A single stream drains at 2.22 cycles per line in the workload: on a
-  saturated `adp_rsp`, a late head line costs drain cycles for good.
-- CI takes about 35 minutes, above the 20 minutes aimed at, mostly the
-  mutants (9 minutes) and the flow through placement.
+- Setup at SS misses by 178 ps. The worst paths start at the walker queue
+  heads of the splitter and cross the die to the egress and the reorder
+  buffer. Buffering long nets and moving them off M2 and M3 took the miss
+  from 419 ps (signoff-01) to 178 ps.
+- Hold misses by 41 ps at FF on 919 scan inputs. The ECO stage is written
+  for these and for the remaining slew misses, but it has not run: its
+  detailed routing needs the memory that the sign-off run was using.
+- Detailed routing stops after two passes on purpose, with 4,926 violations.
+  Each pass takes about an hour and 47 GB at eight threads, so the sign-off
+  rests on a dirty layout, and drc, lvs and routing fail there.
+- The clock insertion delay and skew miss after three attempts (design
+  review L6, run cts-02). The path from the southwest pin to the centre and
+  out to a corner is about 500 um on a die that is larger than planned
+  because the design has about 115,000 cells, not 50,000.
+- The rtl check still finds 1,010 registers that differ, now nearly all in
+  the per-stream heads of the drain, where synthesis still renames or merges
+  flops. The bench and the gate-level runs pass.
+- The request rate is 2.021 cycles per line against 2.0 (design review L2,
+  three attempts).
+- CI takes about 35 minutes (not timed on this commit), above the 20 minutes aimed at, mostly the
+  mutants and the flow through placement.
 
 Runs and their records are in `runs/`; the checks that the project writes,
 and how each was seen to fail, are in `runs/own-checks.rst`.
