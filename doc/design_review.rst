@@ -255,6 +255,9 @@ Found by the testbench and by the ordering models after the RTL was written.
        detailed routing then ends its first pass with 54,916 violations, two
        thirds of them on M2, using 46 GB of memory at eight threads.
      - moderate
-     - Open. Less M2 capacity for the global router, long nets on M5 to M7,
-       and fill cells after routing (done) come next.
-     - run route-01
+     - Open. Fill cells go in after routing, and the global router now gets
+       0.5 of M2 and 0.4 of M3 taken off with layer assignment by resistance.
+       M2 demand fell by 30%, and the router ended its passes with 45,114
+       and 4,926 violations (54,916 and 8,171 before), at the same memory.
+       Routing to completion is still to be shown.
+     - runs route-01, grt-02 and route-02
