@@ -45,6 +45,23 @@ and head registers (960 of the 1,010) and in ``fab_rsp_hdr[31:27]``. Packed
 arrays removed the renaming by memory word; what renames or merges the
 stream registers is not traced yet.
 
+The target scripts that followed passed the scan shift simulation (17
+chains, 0 failing bits), hold buffers (1.83%), SLVT share (10.1%), layout
+targets and power sources, and failed the clock report:
+
+======================  ===========  ===========
+clk                     SS           FF
+======================  ===========  ===========
+insertion, largest      527.3 ps     358.6 ps
+skew, flops and macros  204.1 ps     148.8 ps
+flops around the mean   64.1 ps      55.8 ps
+macro pins vs mean      -71.6..+132.6  -58.5..+90.3
+======================  ===========  ===========
+
+The hand-off views were written and their check passed (abstract, pin order
+per edge, netlists, both SDCs, timing models). ``make signoff`` took 16,219 s
+in all and ended with exit 2, for the sign-off verdict and the clock report.
+
 Not done: the ECO stage did not run (its detailed routing needs about 45 GB,
 which the sign-off run was using), and the detailed router was not run to
 completion.

@@ -13,7 +13,9 @@ The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design has
 been taken through the whole flow to a GDS twice. The second time was one
 `make signoff` from an empty build folder (runs grt-02, route-02 and
 signoff-02), with detailed routing stopped after two passes of the router,
-which left 4,926 violations. It is not signed off (see Status).
+which left 4,926 violations. That run took 4 hours 30 minutes (16,219 s) at
+eight threads, including the sign-off (57 minutes), the hand-off views and
+the target scripts. It is not signed off (see Status).
 
 ## Targets
 
@@ -26,23 +28,23 @@ abstract SRAM models and are estimates.
 | setup slack, `shift` | 0 | **-1.3 ps at SS, 18 endpoints from `rst_n`** | signoff-02, 0a35a01 |
 | hold slack, routed, extracted | 0 | **-41.2 ps at FF, 919 endpoints**, all scan inputs; -21.9 ps at SS | signoff-02, 0a35a01 |
 | setup after global routing, SS, scan_en held | 0 | -63.3 ps (-131.3 ps in grt-01) | grt-02, 0a35a01 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **472.0 ps at SS**, 334.4 ps at FF; 436 to 565 ps at SS in twelve tree settings | route-01, cts-02 |
-| clock skew, macro pins included | at most 80 ps | **168.3 ps at SS, 129.4 ps at FF**; macro pins 95 ps to 9 ps before the flop mean against a budget of 25 to 5 | route-01 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **527.3 ps at SS, 358.6 ps at FF** (472.0 and 334.4 in route-01); 436 to 565 ps at SS in twelve tree settings | make targets on route-02, cts-02 |
+| clock skew, macro pins included | at most 80 ps | **204.1 ps at SS, 148.8 ps at FF** (168.3 and 129.4 in route-01); flops within 64.1 ps of their mean, macro pins 72 ps before to 133 ps after it, against 25 to 5 ps before | make targets on route-02 |
 | clock slew at TT | at most 60 ps | **73.9 ps, 69 of 26,588 clock pins over** (110.3 ps and 297 in signoff-01) | signoff-02 |
 | port register skew, `clk` | at most 47 ps | **49.2 ps, 40 of 1,733 port registers over** | signoff-02 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 88.1 ps and 3.2 ps at SS | route-01 |
-| hold buffers | under 10% of standard-cell area | 1.54% (4,052 buffers); 5,033 hold buffers inserted after the tree in grt-02 | cts-01, grt-02 log |
-| SLVT share of cells | at most 25% | 8.5% after placement | place of grt-02 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 84.0 ps and 3.6 ps at SS | make targets on route-02 |
+| hold buffers | under 10% of standard-cell area | 1.83% (5,033 buffers, 366.9 um2) | make targets on route-02 |
+| SLVT share of cells | at most 25% | 10.1% of 126,498 cells | make targets on route-02 |
 | static IR drop | at most 3% per rail | passes, feed points every 30 um on M9 | signoff-02 |
-| starting utilisation | 52% | 51.8% on the fixed outline | floorplan of grt-02 |
+| starting utilisation | 52% | 51.8% on the fixed outline; 55.0% of standard cells at the end | make targets on route-02 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | grt-02 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on grt-01 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on route-02 |
 | global-route overflow | none | 0, 1.498 m of wire | grt-02 |
 | detailed routing | no violation | **4,926 router violations after two passes** (8,171 in route-01); 127 shorts in sign-off's layout trace | route-02, signoff-02 |
 | DRC in rules that stock blocks keep clean | none | **260 markers in 12 rules** on the unfinished routing | signoff-02 |
 | full sign-off | SIGNOFF PASS | **not signed off**: see Status | signoff-02, 0a35a01 |
 | standard cells | about 50,000 | 114,534 after synthesis, 118,278 after placement | grt-02 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,582 flops, traced by the floorplan check | grt-02 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,582 flops, every bit flushed in the shift simulation of the final netlist | make targets on route-02 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
 | `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload |
 | single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload |
@@ -84,7 +86,8 @@ the run records:
   Each pass takes about an hour and 47 GB at eight threads, so the sign-off
   rests on a dirty layout, and drc, lvs and routing fail there.
 - The clock insertion delay and skew miss after three attempts (design
-  review L6, run cts-02). The path from the southwest pin to the centre and
+  review L6, run cts-02), and were worse on route-02 than on route-01 (527
+  against 472 ps at SS), which is not traced yet. The path from the southwest pin to the centre and
   out to a corner is about 500 um on a die that is larger than planned
   because the design has about 115,000 cells, not 50,000.
 - The rtl check still finds 1,010 registers that differ, now nearly all in
