@@ -198,9 +198,9 @@ module zha_ctrl #(
 
     assign new_table = home_table(wdata_q[23:16], wdata_q[1]);
 
-    always_ff @(posedge clk) begin
-        if (rst_main) begin
-            for (int r = 0; r < NUM_REGIONS; r++) begin
+    for (genvar r = 0; r < NUM_REGIONS; r++) begin : g_region
+        always_ff @(posedge clk) begin
+            if (rst_main) begin
                 base_q[r] <= '0;
                 limit_q[r] <= '0;
                 enable_q[r] <= 1'b0;
@@ -208,9 +208,7 @@ module zha_ctrl #(
                 granule_q[r] <= '0;
                 mask_q[r] <= '0;
                 table_q[r] <= '0;
-            end
-        end else begin
-            for (int r = 0; r < NUM_REGIONS; r++) begin
+            end else begin
                 if (base_lo_write[r]) begin
                     base_q[r][31:0] <= wdata_q;
                 end
@@ -304,6 +302,15 @@ module zha_ctrl #(
 
     // Read data, an AND-OR over every register
     logic [31:0] read_data;
+    logic [NUM_REGIONS-1:0][31:0] region_read;
+
+    for (genvar r = 0; r < NUM_REGIONS; r++) begin : g_region_read
+        assign region_read[r] = (base_q[r][31:0] & {32{addr_q == 10'(8*r + 64)}})
+                              | ({24'd0, base_q[r][39:32]} & {32{addr_q == 10'(8*r + 65)}})
+                              | (limit_q[r][31:0] & {32{addr_q == 10'(8*r + 66)}})
+                              | ({24'd0, limit_q[r][39:32]} & {32{addr_q == 10'(8*r + 67)}})
+                              | ({8'd0, mask_q[r], 3'd0, granule_q[r], 6'd0, interleave_q[r], enable_q[r]} & {32{addr_q == 10'(8*r + 68)}});
+    end
 
     always_comb begin
         read_data = '0;
@@ -321,12 +328,7 @@ module zha_ctrl #(
             read_data = read_data | (counter_q[c] & {32{addr_q == WORD_CNT_REQ + 10'(c)}});
         end
         for (int r = 0; r < NUM_REGIONS; r++) begin
-            read_data = read_data
-                      | (base_q[r][31:0] & {32{addr_q == 10'(8*r + 64)}})
-                      | ({24'd0, base_q[r][39:32]} & {32{addr_q == 10'(8*r + 65)}})
-                      | (limit_q[r][31:0] & {32{addr_q == 10'(8*r + 66)}})
-                      | ({24'd0, limit_q[r][39:32]} & {32{addr_q == 10'(8*r + 67)}})
-                      | ({8'd0, mask_q[r], 3'd0, granule_q[r], 6'd0, interleave_q[r], enable_q[r]} & {32{addr_q == 10'(8*r + 68)}});
+            read_data = read_data | region_read[r];
         end
     end
 

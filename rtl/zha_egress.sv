@@ -172,12 +172,10 @@ module zha_egress (
     assign pulse_pw = crd_pw & {DIES{link_ready}};
     assign pulse_rsp = crd_rsp & {DIES{link_ready}};
 
-    always_comb begin
-        for (int d = 0; d < DIES; d++) begin
-            has_req[d] = (|credit_req_q[d][5:1]) | (credit_req_q[d][0] & ~take_req_q[d]);
-            has_rsp[d] = (|credit_rsp_q[d][5:1]) | (credit_rsp_q[d][0] & ~take_req_q[d]);
-            has_pw[d] = |credit_pw_q[d];
-        end
+    for (genvar d = 0; d < DIES; d++) begin : g_credit_check
+        assign has_req[d] = (|credit_req_q[d][5:1]) | (credit_req_q[d][0] & ~take_req_q[d]);
+        assign has_rsp[d] = (|credit_rsp_q[d][5:1]) | (credit_rsp_q[d][0] & ~take_req_q[d]);
+        assign has_pw[d] = |credit_pw_q[d];
     end
 
     // The data channel carries beat 1 in the cycle after a write is picked

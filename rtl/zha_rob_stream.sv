@@ -118,13 +118,13 @@ module zha_rob_stream #(
         for (int h = 0; h < 2; h++) begin
             done_hit[h] = done_valid & (done_slot == slot_q[h]);
             for (int b = 0; b < 2; b++) begin
-                east_hit[h][b]    = east_valid & (east_slot == slot_q[h]) & (east_beat == b[0]);
-                arrived_now[h][b] = arrived_q[h][b] | (lookup_hit[h] & lookup_arrived[b]) | east_hit[h][b] | done_hit[h];
-                error_now[h][b]   = error_q[h][b]
-                                    | (lookup_hit[h] & lookup_error[b])
-                                    | (east_hit[h][b] & east_error)
-                                    | (done_hit[h] & done_status[b]);
+                east_hit[h][b] = east_valid & (east_slot == slot_q[h]) & (east_beat == b[0]);
             end
+            arrived_now[h] = arrived_q[h] | ({2{lookup_hit[h]}} & lookup_arrived) | east_hit[h] | {2{done_hit[h]}};
+            error_now[h]   = error_q[h]
+                             | ({2{lookup_hit[h]}} & lookup_error)
+                             | (east_hit[h] & {2{east_error}})
+                             | ({2{done_hit[h]}} & done_status);
 
             loaded_now[h]  = loaded_q[h] | alloc_head[h] | entry_hit[h];
             reading_now[h] = reading_q[h] & ~entry_hit[h];
@@ -292,12 +292,15 @@ module zha_rob_stream #(
 
     logic staged_head [2];
     logic staged_q;
+    logic [1:0] head_parity;
+
+    assign head_parity = {slot_q[1][0], slot_q[0][0]};
 
     always_comb begin
         for (int h = 0; h < 2; h++) begin
             staged_head[h] = in_staging(slot_q[h], stage_valid & ~stage_leave, stage_addr);
             for (int b = 0; b < 2; b++) begin
-                staged_head[h] = staged_head[h] | (east_hit[h][b] & stage_push[{slot_q[h][0], b[0]}]);
+                staged_head[h] = staged_head[h] | (east_hit[h][b] & stage_push[{head_parity[h], b[0]}]);
             end
         end
     end
