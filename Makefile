@@ -28,7 +28,7 @@ tree: $(BUILD)/5_1_tree.odb
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/7_eco.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -46,7 +46,7 @@ INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl flo
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
 INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_route.odb
-INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/6_final.odb
+INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
 .DELETE_ON_ERROR:
@@ -150,8 +150,8 @@ $(BUILD)/6_final.odb: $(BUILD)/digest/final
 routed-picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed.png
 
-# Timing ECO on the final database, run when sign-off leaves a few violations
-$(BUILD)/7_eco.odb: $(BUILD)/digest/eco
+# Timing ECO on the routed database, with extracted parasitics
+$(BUILD)/5_eco.odb: $(BUILD)/digest/eco
 	$(call run_stage,eco)
 
 # GDS from the final DEF and the kit's cell layouts, cells kept as instances.

@@ -1,44 +1,57 @@
-# Timing ECO on the final database, for the last violations that sign-off
-# finds. It writes 7_eco.odb beside the final database.
+# Timing ECO on the routed database, with extracted parasitics
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners 6_final
+load_corners 5_route
 set_parasitics
 set ::clock_tree_built 1
 read_constraints
 set_dont_use [setting FLOW_DONT_USE]
 set block [ord::get_db_block]
-set report $build/reports/6_eco
+set report $build/reports/5_eco
 file mkdir $report
 
+set clock_layers {M5 M6}
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
 set_routing_capacity
 
-# Parasitics from the routed wires, with the platform's extraction rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Parasitics from the routed wires
+# One extraction serves both corners, since the platform's rules have a
+# single process corner.
+define_process_corner -ext_model_index 0 X
+proc read_extracted { name } {
+  global platform report
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $report/$name.spef
+  }
+}
 
+proc report_slack { title } {
+  puts $title
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+}
+
+read_extracted routed
 utl::teeFileBegin $report/eco.txt
-puts "routed"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_slack "routed"
 utl::teeFileEnd
 
 # Repair
-# Only new and resized cells may move: every other cell is locked while the
-# placement is legalised.
-set before [llength [$block getInsts]]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
 global_route -start_incremental
 
 # Slew and capacitance, with the inputs that the constraints hold released:
-# repair_design leaves held nets alone, and the scan_mode and scan_en trees
-# had slews up to 1.1 ns after global routing.
+# repair_design leaves held nets alone.
 set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
@@ -49,10 +62,12 @@ dict for {port value} $held {
 }
 
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -repair_tns 0
+repair_timing -setup -skip_last_gasp -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 
+# Only new and resized cells may move: every other cell is locked while the
+# placement is legalised.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -71,28 +86,37 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
-global_route -end_incremental
 
-if { [llength $changed] > 0 } {
-  detailed_route \
-    -output_drc $report/drc.rpt -droute_end_iter 64 -verbose 1
-}
-set fillers {}
-foreach vt [setting ASAP7_USE_VT] {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_[vt_tag $vt]
+# The router keeps a net's old wires unless they are removed, so every net
+# on a new, resized or moved cell is routed again from its new guides.
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
 }
-filler_placement $fillers
-global_connect
+puts "eco: wires of $rerouted nets removed"
+global_route -end_incremental -congestion_report_file $report/congestion.rpt
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The router also works on the violations that the main routing left in the
+# same passes, so the pass count bounds the stage's time.
+set router_passes 1
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
+detailed_route \
+  -output_drc $report/drc.rpt -droute_end_iter $router_passes -verbose 1
+
+read_extracted eco
 utl::teeFileAppendBegin $report/eco.txt
-puts "after the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_slack "after the ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
+write_db $build/5_eco.odb

@@ -55,8 +55,9 @@ proc tree_nets { } {
   return $nets
 }
 
-# The tree net within 60 um of the pin whose latency plus the buffer's delay
-# comes nearest the target
+# The tree net nearest the pin whose latency plus the buffer's delay comes
+# within 10 ps of the target, looking 60 um away first, then further, and
+# otherwise the one that comes closest
 proc nearest_source { candidates x y target } {
   set best ""
   set best_error 1e9
@@ -72,11 +73,14 @@ proc nearest_source { candidates x y target } {
         set best_error $error
       }
     }
-    if { $best ne "" } {
+    if { $best_error < 10.0 } {
       return $best
     }
   }
-  error "no clock tree net for a macro at $x $y"
+  if { $best eq "" } {
+    error "no clock tree net for a macro at $x $y"
+  }
+  return $best
 }
 
 proc attach_macro_clocks { macro_pins report_file } {
@@ -113,17 +117,36 @@ proc attach_macro_clocks { macro_pins report_file } {
   }
   estimate_parasitics -placement
 
-  foreach pass {1 2} {
+  # A source further away adds wire to the buffer's delay, so a pass can
+  # land a pin further off than the one before: every pass is measured and
+  # each macro keeps its best source.
+  set best {}
+  foreach pass {1 2 3 4} {
     foreach entry $buffers {
       lassign $entry inst pin x y
-      set source_latency [clock_latency [pin_name [output_pin [[$inst findITerm A] getNet]]] clk slow]
-      set delay [expr { [clock_latency [pin_name $pin] clk slow] - $source_latency }]
-      set source [nearest_source $candidates $x $y [expr { $target - $delay }]]
+      set source_net [[$inst findITerm A] getNet]
+      set latency [clock_latency [pin_name $pin] clk slow]
+      set error [expr { abs($latency - $target) }]
+      set name [$inst getName]
+      if { ![dict exists $best $name] || $error < [lindex [dict get $best $name] 1] } {
+        dict set best $name [list $source_net $error]
+      }
+      if { $pass == 4 } {
+        continue
+      }
+      set source_latency [clock_latency [pin_name [output_pin $source_net]] clk slow]
+      set source [nearest_source $candidates $x $y [expr { $target - ($latency - $source_latency) }]]
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $source
     }
     estimate_parasitics -placement
   }
+  foreach entry $buffers {
+    set inst [lindex $entry 0]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect [lindex [dict get $best [$inst getName]] 0]
+  }
+  estimate_parasitics -placement
 
   set file [open $report_file w]
   puts $file [format "%-50s %10s %10s" macro slow_ps fast_ps]
