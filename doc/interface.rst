@@ -318,6 +318,13 @@ and stream of the line, its opcode, and page zero; for a posted line the die
 number stands in the tag field and stream is zero. A last mismatch is logged
 with the tag, stream and opcode of the write.
 
+Posted-write order. The order queue holds 512 posted lines from split until
+they retire. With 512 lines outstanding, the next posted line waits at the
+splitter until the oldest retires. The oldest entry retires once its die has
+returned a posted completion, at most one entry per cycle, so STATUS bit 1 and
+PO_OLDEST can show lines as outstanding for one cycle per queued entry after
+their completions have arrived (about 500 cycles for a full queue).
+
 All register fields reset to zero on ``rst_n``; ``csr_rst_n`` alone changes
 none of them.
 

@@ -283,6 +283,128 @@ task automatic test_random();
   check_idle_status();
 endtask
 
+// PO_OLDEST as the model predicts it
+function automatic bit [31:0] oldest_posted_word();
+  zha_line line;
+  line = model.oldest_posted();
+  if (line == null)
+    return 0;
+  return {1'b1, 4'h0, line.die, 2'h0, 6'(line.offset), line.request.stream, line.request.tag};
+endfunction
+
+// Posted-write credits from the bench while completions are held back, since the die models return a posted
+// credit only with its completion
+bit feed_posted_credits = 0;
+always @(posedge clk)
+  if (feed_posted_credits)
+    for (int d = 0; d < NUM_DIES; d++)
+      if (credit_pw[d] + credits_to_send[d][CREDIT_PW] < 8)
+        credits_to_send[d][CREDIT_PW] += 8;
+
+function automatic zha_request oldest_posted_request();
+  zha_line line;
+  line = model.oldest_posted();
+  return line == null ? null : line.request;
+endfunction
+
+function automatic int unissued_write_lines();
+  int count;
+  count = 0;
+  for (int d = 0; d < NUM_DIES; d++)
+    count += model.unissued_writes[d].size();
+  return count;
+endfunction
+
+// The order queue filled to all 512 entries with every posted completion held back, so that a 513th line
+// waits, and then drained while one-line posted writes to dies 2 and 5 arrive one at a time. Their data beats
+// come ahead of the header, so each line is split in the first cycle that its header is at the walker head,
+// while the queue reads ahead one entry a cycle for the retiring head. An entry that took the previous
+// line's die would leave the queue stuck once every completion is in, and release the ordered write at the
+// end late or never.
+task automatic case_order_queue_full();
+  zha_request last_posted;
+  zha_request request;
+  zha_request drained[$];
+  int saved_lead;
+  int saved_request_gap;
+  int saved_data_gap;
+  longint start;
+
+  saved_lead = data_lead;
+  saved_request_gap = request_gap_pct;
+  saved_data_gap = data_gap_pct;
+  hold_completions = 1;
+  for (int d = 0; d < NUM_DIES; d++)
+    credit_returns_off[d][CREDIT_PW] = 1;
+  feed_posted_credits = 1;
+
+  // Fill
+  for (int i = 0; i < 32; i++)
+    send_request(request_at(OP_POSTED, i % 16, page_for_die(0, i % 16, i % 8), 0, 16));
+  last_posted = request_at(OP_POSTED, 1, page_for_die(0, 1, 6), 20, 1);
+  send_request(last_posted);
+  start = cycle;
+  while ((last_posted.accept_cycle < 0 || unissued_write_lines() > 1) && cycle < start + 4000)
+    @(posedge clk);
+  wait_cycles(100);
+  if (unissued_write_lines() != 1 || last_posted.first_issue_cycle >= 0)
+    report_error($sformatf("order queue full: %0d posted lines not issued, expected only the 513th",
+                           unissued_write_lines()));
+  if (model.incomplete_posted() - unissued_write_lines() != 512)
+    report_error($sformatf("order queue full: %0d posted lines issued and not completed, expected 512",
+                           model.incomplete_posted() - unissued_write_lines()));
+  reg_check(REG_STATUS, 32'h1, 32'h3);
+  reg_check(REG_PO_OLDEST, oldest_posted_word());
+
+  // Drain, with new lines split while the head retires
+  hold_completions = 0;
+  data_lead = 1;
+  request_gap_pct = 0;
+  data_gap_pct = 0;
+  wait_cycles(20);
+  for (int i = 0; i < 64; i++) begin
+    request = request_at(OP_POSTED, 12 + i % 4, page_for_die(0, 12 + i % 4, i % 2 ? 5 : 2), i / 2, 1);
+    drained.push_back(request);
+    send_request(request);
+    wait_cycles(5);
+  end
+
+  // Completions held again once one of these lines is the oldest, so the head stops on exactly that line
+  start = cycle;
+  while (oldest_posted_request() != null && oldest_posted_request() != drained[40] && cycle < start + 4000)
+    @(posedge clk);
+  hold_completions = 1;
+  wait_cycles(600);
+  reg_check(REG_STATUS, {30'd0, oldest_posted_request() == null, 1'b1}, 32'h3);
+  reg_check(REG_PO_OLDEST, oldest_posted_word());
+  hold_completions = 0;
+
+  // Drained
+  start = cycle;
+  while ((model.incomplete_posted() != 0 || request_queue.size() != 0 || data_queue.size() != 0) &&
+         cycle < start + 4000)
+    @(posedge clk);
+
+  // The head retires only against a completion of its own die, so after the last completion it may still
+  // retire one entry a cycle through the whole queue
+  wait_cycles(600);
+  reg_check(REG_STATUS, 32'h3, 32'h3);
+  reg_check(REG_PO_OLDEST, 0);
+
+  // An ordered write behind them all
+  feed_posted_credits = 0;
+  for (int d = 0; d < NUM_DIES; d++)
+    credit_returns_off[d][CREDIT_PW] = 0;
+  data_lead = saved_lead;
+  request_gap_pct = saved_request_gap;
+  data_gap_pct = saved_data_gap;
+  request = request_at(OP_WRITE, 9, page_for_die(0, 9, 3), 0, 2);
+  request.ordered = 1;
+  send_request(request);
+  wait_quiet();
+  check_idle_status();
+endtask
+
 // Ordered writes, withheld credits and credit corner cases
 task automatic test_ordering();
   bit [39:0] page;
@@ -471,6 +593,8 @@ task automatic test_ordering();
   wait_quiet();
   check_counters();
   check_idle_status();
+  case_order_queue_full();
+  check_counters();
 endtask
 
 // Latency bounds, fresh heads, fairness and bank conflicts
