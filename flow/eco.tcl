@@ -44,6 +44,10 @@ report_slack "routed"
 utl::teeFileEnd
 
 # Repair
+# No routed cell moves: setup is repaired by Vt swaps, which keep a cell's
+# footprint and pins, and hold and slew by new buffers. In run eco-01, 1,565
+# resized cells moved among locked neighbours and the router's first pass
+# then reached two million violations.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -56,28 +60,41 @@ set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -match_cell_footprint
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
 
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence vt_swap
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -match_cell_footprint
 
-# Only new and resized cells may move: every other cell is locked while the
-# placement is legalised.
+# A Vt swap keeps the cell's name apart from its Vt tag
+proc footprint { master } {
+  regsub {_ASAP7_75t_\w+$} $master {} base
+  return $base
+}
+
+# Only new cells and cells of another footprint may move: every other cell
+# is locked while the placement is legalised.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint $master] } {
+    if { [dict get $masters $name] ne $master } {
+      incr swapped
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
     lappend changed $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $swapped Vt swaps"
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
@@ -88,7 +105,7 @@ check_placement -verbose
 global_connect
 
 # The router keeps a net's old wires unless they are removed, so every net
-# on a new, resized or moved cell is routed again from its new guides.
+# on a new or resized cell is routed again from its new guides.
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
