@@ -248,8 +248,12 @@ Found by the testbench and by the ordering models after the RTL was written.
        at SS: the path from the pin to the centre and back out to a corner
        is about 500 um, and the builder adds delay buffers to balance the
        gated branches. A smaller die or a stronger clock driver at the pin
-       is needed.
-     - runs cts-01 and cts-02, clock report
+       is needed. The largest routed insertion of route-02 (527 ps) was a
+       macro pin that the attach had left 133 ps after the flop mean. The
+       attach now keeps its best measured pass and weighs the wire ahead of
+       its buffer, which puts every macro pin within 39 ps of the mean on
+       two trees (run cts-03).
+     - runs cts-01, cts-02 and cts-03, clock report
    * - L7
      - Global routing fills 51% of M2 and leaves M5 to M7 almost empty, and
        detailed routing then ends its first pass with 54,916 violations, two

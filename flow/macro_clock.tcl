@@ -55,32 +55,44 @@ proc tree_nets { } {
   return $nets
 }
 
-# The tree net nearest the pin whose latency plus the buffer's delay comes
-# within 10 ps of the target, looking 60 um away first, then further, and
-# otherwise the one that comes closest
-proc nearest_source { candidates x y target } {
+# The tree net whose latency plus the delay to the pin comes nearest the
+# target. That delay is the buffer's (20 ps until measured) plus the wire
+# ahead of it, which grows with the square of its length: the wire's share
+# is scaled from the wire delay measured on the current source, and before
+# any measurement only sources within 60 um are taken.
+proc nearest_source { candidates x y target wire_share { buffer_delay 20.0 } } {
   set best ""
   set best_error 1e9
-  foreach reach {60000 120000 1000000} {
-    foreach candidate $candidates {
-      lassign $candidate net latency cx cy
-      if { abs($cx - $x) + abs($cy - $y) > $reach } {
+  foreach candidate $candidates {
+    lassign $candidate net latency cx cy
+    set distance [expr { (abs($cx - $x) + abs($cy - $y)) / 1000.0 }]
+    if { $wire_share eq "" } {
+      if { $distance > 60.0 } {
         continue
       }
-      set error [expr { abs($latency - $target) }]
-      if { $error < $best_error } {
-        set best $net
-        set best_error $error
-      }
+      set delay $buffer_delay
+    } else {
+      set delay [expr { $buffer_delay + $wire_share * $distance * $distance }]
     }
-    if { $best_error < 10.0 } {
-      return $best
+    set error [expr { abs($latency + $delay - $target) }]
+    if { $error < $best_error } {
+      set best $net
+      set best_error $error
     }
+  }
+  if { $best eq "" && $wire_share eq "" } {
+    return [nearest_source $candidates $x $y $target 0.01]
   }
   if { $best eq "" } {
     error "no clock tree net for a macro at $x $y"
   }
   return $best
+}
+
+# Wire delay per square um, from a measured delay over a source's distance
+proc wire_share { delay distance } {
+  set distance [expr { max($distance / 1000.0, 5.0) }]
+  return [expr { max($delay, 0.0) / ($distance * $distance) }]
 }
 
 proc attach_macro_clocks { macro_pins report_file } {
@@ -97,8 +109,7 @@ proc attach_macro_clocks { macro_pins report_file } {
   }
   puts "macro clocks: flop mean [format %.1f $mean] ps, [llength $candidates] tree nets"
 
-  # First choice with an assumed buffer delay, then a second with each
-  # buffer's measured delay
+  # First choice within 60 um of the pin
   set buffers {}
   set index 0
   foreach pin $macro_pins {
@@ -110,16 +121,16 @@ proc attach_macro_clocks { macro_pins report_file } {
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $pin connect $net
-    set source [nearest_source $candidates $x $y [expr { $target - 20.0 }]]
+    set source [nearest_source $candidates $x $y $target ""]
     [$inst findITerm A] connect $source
     lappend buffers [list $inst $pin $x $y]
     incr index
   }
   estimate_parasitics -placement
 
-  # A source further away adds wire to the buffer's delay, so a pass can
-  # land a pin further off than the one before: every pass is measured and
-  # each macro keeps its best source.
+  # Each pass measures every pin and picks again with the wire delay scaled
+  # from that measurement. A pass can still land a pin further off than the
+  # one before, so each macro keeps the best source that was measured.
   set best {}
   foreach pass {1 2 3 4} {
     foreach entry $buffers {
@@ -134,8 +145,12 @@ proc attach_macro_clocks { macro_pins report_file } {
       if { $pass == 4 } {
         continue
       }
-      set source_latency [clock_latency [pin_name [output_pin $source_net]] clk slow]
-      set source [nearest_source $candidates $x $y [expr { $target - ($latency - $source_latency) }]]
+      set driver [output_pin $source_net]
+      set source_latency [clock_latency [pin_name $driver] clk slow]
+      set input_latency [clock_latency [pin_name [$inst findITerm A]] clk slow]
+      lassign [$driver getAvgXY] ok sx sy
+      set share [wire_share [expr { $input_latency - $source_latency }] [expr { abs($sx - $x) + abs($sy - $y) }]]
+      set source [nearest_source $candidates $x $y $target $share [expr { $latency - $input_latency }]]
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $source
     }
