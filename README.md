@@ -121,7 +121,7 @@ build folder. Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `final`, `gds` | clock tree, repair, routing, fill and the GDS |
 | `make congestion` | the router's congestion picture |
-| `make eco` | timing ECO on the final database, for the last violations that sign-off finds |
+| `make eco` | timing ECO on the routed database (Vt swaps, hold and slew buffers, incremental routing); not yet part of `make signoff`, see run eco-01 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | GDS, LEF abstract with pin order per edge, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, under `build/flow/views/` |
