@@ -153,7 +153,10 @@ module zha_rob_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Every bank registers the same east completion; keep holds one copy per
+    // bank, so that synthesis does not merge them and the sign-off rtl check
+    // finds each bank's register (run rtl-01).
+    (* keep *) always_ff @(posedge clk) begin
         wait_addr_q  <= east_addr;
         wait_error_q <= east_error;
     end

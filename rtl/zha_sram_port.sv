@@ -29,7 +29,11 @@ module zha_sram_port #(
     logic rdata_clk;
 
     // Macro inputs
-    always_ff @(posedge clk) begin
+    // The parts of a bank share their requests, so synthesis would merge
+    // these registers across parts and leave the sign-off rtl check no
+    // register to match for each macro's inputs. keep holds one set per
+    // macro, beside it (run rtl-01).
+    (* keep *) always_ff @(posedge clk) begin
         if (rst) begin
             ce_q <= 1'b0;
             we_q <= 1'b0;
@@ -41,7 +45,7 @@ module zha_sram_port #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         addr_q <= req_addr;
     end
 
