@@ -252,8 +252,11 @@ Found by the testbench and by the ordering models after the RTL was written.
        macro pin that the attach had left 133 ps after the flop mean. The
        attach now keeps its best measured pass and weighs the wire ahead of
        its buffer, which puts every macro pin within 39 ps of the mean on
-       two trees (run cts-03).
-     - runs cts-01, cts-02 and cts-03, clock report
+       two trees (run cts-03). Routed and extracted in signoff-04, the
+       largest insertion was 486.5 ps and the skew 135.8 ps at SS (527.3
+       and 204.1 ps in route-02), with the macro pins 72 ps before to 10 ps
+       after the flop mean and the flops within 67 ps of it.
+     - runs cts-01, cts-02, cts-03 and signoff-04, clock report
    * - L7
      - Global routing fills 51% of M2 and leaves M5 to M7 almost empty, and
        detailed routing then ends its first pass with 54,916 violations, two
@@ -263,5 +266,8 @@ Found by the testbench and by the ordering models after the RTL was written.
        0.5 of M2 and 0.4 of M3 taken off with layer assignment by resistance.
        M2 demand fell by 30%, and the router ended its passes with 45,114
        and 4,926 violations (54,916 and 8,171 before), at the same memory.
-       Routing to completion is still to be shown.
-     - runs route-01, grt-02 and route-02
+       Two later rebuilds ended their passes with 4,624 and 4,748
+       violations in 109 and 86 minutes, at a peak of 47.8 GB. Routing to
+       completion is still to be shown; a pass more costs about 45 minutes
+       and needs the machine's whole memory.
+     - runs route-01, grt-02, route-02, route-03 and signoff-04
