@@ -59,11 +59,25 @@ the target scripts, each on one or two threads::
 
 It was stopped there, as eco-01 was at 40% with 2,091,653. eco-02's changes
 were made so that no routed cell moves, and the count exploded all the same,
-so the cause is not the moved cells that eco-01's record suspected. What is
-left: the 2,383 Vt swaps, which change masters under kept wires, the 1,033
-new buffers in the gaps between routed cells, or the incremental global
-route's new guides. The next attempt separates them: swaps alone, then
-buffers alone, each with one router pass, before the stage joins ``make
-signoff``.
+so the cause is not the moved cells that eco-01's record suspected.
+
+A probe then ran the same stage from a scratch copy of the flow scripts with
+the slew and hold repairs taken out, six threads: Vt swaps only, no new
+cell and no wire removed::
+
+    [INFO RSZ-0051] Resized 3723 instances: 0 up, 0 up match, 0 down, 3723 VT
+    eco: 0 new or resized cells, 3723 Vt swaps
+    eco: wires of 0 nets removed
+    Completing 20% with 0 violations.
+    elapsed time = 00:09:31, memory = 43684.13 (MB).
+    Completing 30% with 2062583 violations.
+    elapsed time = 00:18:40, memory = 46198.80 (MB).
+
+With nothing changed, the same router pass had 1,792 violations at 40% (the
+probe of eco-01). So the Vt swaps alone make the incremental router explode;
+the new buffers are not needed for it. Why the router rejects wires on a
+swapped cell was not traced. A swap changes no footprint or pin, so a next
+stage can route the new buffers first and make the swaps afterwards, with
+no router pass after them.
 
 Not done: no ECO layout was written, extracted or signed off.

@@ -95,8 +95,9 @@ the run records:
   839 buffers cleared hold and 194 buffers the long wires. Its incremental
   detailed routing fails: in eco-03, as in eco-01, the router's first pass
   had no violation at 20% and about two million at 30 to 40%, although no
-  routed cell moved this time. The cause is not found, so the stage is not
-  part of `make signoff`.
+  routed cell moved this time. A probe with Vt swaps alone exploded the same
+  way, so the swaps trigger it; the stage is not part of `make signoff`
+  until the swaps come after its routing.
 - Detailed routing stops after two passes on purpose, with 4,748
   violations. Each pass takes 35 to 60 minutes and about 48 GB at eight
   threads, so the sign-off rests on a dirty layout, and drc, lvs and routing
@@ -126,7 +127,7 @@ the four-state reset check (`make xcheck`), and the flow from synthesis
 through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5 (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, and 1,577 s on b441d78 (mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
