@@ -5,6 +5,23 @@ source [file dirname [info script]]/corners.tcl
 
 load_corners 5_cts
 set_parasitics
+
+# Wire resistance, scaled to the extraction
+# On the 400 worst paths of route-04 the extracted nets of 10 to 200 fF had
+# the capacitance of this stage's estimate but 1.37 times its wire delay, and
+# setup lost 95 ps on the worst path between the two (run grt-05). The
+# estimate's layer and via resistance is raised by that factor here, so that
+# repair sees the long wires as slow as they turn out.
+set resistance_scale 1.37
+set rc_file [open $platform/setRC.tcl]
+while { [gets $rc_file line] >= 0 } {
+  if { [regexp {^set_layer_rc -layer (M[1-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance] } {
+    set_layer_rc -layer $layer -resistance [expr { $resistance * $resistance_scale }] -capacitance $capacitance
+  } elseif { [regexp {^set_layer_rc -via (V[1-7]) -resistance (\S+)} $line -> via resistance] } {
+    set_layer_rc -via $via -resistance [expr { $resistance * $resistance_scale }]
+  }
+}
+close $rc_file
 set ::clock_tree_built 1
 read_constraints
 set_dont_use [setting FLOW_DONT_USE]
@@ -38,8 +55,12 @@ utl::teeFileEnd
 # tree and is repaired again by the ECO on the routed database: here it made
 # no progress in 12 minutes on 1,764 endpoints, each move waiting for the
 # router's incremental update.
+# The long-wire buffers are legalised before setup repair starts: in run
+# grt-04 repair ended at -27.7 ps on unlegalised buffers, and the same
+# database read -99.9 ps once legalised and routed.
 global_route -start_incremental
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
+detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
@@ -54,6 +75,11 @@ puts "after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set_case_analysis 0 [get_ports scan_en]
+puts "after repair, scan_en held"
+report_worst_slack -max
+report_tns
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
