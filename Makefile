@@ -45,7 +45,7 @@ INPUTS_tree      = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS)
 INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
-INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_route.odb
+INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_eco.odb
 INPUTS_eco       = flow/eco.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
