@@ -46,14 +46,18 @@ utl::teeFileEnd
 # and the incremental router exploded to two million violations each time it
 # ran after a change (runs eco-01, eco-03 and eco-04, the last with buffers
 # only), so they are left out.
+#
+# The resizer picks the swaps here, but its global-router callback removes
+# the wires of every net on a swapped cell (3,466 nets in run signoff-05).
+# So this stage only writes the swaps, and eco_apply.tcl makes them on the
+# routed database in a session without the router.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# A swap marks the cell's nets in the global router, which crashes if it
-# holds no routes, so it is loaded once with nothing to route. Nothing routes
-# them afterwards.
+# The callback crashes if the router holds no routes, so it is loaded once
+# with nothing to route.
 global_route -start_incremental
 global_route -end_incremental
 
@@ -61,19 +65,23 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence vt_swap
 unset_case_analysis [get_ports scan_en]
 
+set swaps [open $build/5_eco_swaps.txt.new w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     error "eco: new cell $name"
   }
-  if { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+  set master [[$inst getMaster] getName]
+  if { [dict get $masters $name] ne $master } {
+    puts $swaps "$name $master"
     incr swapped
   }
 }
+close $swaps
 puts "eco: $swapped Vt swaps"
 
-# The wires are unchanged, so their extraction holds.
+# With the wires in place the extraction of the routed database holds.
 foreach corner {slow fast} {
   read_spef -corner $corner $report/routed.spef
 }
@@ -82,4 +90,4 @@ report_slack "after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
-write_db $build/5_eco.odb
+file rename -force $build/5_eco_swaps.txt.new $build/5_eco_swaps.txt
