@@ -37,3 +37,10 @@ the result and placed its fillers without error.
 The stage now sits between detailed routing and the fill stage in ``make
 signoff``. Hold and slew are not repaired on the routed database. Not
 checked on this run: sign-off of the swapped layout; signoff-05 runs it.
+
+Found later (run signoff-05): the database that this stage wrote had lost
+the wires of every net on a swapped cell, removed by the global router's
+callback during the swaps. The figures above rest on the extraction from
+before the swaps, which is what the same swaps give when the wires stay; the
+stage now makes its swaps in a second session without the router (commit
+110f78f, run signoff-06).

@@ -48,6 +48,11 @@ egress gate assertions     the header gate's enable without the entry      all 1
 ``flow/scan_reorder.tcl``  the first grt-02 attempt, whose scan_in[15]     ``scan chain 15 has no flops``,
                            wire had five repeaters against the four that   the stage stopped
                            the trace then followed
+``flow/eco_apply.tcl``     a copy that removes the wires of ``net22134``   ``eco: 1 nets lost their wires``,
+                           before the swaps, on signoff-05's routed        exit 1, no database written
+                           database
+``flow/eco_apply.tcl``     a swap list naming a cell that does not exist   ``eco: cannot swap no_such_cell``,
+(swap list)                (``tests/cases/eco_swaps_unknown_cell.txt``)    exit 1
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by
