@@ -10,7 +10,10 @@ its extracted SS timing, hold at FF, DRC its deck's markers in the rules
 that stock blocks do not break.
 After global routing, TNS is the repair table's endpoint figure (EnTNS);
 grt-02's row first showed the start-point figure (StTNS, -59.1 ns) and
-now shows the endpoint figure, -85.7 ns.
+now shows the endpoint figure, -85.7 ns. From grt-05 on, the row shows the
+figures after the last legalisation with ``scan_en`` held. eco-04 ran from a
+version of the stage that was not committed. signoff-05's layout had 3,466
+open nets from the ECO, so its setup figures are left out.
 
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)  Record
@@ -40,4 +43,10 @@ route-04    ec48f52   GDS            --          --         --        --        
 signoff-04  ec48f52   sign-off       -194.2      -309.9     -26.3     --        235    20,017      signoff-04.rst
 eco-03      ec48f52   ECO repair     -83.7 est   -24.2 est  +3.0 est  --        --     --          eco-03.rst
 rtl-01      afcc1f5   synthesis      --          --         --        --        --     --          rtl-01.rst
+grt-05      d020503   global route   -37.9       -14.0      -43.0     0         --     --          grt-05.rst
+eco-04      --        ECO routing    --          --         --        --        --     --          eco-04.rst
+eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est -26.3     --        --     --          eco-05.rst
+route-05    bfe52e0   GDS            --          --         --        --        5,280  --          signoff-05.rst
+signoff-05  bfe52e0   sign-off       --          --         -29.9     --        --     20,261      signoff-05.rst
+signoff-06  110f78f   sign-off       -49.3       -8.79      -29.9     --        237    20,261      signoff-06.rst
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============

@@ -7,17 +7,18 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal and grid metals M2 to M7, run signoff-04](runs/routed.png)
+![Routed layout, signal and grid metals M2 to M7, run signoff-06](runs/routed.png)
 
 The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design has
-been taken through the whole flow to a GDS four times. The latest was one
-`make signoff` from an empty build folder on a new machine (run signoff-04,
-commit ec48f52), with detailed routing stopped after two passes of the
-router, which left 4,748 violations. That run took 3 hours 54 minutes (14,054 s) at eight threads,
-including the sign-off (60 minutes), the hand-off views and the target
-scripts. It is not signed off (see Status). One RTL change followed it, for
-the sign-off's rtl check (run rtl-01), and has been taken through synthesis
-and placement but not yet to a layout.
+been taken through the whole flow to a GDS six times. The latest layout
+(run signoff-06, commit 110f78f) is built from the final RTL: global routing
+with its wire estimate fitted to the extraction (run grt-05), detailed
+routing stopped after two passes of the router with 5,280 violations, and
+the ECO's Vt swaps. Its build ran synthesis to routing in run signoff-05
+(one build folder from empty, 2 h 40 min to the routed database at eight
+threads) and the ECO, fill, GDS and the full sign-off in signoff-06. It is
+not signed off (see Status). The last single `make signoff` from an empty
+folder was run signoff-04: 3 hours 54 minutes (14,054 s).
 
 ## Targets
 
@@ -26,27 +27,27 @@ abstract SRAM models and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-194.2 ps, 3,806 endpoints, TNS -309.9 ns** (-178.5 in signoff-02); TT and FF met | signoff-04, ec48f52 |
-| setup slack, `shift` | 0 | **-0.7 ps at SS, 3 endpoints from `rst_n`** | signoff-04, ec48f52 |
-| hold slack, routed, extracted | 0 | **-26.3 ps at FF, 580 endpoints, TNS -2.54 ns**, scan inputs (-41.2 ps and 919 in signoff-02); -13.6 ps at TT, -0.7 ps at SS | signoff-04, ec48f52 |
-| setup after global routing, SS, scan_en held | 0 | -27.7 ps, 506 endpoints (-15.0 ps in grt-03) | signoff-04 (grt-04), ec48f52 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-49.3 ps, 657 endpoints, TNS -8.79 ns** (-194.2 ps in signoff-04); TT and FF met | signoff-06, 110f78f |
+| setup slack, `shift` | 0 | **-35.4 ps at SS, 30 endpoints from `rst_n`** | signoff-06, 110f78f |
+| hold slack, routed, extracted | 0 | **-29.9 ps at FF, 516 endpoints, TNS -2.93 ns**, scan inputs; -21.1 ps at TT, -10.9 ps at SS | signoff-06, 110f78f |
+| setup after global routing, SS, scan_en held | 0 | -37.9 ps after the last legalisation, with the wire resistance fitted to the extraction; -76.4 ps extracted after routing, -49.3 ps after the ECO | grt-05, signoff-06 |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **486.5 ps at SS**, 343.2 ps at FF (527.3 and 358.6 in route-02) | make targets on signoff-04 |
 | clock skew, macro pins included | at most 80 ps | **135.8 ps at SS, 108.5 ps at FF** (204.1 and 148.8 in route-02); flops within 67.2 ps of their mean, macro pins 71.5 ps before to 10.0 ps after it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-04 |
-| clock slew at TT | at most 60 ps | **88.9 ps, 115 of 26,588 clock pins over** (73.9 ps and 69 in signoff-02) | signoff-04 |
+| clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04) | signoff-06 |
 | port register skew, `clk` | at most 47 ps | passes (49.2 ps in signoff-02) | signoff-04 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 87.3 ps and 3.4 ps at SS | make targets on signoff-04 |
 | hold buffers | under 10% of standard-cell area | 2.27% (6,239 buffers, 454.8 um2) | make targets on signoff-04 |
 | SLVT share of cells | at most 25% | 9.4% of 126,309 cells | make targets on signoff-04 |
-| static IR drop | at most 3% per rail | VDD 2.66% (18.6 mV), VSS 2.01% (14.1 mV), feed points every 30 um on M9 | signoff-04 |
-| power at TT, bench workload | none set | 171.9 mW, 120.4 mW of it in the macros | signoff-04 |
+| static IR drop | at most 3% per rail | VDD 2.67% (18.7 mV), VSS 2.11% (14.7 mV), feed points every 30 um on M9 | signoff-06 |
+| power at TT, bench workload | none set | 172.7 mW | signoff-06 |
 | starting utilisation | 52% | 51.6% before placement on the fixed outline; 54.8% of standard cells at the end | make targets on signoff-04 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | signoff-04 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-04 |
-| global-route overflow | none | 0, 1.475 m of wire | signoff-04 (grt-04) |
-| detailed routing | no violation | **4,748 router violations after two passes**; 4,060 in 30 rules in sign-off's routing check, no open net; 162 shorts in its layout trace | signoff-04 (route-04) |
-| DRC in rules that stock blocks keep clean | none | **235 markers in 7 rules** on the unfinished routing (131 of 651 windows read) | signoff-04 |
-| RTL against the final netlist | every register matched | **5,202 of 26,862 registers unmatched** on the layout; every item passes on the synthesized netlist of the kept registers | signoff-04; rtl-01, afcc1f5 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 20 checks pass, 8 open | signoff-04, ec48f52 |
+| global-route overflow | none | 0, 1.518 m of wire | grt-05 |
+| detailed routing | no violation | **5,280 router violations after two passes**; 4,134 in 30 rules in sign-off's routing check, no open net; 135 shorts in its layout trace | signoff-06 (route-05) |
+| DRC in rules that stock blocks keep clean | none | **237 markers in 10 rules** on the unfinished routing (131 of 651 windows read) | signoff-06 |
+| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs** (5,202 registers in signoff-04); every item passes on the synthesized netlist | signoff-06; rtl-01 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open | signoff-06, 110f78f |
 | standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,582 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-04 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
@@ -76,40 +77,38 @@ table; two Murphi models; the RTL of every unit at full size; the testbench
 with its reference model (every run passes, coverage and every drawn mutant
 caught); the constraints of both modes; scan chains stitched by location and
 reordered by clock leaf; the flow through global routing without overflow;
-the project's own target scripts; the hand-off views; CI. In signoff-04
-these checks pass: lock, size, placement, structure, design, grid, equiv,
-bench, crossings, coverage, mutants, parasitics, corners, power, macros,
-gatesim, ir, exceptions, constrained and sdc.
+the project's own target scripts; the hand-off views; CI; an ECO stage that
+swaps Vt on the routed database. In signoff-04 these checks pass: lock,
+size, placement, structure, design, grid, equiv, bench, crossings,
+coverage, mutants, parasitics, corners, power, macros, gatesim, ir,
+exceptions, constrained and sdc. signoff-06 passes the same, with lock run
+in the checkout, and the electrical check has no miss left.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- Setup at SS misses by 194 ps (178 ps in signoff-02, 118 ps in the cut-off
-  signoff-03). The worst path loses 97 ps to clock skew between two leaves
-  and about 280 ps to two long wires. The timing that repair works on at
-  global routing reads 100 to 135 ps better than the extracted layout, so
-  the flow stops repairing too early (run signoff-04).
-- Hold misses by 26 ps at FF on 580 scan inputs, and 17 pins break the slew
-  limit. The ECO stage (`make eco`) mends both in its repair: in run eco-03
-  Vt swaps took setup from -162.5 to -83.7 ps on the flow's own extraction,
-  839 buffers cleared hold and 194 buffers the long wires. Its incremental
-  detailed routing fails: in eco-03, as in eco-01, the router's first pass
-  had no violation at 20% and about two million at 30 to 40%, although no
-  routed cell moved this time. A probe with Vt swaps alone exploded the same
-  way, so the swaps trigger it; the stage is not part of `make signoff`
-  until the swaps come after its routing.
-- Detailed routing stops after two passes on purpose, with 4,748
-  violations. Each pass takes 35 to 60 minutes and about 48 GB at eight
-  threads, so the sign-off rests on a dirty layout, and drc, lvs and routing
-  fail there (design review L7).
+- Setup at SS misses by 49 ps on 657 endpoints (194 ps on 3,806 in
+  signoff-04). The global route now estimates wire resistance as the
+  extraction finds it (run grt-05), and the ECO swaps Vt on the routed
+  wires. The worst path loses 88 ps to clock skew between two leaves. Shift
+  setup misses by 35 ps on 30 paths from `rst_n`.
+- Hold misses by 30 ps at FF on 516 scan inputs. The ECO repairs setup
+  only: hold buffers on the routed database need the incremental router,
+  whose first pass reached about two million violations after every change
+  it was given, whether moved cells, Vt swaps or new buffers alone (runs
+  eco-01, eco-03, eco-04). The ECO's swaps themselves need no routing and
+  keep every wire (run signoff-06).
+- Detailed routing stops after two passes on purpose, with 5,280
+  violations. Each pass takes 35 to 50 minutes and about 48 GB at eight
+  threads, so the sign-off rests on a dirty layout, and drc, lvs (135
+  shorts) and routing fail there (design review L7).
 - The clock insertion delay and skew miss after four attempts (design review
-  L6, runs cts-02, cts-03 and signoff-04), and 115 clock pins break the 60 ps slew limit
-  at TT. Insertion fell from 527 to 487 ps and skew from 204 to 136 ps at
-  SS, and the macro clock pins now land 72 ps before to 10 ps after the
-  flop mean (up to 133 ps after it in route-02).
-- The rtl check fails on the signoff-04 layout because synthesis merged
-  registers; the RTL now keeps them and the check passes every item on the
-  synthesized netlist (run rtl-01), but no layout has been built from it.
+  L6, runs cts-02, cts-03 and signoff-04), and 158 clock pins break the
+  60 ps slew limit at TT.
+- The rtl check finds one register (`u_rob.entry_slot`) that differs from
+  the RTL on the final netlist and 640 that it cannot match, although every
+  item passes on the synthesized netlist (run rtl-01); the stage that
+  changes this was not found.
 - The request rate is 2.021 cycles per line against 2.0 (design review L2,
   three attempts).
 
@@ -127,7 +126,7 @@ the four-state reset check (`make xcheck`), and the flow from synthesis
 through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5, and 1,577 s on b441d78 (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d and 1,797 s on 110f78f, the last beside a sign-off run (mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
@@ -135,9 +134,9 @@ placement most of the rest). Other targets:
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants on the RTL |
 | `make model` | the two Murphi models of the ordering protocol (about seven minutes, outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
-| `make tree`, `cts`, `global-route`, `route`, `final`, `gds` | clock tree, repair, routing, fill and the GDS |
+| `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
 | `make congestion` | the router's congestion picture |
-| `make eco` | timing ECO on the routed database (Vt swaps, hold and slew buffers, incremental routing); its routing fails and it is not part of `make signoff`, see runs eco-01 to eco-03 |
+| `make eco` | timing ECO on the routed database: Vt swaps for setup on the extracted wires, with no router pass; part of `make signoff`, see runs eco-04 and eco-05 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | GDS, LEF abstract with pin order per edge, Liberty and SPEF at SS, TT and FF, netlists, SDC of both modes, under `build/flow/views/` |
