@@ -80,3 +80,27 @@ read data) and four bits of ``fab_rsp_hdr``. On the synthesized netlist of the s
 passed (run rtl-01), so a stage between synthesis and the final netlist
 changes how the check matches that register. Which stage was not found in
 this session.
+
+Targets
+-------
+
+``make targets`` on this layout (the clock report reads the routed wires
+through the platform's extraction rules, all 128,418 nets):
+
+===========================  ======================  ======================
+Target                       signoff-04              signoff-06
+===========================  ======================  ======================
+clk insertion, SS / FF       486.5 / 343.2 ps        457.0 / 314.0 ps
+clk skew, SS / FF            135.8 / 108.5 ps        135.9 / 101.1 ps
+flops around their mean, SS  67.2 ps                 74.7 ps
+macro pins against the mean  -71.5 to +10.0 ps       -88.9 to -7.2 ps
+csr_clk insertion, skew, SS  87.3 / 3.4 ps           86.7 / 3.7 ps
+hold buffers                 2.27%                   1.67% (4,632 cells)
+SLVT share                   9.4%                    12.2% of 127,010 cells
+utilisation at the end       54.8%                   55.2%
+scan shift simulation        26,582 flops, passes    26,741 flops, passes
+===========================  ======================  ======================
+
+The clock report fails at SS (insertion and skew) and at FF (skew), as the
+pending clock-report row says; every other target script and the hand-off
+check pass. ``make signoff`` therefore exited 2 for the clock report.

@@ -31,25 +31,25 @@ abstract SRAM models and are estimates.
 | setup slack, `shift` | 0 | **-35.4 ps at SS, 30 endpoints from `rst_n`** | signoff-06, 110f78f |
 | hold slack, routed, extracted | 0 | **-29.9 ps at FF, 516 endpoints, TNS -2.93 ns**, scan inputs; -21.1 ps at TT, -10.9 ps at SS | signoff-06, 110f78f |
 | setup after global routing, SS, scan_en held | 0 | -37.9 ps after the last legalisation, with the wire resistance fitted to the extraction; -76.4 ps extracted after routing, -49.3 ps after the ECO | grt-05, signoff-06 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **486.5 ps at SS**, 343.2 ps at FF (527.3 and 358.6 in route-02) | make targets on signoff-04 |
-| clock skew, macro pins included | at most 80 ps | **135.8 ps at SS, 108.5 ps at FF** (204.1 and 148.8 in route-02); flops within 67.2 ps of their mean, macro pins 71.5 ps before to 10.0 ps after it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-04 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **457.0 ps at SS**, 314.0 ps at FF (486.5 and 343.2 in signoff-04) | make targets on signoff-06 |
+| clock skew, macro pins included | at most 80 ps | **135.9 ps at SS, 101.1 ps at FF** (135.8 and 108.5 in signoff-04); flops within 74.7 ps of their mean, macro pins 88.9 to 7.2 ps before it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-06 |
 | clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04) | signoff-06 |
 | port register skew, `clk` | at most 47 ps | passes (49.2 ps in signoff-02) | signoff-04 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 87.3 ps and 3.4 ps at SS | make targets on signoff-04 |
-| hold buffers | under 10% of standard-cell area | 2.27% (6,239 buffers, 454.8 um2) | make targets on signoff-04 |
-| SLVT share of cells | at most 25% | 9.4% of 126,309 cells | make targets on signoff-04 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 86.7 ps and 3.7 ps at SS | make targets on signoff-06 |
+| hold buffers | under 10% of standard-cell area | 1.67% (4,632 buffers, 337.7 um2) | make targets on signoff-06 |
+| SLVT share of cells | at most 25% | 12.2% of 127,010 cells | make targets on signoff-06 |
 | static IR drop | at most 3% per rail | VDD 2.67% (18.7 mV), VSS 2.11% (14.7 mV), feed points every 30 um on M9 | signoff-06 |
 | power at TT, bench workload | none set | 172.7 mW | signoff-06 |
-| starting utilisation | 52% | 51.6% before placement on the fixed outline; 54.8% of standard cells at the end | make targets on signoff-04 |
+| starting utilisation | 52% | 52.0% before placement on the fixed outline; 55.2% of standard cells at the end | make targets on signoff-06 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | signoff-04 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-04 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-06 |
 | global-route overflow | none | 0, 1.518 m of wire | grt-05 |
 | detailed routing | no violation | **5,280 router violations after two passes**; 4,134 in 30 rules in sign-off's routing check, no open net; 135 shorts in its layout trace | signoff-06 (route-05) |
 | DRC in rules that stock blocks keep clean | none | **237 markers in 10 rules** on the unfinished routing (131 of 651 windows read) | signoff-06 |
 | RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs** (5,202 registers in signoff-04); every item passes on the synthesized netlist | signoff-06; rtl-01 |
 | full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open | signoff-06, 110f78f |
 | standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,582 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-04 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-06 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
 | `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload |
 | single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload |
