@@ -81,3 +81,10 @@ max = 2.0
 [[goal]]
 figure = "bench_response_cycles_per_line"
 max = 2.0
+
+# Outline, fixed at RTL freeze: 304.56 x 203.04 um, 3:2 with west and east the
+# short edges, from the 52% starting utilisation of the frozen netlist
+
+[[goal]]
+figure = "die_area_um2"
+max = 61838
