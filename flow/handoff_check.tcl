@@ -358,7 +358,9 @@ foreach corner $corners {
     continue
   }
   set name [lindex [regexp -inline -line {^\*DESIGN "(\S+)"} [exec head -c 4096 $spef]] 1]
-  set nets [exec grep -c {^\*D_NET} $spef]
+  # grep -c exits 1 when it counts nothing
+  catch { exec grep -c {^\*D_NET} $spef } nets
+  set nets [lindex [split $nets \n] 0]
   set same [expr { ![catch { exec cmp -s $reference $spef }] }]
   check [expr { $name eq $design && $nets == $routed_nets && $same }] \
     "parasitics ${design}_$corner.spef: design $name, $nets nets of $routed_nets routed,\

@@ -33,10 +33,20 @@ Check                      Bad input                                       Resul
                            (``target_slvt_swap.tcl``)
 ``power_sources.tcl``      the VSS M9 straps removed                       FAIL power sources VSS: 0 M9
                            (``target_power_no_m9.tcl``)                    straps
-``handoff_check.tcl``      views with a LEF pin removed, two pin-order     8 FAIL lines, ``make handoff``
-                           runs swapped, a hold arc turned to setup, an    exits 1
-                           SDC naming a missing port, a SPEF of another
-                           design
+``handoff_check.tcl``      damaged copies of the views                     8 FAIL lines and exit 1: each of
+                           (``tests/cases/handoff_views_damaged.sh``):     the seven damages, and the GDS's
+                           obstructions over every layer, two west pins    layer 31/0 as on the real views
+                           swapped, a port left out of the netlist, a
+                           port delay against a register inside the
+                           block, a SPEF of another design, a hold arc
+                           of one early model turned to setup, one cell
+                           fewer in the GDS
+``handoff_model_check``    a late model of ``func`` at SS with every       FAIL on 1,426 of 2,852 figures,
+(``.tcl``)                 delay and constraint 20 ps lower                worst 20.0 ps, exit 1
+                           (``tests/cases/handoff_model_shifted.py``)
+``handoff_model_check``    the model that ``write_timing_model`` writes    FAIL on 2,786 of 2,852 figures,
+(``.tcl``)                 for ``func`` at SS, before its arcs are moved   worst 71.5 ps (``scan_out[15]``
+                           onto the flat timing                            earliest clock-to-output), exit 1
 ``model/run.sh``           the staging write counted in the compare        ``FAIL pipeline_reorder``, exit 1
                            cycle (the rule before the specification
                            change)
@@ -58,4 +68,6 @@ egress gate assertions     the header gate's enable without the entry      all 1
 The bad inputs for the flow checks are made from a placed database by
 ``tests/cases/flow_make_bad.tcl`` and ``tests/cases/flow_make_bad_checks.tcl``
 (with ``flow_bad.sdc``), written to ``build/flow/bad/``; the model mutants by
-``model/run.sh mutants``.
+``model/run.sh mutants``. The hand-off cases run after ``make handoff``: the
+damaged views by their script, and a damaged model by ``make
+handoff-model-check MODEL=func_ss MODEL_LATE=... MODEL_EARLY=...``.
