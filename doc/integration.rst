@@ -166,13 +166,14 @@ no clock uncertainty, which the parent adds for its own clocks, and no input
 driver. Each model was written in a session with only its own corner loaded.
 
 ``write_timing_model`` sets the derates aside while it writes, so its own
-arcs carry no variation. At SS in ``func`` they were up to 40 ps optimistic in
-setup and up to 30 ps in hold, and their clock-to-output delays were up to
-35 ps too early for a setup check at the parent and up to 72 ps too late for
-a hold check. We therefore measure every port in the
-flat timing and move each arc of the written model by the difference, rise
-and fall together. The check in `Views and checks`_ compares the result with
-the flat timing again.
+arcs carry no variation. At SS in ``func`` they were up to 40 ps optimistic
+in setup and up to 30 ps in hold, and their clock-to-output delays were up
+to 35 ps too early for a setup check at the parent and up to 72 ps too late
+for a hold check. We therefore measure every port in the flat timing and
+move each arc of the written model by the difference, rise and fall
+together. The check in `Views and checks`_ compares the result with the flat
+timing again. Read with the slow corner's model in place of the fast one,
+the same check fails by up to 297 ps (``adp_ready``).
 
 The reset inputs keep the setup arcs that ``write_timing_model`` gives them,
 and their real bound is in the constraints (see `Reset`_). Ports held by case
