@@ -164,6 +164,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) $(MACRO_LEFS)
+	@# The floorplan's soft blockages would land on layer 31/0, which the layer map does not have.
+	sed -i 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f 'gds %e s, %M kB' -o $(BUILD)/logs/gds.time \
 	  klayout -zz -rd design_name=zander_ha -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)" \

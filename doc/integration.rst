@@ -315,7 +315,8 @@ View                           Made by                          Checked against 
                                streams the final DEF with the   335,997 cell instances of 198 masters match
                                platform's layer map and merges  the database, 200,503 of them fill and decaps.
                                the kit's cell layouts, cells    Only the SRAM macros are empty. **Fails**: 10
-                               kept as instances)               shapes on layer 31/0, outside the layer map
+                               kept as instances, without the   the layout of signoff-06 had 10 shapes on
+                               floorplan's soft blockages)      layer 31/0, outside the layer map, since fixed
 ``zander_ha.lef``              ``handoff_physical.tcl``         Size and site as built, 1,440 signal pins on
                                                                 their placed layer and box, supply pins equal
                                                                 to the straps with all 130 feed points on an
@@ -403,11 +404,11 @@ pending file. The views describe the layout as it is, misses included.
   RTL on this layout, while every item matches on the synthesized netlist.
 * The sustained request rate is 2.021 cycles per line against 2.0, on the
   abstract SRAM models.
-* The GDS carries the floorplan's 10 soft placement blockages (the macro
-  channels) as shapes on layer 31/0, which the platform's layer map does not
-  define. KLayout numbers the blockage layer itself when it streams the DEF.
-  The view check fails on it, and a stream with placement blockages turned
-  off in the technology file gave the same cells without that layer.
+* The GDS of signoff-06 carried the floorplan's 10 soft placement blockages
+  (the macro channels) as shapes on layer 31/0, which the platform's layer
+  map does not define, and the view check failed on it. The GDS rule now
+  turns placement blockages off in the technology file before streaming, which
+  gave the same cells without that layer.
 
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
