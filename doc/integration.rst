@@ -314,9 +314,9 @@ View                           Made by                          Checked against 
 ``zander_ha.gds``              the flow's GDS rule (klayout     Top cell and extent equal the die, and the
                                streams the final DEF with the   335,997 cell instances of 198 masters match
                                platform's layer map and merges  the database, 200,503 of them fill and decaps.
-                               the kit's cell layouts, cells    Only the SRAM macros are empty. **Fails**: 10
-                               kept as instances, without the   the layout of signoff-06 had 10 shapes on
-                               floorplan's soft blockages)      layer 31/0, outside the layer map, since fixed
+                               the kit's cell layouts, cells    Only the SRAM macros are empty. The GDS of
+                               kept as instances, without the   signoff-06 failed on 10 shapes on layer 31/0,
+                               floorplan's soft blockages)      outside the layer map, since taken out
 ``zander_ha.lef``              ``handoff_physical.tcl``         Size and site as built, 1,440 signal pins on
                                                                 their placed layer and box, supply pins equal
                                                                 to the straps with all 130 feed points on an
