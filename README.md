@@ -46,7 +46,7 @@ abstract SRAM models and are estimates.
 | global-route overflow | none | 0, 1.518 m of wire | grt-05 |
 | detailed routing | no violation | **5,280 router violations after two passes**; 4,134 in 30 rules in sign-off's routing check, no open net; 135 shorts in its layout trace | signoff-06 (route-05) |
 | DRC in rules that stock blocks keep clean | none | **237 markers in 10 rules** on the unfinished routing (131 of 651 windows read) | signoff-06 |
-| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs** (5,202 registers in signoff-04); every item passes on the synthesized netlist | signoff-06; rtl-01 |
+| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs**, a fault of the check (`tool:` row); every item passes on the synthesized netlist and on the database before scan insertion | signoff-06; rtl-01; rtl-02 |
 | full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open | signoff-06, 110f78f |
 | standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-06 |
@@ -105,10 +105,15 @@ the run records:
 - The clock insertion delay and skew miss after four attempts (design review
   L6, runs cts-02, cts-03 and signoff-04), and 158 clock pins break the
   60 ps slew limit at TT.
-- The rtl check finds one register (`u_rob.entry_slot`) that differs from
-  the RTL on the final netlist and 640 that it cannot match, although every
-  item passes on the synthesized netlist (run rtl-01); the stage that
-  changes this was not found.
+- The sign-off's rtl check is open as a fault of the command (a `tool:`
+  row): it passes on the database before scan insertion and after the
+  tree's repair, and fails on the other stage databases (one register,
+  `u_rob.entry_slot`, differs and about 640 are unmatched), although the
+  registers' pins do not change between a passing and a failing database
+  and equiv proves every stage's netlist equal to the synthesized one (run
+  rtl-02). The rtl check on the synthesized netlist (rtl-01) and on the
+  database before scan insertion, joined by equiv in every sign-off run,
+  stand in for it.
 - The request rate is 2.021 cycles per line against 2.0 (design review L2,
   three attempts).
 
