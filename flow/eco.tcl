@@ -1,4 +1,4 @@
-# Timing ECO on the routed database, with extracted parasitics
+# Timing ECO on the routed database: repair, legalise and route the change
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
@@ -14,80 +14,145 @@ file mkdir $report
 
 set clock_layers {M5 M6}
 set_wire_rc -clock -layers $clock_layers
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
 set_routing_capacity
 
-# Parasitics from the routed wires
-# One extraction serves both corners, since the platform's rules have a
-# single process corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report/routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $report/routed.spef
 }
 
-proc report_slack { title } {
+# Slack in both modes
+# The flow constraints carry the functional clocks. Shift is judged with its
+# case values (scan_en and scan_mode high) under them, which is stricter than
+# its 100 MHz clock. The reset bound that shift breaks is the same in both.
+proc report_modes { title } {
   puts $title
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
+  foreach {mode scan_en scan_mode} {func 0 0 shift 1 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $scan_mode [get_ports scan_mode]
+    foreach {check corner} {max slow min fast} {
+      set scene [sta::find_scene $corner]
+      puts [format "  %-5s %-5s %-4s slack %8.1f ps  tns %9.2f ns  endpoints %d" $mode $check $corner \
+        [expr { [sta::worst_slack_scene $scene $check] * 1e12 }] \
+        [expr { [sta::total_negative_slack_scene_cmd $scene $check] * 1e9 }] \
+        [sta::endpoint_violation_count $check]]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 utl::teeFileBegin $report/eco.txt
-report_slack "routed"
+report_modes "routed"
 utl::teeFileEnd
 
-# Repair
-# Setup is repaired by Vt swaps alone. A swap keeps the cell's footprint and
-# pins, whose shapes are the same at every Vt, so the routed wires stay
-# valid and no router pass follows. New hold and slew buffers would need one,
-# and the incremental router exploded to two million violations each time it
-# ran after a change (runs eco-01, eco-03 and eco-04, the last with buffers
-# only), so they are left out.
-#
-# The resizer picks the swaps here, but its global-router callback removes
-# the wires of every net on a swapped cell (3,466 nets in run signoff-05).
-# So this stage only writes the swaps, and eco_apply.tcl makes them on the
-# routed database in a session without the router.
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [$inst getMaster]
 }
 
-# The callback crashes if the router holds no routes, so it is loaded once
-# with nothing to route.
+# Repair
+# The global router marks every net on a changed cell from here on, removes
+# its wires at the end and gives it new guides, so the detailed router
+# routes exactly those nets again.
 global_route -start_incremental
-global_route -end_incremental
+
+# Slew and capacitance, with the inputs that the constraints hold released:
+# repair_design leaves held nets alone.
+set held [held_inputs]
+dict for {port value} $held {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
+dict for {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
 
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -repair_tns 100 -sequence vt_swap
+repair_timing -setup -skip_last_gasp -repair_tns 100
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+repair_timing -setup -skip_last_gasp -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
-set swaps [open $build/5_eco_swaps.txt.new w]
+# Hold with scan_en free sees the functional and the scan inputs at once.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+utl::teeFileAppendBegin $report/eco.txt
+report_modes "repaired, routed nets extracted, new nets estimated"
+utl::teeFileEnd
+
+# Placement of new and resized cells
+# Cells whose width did not change (Vt swaps among them) keep their place,
+# so every such cell is locked while the new ones are legalised.
+set moved {}
+set locked {}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    error "eco: new cell $name"
-  }
-  set master [[$inst getMaster] getName]
-  if { [dict get $masters $name] ne $master } {
-    puts $swaps "$name $master"
-    incr swapped
+  set master [$inst getMaster]
+  if { [dict exists $masters $name] && [[dict get $masters $name] getWidth] == [$master getWidth] } {
+    if { [dict get $masters $name] ne $master } {
+      incr swapped
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend moved $inst
   }
 }
-close $swaps
-puts "eco: $swapped Vt swaps"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
 
-# With the wires in place the extraction of the routed database holds.
+set rerouted 0
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report/congestion.rpt
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+puts "eco: [llength $moved] new or resized cells, $swapped swapped in place, $unrouted nets without wires ($rerouted on moved cells)"
+
+# Routing of the change
+# The router runs in this session, on wires that no extraction has touched.
+# Its first pass still covers the whole die, and it also works on the
+# violations that the main routing left. eco_check.tcl then compares the
+# result with the routed database.
+set router_passes 0
+detailed_route -output_drc $report/drc.rpt -droute_end_iter $router_passes -verbose 1
+
+write_db $build/5_eco.odb
+
+# Slack on the routed change
+# The extraction rewrites the wires in this session, so it follows write_db.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $report/routed.spef
+  read_spef -corner $corner $report/eco.spef
 }
 utl::teeFileAppendBegin $report/eco.txt
-report_slack "after the ECO"
+report_modes "after the ECO, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
-
-file rename -force $build/5_eco_swaps.txt.new $build/5_eco_swaps.txt

@@ -48,14 +48,15 @@ egress gate assertions     the header gate's enable without the entry      all 1
 ``flow/scan_reorder.tcl``  the first grt-02 attempt, whose scan_in[15]     ``scan chain 15 has no flops``,
                            wire had five repeaters against the four that   the stage stopped
                            the trace then followed
-``flow/eco_apply.tcl``     a copy that removes the wires of ``net22134``   ``eco: 1 nets lost their wires``,
-                           before the swaps, on signoff-05's routed        exit 1, no database written
-                           database
-``flow/eco_apply.tcl``     a swap list naming a cell that does not exist   ``eco: cannot swap no_such_cell``,
-(swap list)                (``tests/cases/eco_swaps_unknown_cell.txt``)    exit 1
+``flow/eco_check.tcl``     the routed database with the wires of           ``FAIL eco nets without wires: 1``
+                           ``_016509_`` removed as the ECO's result, and   and ``FAIL eco router violations:
+                           a router report with one violation more than    5281, more than the 5280 of the
+                           route-05's (``tests/cases/eco_make_bad.tcl``)   routed database``, exit 1
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by
 ``tests/cases/flow_make_bad.tcl`` and ``tests/cases/flow_make_bad_checks.tcl``
-(with ``flow_bad.sdc``), written to ``build/flow/bad/``; the model mutants by
+(with ``flow_bad.sdc``), written to ``build/flow/bad/``; the ECO's by
+``tests/cases/eco_make_bad.tcl``, written to ``build/flow/bad_eco/`` and
+checked with ``BUILD=build/flow/bad_eco``; the model mutants by
 ``model/run.sh mutants``.
