@@ -49,4 +49,5 @@ eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est -26.3     --        
 route-05    bfe52e0   GDS            --          --         --        --        5,280  --          signoff-05.rst
 signoff-05  bfe52e0   sign-off       --          --         -29.9     --        --     20,261      signoff-05.rst
 signoff-06  110f78f   sign-off       -49.3       -8.79      -29.9     --        237    20,261      signoff-06.rst
+eco-06      ca88f1d   routing, cut   +0.2 est    0 est      +5.0 est  --        4,447  --          eco-06.rst
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
