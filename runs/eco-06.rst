@@ -154,10 +154,11 @@ was killed the same way at 20% of pass 0, before the first count, so the
 explosion was not reproduced with one buffer. The router's checker on one
 box stands in for it above.
 
-Also not checked: whether ``-droute_end_iter 0`` stops after pass 0, as we
-read it, and whether one pass leaves fewer than route-05's 5,280 violations.
-If not, ``eco_check.tcl`` fails the stage and a second pass is needed (about
-45 minutes at this size). The shift figures are read under the functional
+On a small scratch database the router ran pass 0 alone with
+``-droute_end_iter 0`` and passes 0 and 1 with 1, so the stage runs one
+pass. Whether one pass leaves fewer than route-05's 5,280 violations was not
+seen. If not, ``eco_check.tcl`` fails the stage, and a second pass is needed
+(about 45 minutes at this size). The shift figures are read under the functional
 clocks, where OpenSTA leaves the registers behind clock gates with their
 enable held untimed. Sign-off has not seen an ECO layout from this stage.
 ``eco_check.tcl`` was seen to fail on its bad inputs (own checks).
