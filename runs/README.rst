@@ -50,4 +50,5 @@ route-05    bfe52e0   GDS            --          --         --        --        
 signoff-05  bfe52e0   sign-off       --          --         -29.9     --        --     20,261      signoff-05.rst
 signoff-06  110f78f   sign-off       -49.3       -8.79      -29.9     --        237    20,261      signoff-06.rst
 rtl-02      110f78f   every stage    --          --         --        --        --     --          rtl-02.rst
+eco-06      ca88f1d   routing, cut   +0.2 est    0 est      +5.0 est  --        4,447  --          eco-06.rst
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
