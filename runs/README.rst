@@ -45,7 +45,7 @@ eco-03      ec48f52   ECO repair     -83.7 est   -24.2 est   +3.0 est  --       
 rtl-01      afcc1f5   synthesis      --          --          --        --        --     --          rtl-01.rst
 grt-05      d020503   global route   -37.9       -14.0       -43.0     0         --     --          grt-05.rst
 eco-04      --        ECO routing    --          --          --        --        --     --          eco-04.rst
-eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est  -26.3    --        --     --          eco-05.rst
+eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est  -26.3     --        --     --          eco-05.rst
 route-05    bfe52e0   GDS            --          --          --        --        5,280  --          signoff-05.rst
 signoff-05  bfe52e0   sign-off       --          --          -29.9     --        --     20,261      signoff-05.rst
 signoff-06  110f78f   sign-off       -49.3       -8.79       -29.9     --        237    20,261      signoff-06.rst
