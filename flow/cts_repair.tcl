@@ -53,7 +53,7 @@ utl::teeFileEnd
 # scan_en free, so that the shift paths between neighbouring chain flops get
 # their hold buffers too. A hold margin of 10 ps took 14,700 buffers for
 # 13,400 endpoints, against 6,800 endpoints that miss with no margin, so the
-# margin is 3 ps and the routed ECO mends the rest with extracted parasitics.
+# margin is 3 ps and global routing repairs hold again with its own margin.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 10
 unset_case_analysis [get_ports scan_en]
@@ -62,6 +62,36 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+utl::teeFileAppendBegin $report/repair.txt
+puts "after repair, flow constraints"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::teeFileEnd
+
+# Clock report of the placed tree
+# It is written under the flow constraints, because with scan_en held at 1
+# the timer passes no edge through the clock gates.
+utl::teeFileBegin $report/clock.txt
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_clock_skew -corner $corner
+}
+utl::teeFileEnd
+
+# Shift mode
+# The flow constraints hold scan_mode at 0, so they never time the reset
+# bypass, through which each reset pin reaches every flop of its domain in
+# shift. The shift constraints are read over the flow's and repair runs
+# again. Every setting of the flow constraints that shift leaves out is one
+# that shift overrides, so the result is the shift mode as sign-off reads it.
+read_sdc [file dirname [lindex $::env(SDC_FILES) 0]]/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 3
+repair_timing -setup -skip_last_gasp -repair_tns 100
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -69,7 +99,7 @@ global_connect
 estimate_parasitics -placement
 
 utl::teeFileAppendBegin $report/repair.txt
-puts "after repair and detailed placement"
+puts "after repair and detailed placement, shift constraints"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -77,11 +107,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
 write_db $build/5_cts.odb
-
-# Clock report of the placed tree
-utl::teeFileBegin $report/clock.txt
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_clock_skew -corner $corner
-}
-utl::teeFileEnd

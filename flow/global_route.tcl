@@ -51,10 +51,7 @@ utl::teeFileEnd
 
 # Repair
 # Slew and capacitance first, then setup with scan_en held as in placement.
-# Each change is routed again incrementally. Hold was repaired after the
-# tree and is repaired again by the ECO on the routed database: here it made
-# no progress in 12 minutes on 1,764 endpoints, each move waiting for the
-# router's incremental update.
+# Each change is routed again incrementally.
 # The long-wire buffers are legalised before setup repair starts: in run
 # grt-04 repair ended at -27.7 ps on unlegalised buffers, and the same
 # database read -99.9 ps once legalised and routed.
@@ -64,6 +61,14 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
+
+# Hold, before detailed routing
+# The routed database can take no new buffer, so hold is repaired here with
+# scan_en free, at both corners. Against the extraction of the routed wires
+# this estimate was up to 15.8 ps optimistic on the endpoints within 20 ps of
+# failing at the fast corner (run grt-06), so the margin is 16 ps.
+set hold_margin 16
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
@@ -80,6 +85,29 @@ puts "after repair, scan_en held"
 report_worst_slack -max
 report_tns
 unset_case_analysis [get_ports scan_en]
+utl::teeFileEnd
+
+# Shift mode
+# The flow constraints hold scan_mode at 0, so they never time the reset
+# bypass, through which each reset pin reaches every flop of its domain in
+# shift. The shift constraints are read over the flow's and repair runs
+# again. Every setting of the flow constraints that shift leaves out is one
+# that shift overrides, so the result is the shift mode as sign-off reads it.
+read_sdc [file dirname [lindex $::env(SDC_FILES) 0]]/shift.sdc
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_last_gasp -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report/congestion_shift.rpt
+estimate_parasitics -global_routing
+
+utl::teeFileAppendBegin $report/repair.txt
+puts "after repair, shift constraints"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
