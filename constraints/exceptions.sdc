@@ -15,7 +15,7 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 
 # Reset pins
-# Both resets are asynchronous at the pin and reach only the first stages of the reset synchronisers in both domains, so only the wire and buffer delay is bounded, to one clk period.
+# Both resets are asynchronous at the pin in both modes, because the interface lets them be asserted at any time. In func each pin reaches only the first stages of the reset synchronisers in both domains. In shift scan_mode also passes each pin straight to the synchronous reset of every flop in its own domain, and the bound then holds from the pin to every one of them. Either way only the wire and buffer delay is bounded, to one clk period.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n csr_rst_n}]
-# The synchronisers resolve either edge of an asynchronous reset, so the pin has no hold requirement.
+# The synchronisers resolve either edge of an asynchronous reset, and the tester holds both resets high through the shift, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]

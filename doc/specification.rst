@@ -343,6 +343,10 @@ clock leaf together, in the order in which it first meets the leaf. Shift
 paths then mostly join flops of one leaf, which cut the hold misses after the
 tree from 6,800 endpoints to 1,500. ``scan_en`` and ``scan_mode`` are held at 0 by case
 analysis in ``func`` and at 1 in ``shift``, where both clocks run at 10 ns.
+With ``scan_mode`` high each reset synchroniser passes its pin straight to the
+synchronous reset of its domain. The pin stays an asynchronous input in
+``shift``, since a reset may be asserted at any time, so its bound of one
+``clk`` period then runs from the pin to every flop of that domain.
 
 Floorplan
 ---------

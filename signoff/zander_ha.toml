@@ -68,7 +68,7 @@ reason = "Both resets are asynchronous at the pin. Each enters a zha_reset_sync 
 scheme = "other"
 from = ["rst_n", "csr_rst_n"]
 modes = ["shift"]
-reason = "With scan_mode high each zha_reset_sync passes its pin straight to the reset of its domain, so the tester controls reset in test modes. Shift itself runs with both resets held high."
+reason = "With scan_mode high each zha_reset_sync passes its pin straight to the synchronous reset of its domain, so the tester controls reset in test modes. The pin stays asynchronous, and the shift constraints bound its delay to every flop of its domain to one clk period. Shift itself runs with both resets held high."
 
 # Register-port handshake
 # Names are those of the synthesised netlist, where a flop takes the name of the
