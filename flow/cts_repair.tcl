@@ -53,7 +53,8 @@ utl::teeFileEnd
 # scan_en free, so that the shift paths between neighbouring chain flops get
 # their hold buffers too. A hold margin of 10 ps took 14,700 buffers for
 # 13,400 endpoints, against 6,800 endpoints that miss with no margin, so the
-# margin is 3 ps and global routing repairs hold again with its own margin.
+# margin is 3 ps. Neither global routing nor the routed ECO adds hold buffers
+# (run grt-06).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 10
 unset_case_analysis [get_ports scan_en]
@@ -86,7 +87,8 @@ utl::teeFileEnd
 # bypass, through which each reset pin reaches every flop of its domain in
 # shift. The shift constraints are read over the flow's and repair runs
 # again. Every setting of the flow constraints that shift leaves out is one
-# that shift overrides, so the result is the shift mode as sign-off reads it.
+# that shift overrides, so the timing matches a session that reads the shift
+# constraints alone (run grt-06).
 read_sdc [file dirname [lindex $::env(SDC_FILES) 0]]/shift.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 3

@@ -51,7 +51,10 @@ utl::teeFileEnd
 
 # Repair
 # Slew and capacitance first, then setup with scan_en held as in placement.
-# Each change is routed again incrementally.
+# Each change is routed again incrementally. Hold is not repaired here: each
+# hold buffer reruns the whole incremental router, which at this size made
+# no progress in 12 minutes on 1,764 endpoints (grt-01) nor in 7 minutes on
+# 6,618 endpoints with a 16 ps margin (grt-06).
 # The long-wire buffers are legalised before setup repair starts: in run
 # grt-04 repair ended at -27.7 ps on unlegalised buffers, and the same
 # database read -99.9 ps once legalised and routed.
@@ -61,14 +64,6 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0
 unset_case_analysis [get_ports scan_en]
-
-# Hold, before detailed routing
-# The routed database can take no new buffer, so hold is repaired here with
-# scan_en free, at both corners. Against the extraction of the routed wires
-# this estimate was up to 15.8 ps optimistic on the endpoints within 20 ps of
-# failing at the fast corner (run grt-06), so the margin is 16 ps.
-set hold_margin 16
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_connect
@@ -92,10 +87,10 @@ utl::teeFileEnd
 # bypass, through which each reset pin reaches every flop of its domain in
 # shift. The shift constraints are read over the flow's and repair runs
 # again. Every setting of the flow constraints that shift leaves out is one
-# that shift overrides, so the result is the shift mode as sign-off reads it.
+# that shift overrides, so the timing matches a session that reads the shift
+# constraints alone (run grt-06).
 read_sdc [file dirname [lindex $::env(SDC_FILES) 0]]/shift.sdc
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_last_gasp -repair_tns 100
 detailed_placement
 check_placement -verbose
