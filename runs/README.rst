@@ -13,7 +13,9 @@ grt-02's row first showed the start-point figure (StTNS, -59.1 ns) and
 now shows the endpoint figure, -85.7 ns. From grt-05 on, the row shows the
 figures after the last legalisation with ``scan_en`` held. eco-04 ran from a
 version of the stage that was not committed. signoff-05's layout had 3,466
-open nets from the ECO, so its setup figures are left out.
+open nets from the ECO, so its setup figures are left out. grt-06 was
+stopped in hold repair: its WNS and TNS are those at the end of setup repair,
+before the last legalisation, and its hold is that after the first route.
 
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)  Record
@@ -49,4 +51,5 @@ eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est -26.3     --        
 route-05    bfe52e0   GDS            --          --         --        --        5,280  --          signoff-05.rst
 signoff-05  bfe52e0   sign-off       --          --         -29.9     --        --     20,261      signoff-05.rst
 signoff-06  110f78f   sign-off       -49.3       -8.79      -29.9     --        237    20,261      signoff-06.rst
+grt-06      2826e86   global route   -41.0       -22.4      -67.1     0         --     --          grt-06.rst
 ==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
