@@ -28,12 +28,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 13.4 -pitch 30 -offset 5
 # array puts a cut on every 0.036 um track, 4.7 million cuts that the
 # detailed router holds as shapes.
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.18
-# The M2 to M5 stacks take a single cut on each level, with the M3 and M4
-# landings on routing tracks. The default stack put a 0.09 um M3 pad across
-# three M3 tracks and an M4 pad between two M4 tracks at each of the 31,700
-# rail crossings, where the router left most of its M3 spacing and M4 short
-# markers (run route-06).
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3 M4}
+# The M2 to M5 stacks take a single cut on each level, centred on an M3
+# track. The default stack put a 0.09 um M3 pad across three M3 tracks at
+# each of the 31,700 rail crossings, where the router left most of its M3
+# spacing markers (run route-06). The M4 landing stays on the rail, because
+# with -ongrid M4 pdngen joins the cuts with an M3 patch wider than V2,
+# which the kit's deck flags (V2.M3.AUX.2).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -ongrid {M3}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default cut arrays break the V6 and V8 spacing rules of the kit's deck
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
