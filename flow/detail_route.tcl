@@ -9,14 +9,15 @@ file mkdir $report
 global_connect
 check_placement -verbose
 
-# The router stops after its passes 0 and 1 for now. The first pass leaves
-# 54,916 violations, mostly on M2, and each later pass takes about 45 minutes
-# at this size, so the full sign-off runs on this database to show every
-# class of violation while the M2 congestion is dealt with upstream (run
-# record route-01).
-set router_passes 1
+# Router threads
+# The router's memory grows with the area it has routed and only a little
+# with its threads. It peaked at 47.8 GB at eight threads, so the stage runs
+# at most six to stay inside the machine's 47 GB without swap (run route-06).
+set_thread_count [expr { min([ord::thread_count], 6) }]
+
+# The router runs until it finds no violation, or stops at its own limit of
+# 64 passes.
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
-detailed_route \
-  -output_drc $report/drc.rpt -drc_report_iter_step 5 -droute_end_iter $router_passes -verbose 1
+detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
 
 write_db $build/5_route.odb
