@@ -14,39 +14,42 @@ now shows the endpoint figure, -85.7 ns. From grt-05 on, the row shows the
 figures after the last legalisation with ``scan_en`` held. eco-04 ran from a
 version of the stage that was not committed. signoff-05's layout had 3,466
 open nets from the ECO, so its setup figures are left out.
+route-06 is a probe of the router's first pass on the database of grt-05, stopped
+at 30% of the pass; its DRC column is the router's count at that point.
 
-==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
-Run         Commit    Stage reached  WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)  Record
-==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
-place-01    deb6150+  global place   -176        -124.6     --        --        --     31,660      place-01.rst
-place-02    3600799+  placement      -67.4       -0.379     --        --        --     31,751      place-05.rst
-place-04    ee1ff7e+  placement      -40.5       -24.0      --        --        --     --          place-05.rst
-place-05    b332b94+  placement      +3.5        0          --        --        --     31,440      place-05.rst
-place-06    2283157   placement      +2.6        0          --        --        --     31,366      place-06.rst
-place-07    ec33f3c   placement      +26.3       0          --        --        --     31,379      cts-01.rst
-cts-01      b6d1d04   clock tree     -52.2       -8.7       +3.0      --        --     --          cts-01.rst
-grt-01      b6d1d04+  global route   -131.3      -47.8      -53.1     0         --     --          grt-01.rst
-route-01    aa8ba9a   GDS            --          --         --        --        8,171  --          route-01.rst
-cts-02      2c09d37+  clock tree     --          --         --        --        --     --          cts-02.rst
-signoff-01  aa8ba9a   sign-off       -418.8      -808.8     -40.8     --        117    --          signoff-01.rst
-grt-02      0a35a01   global route   -63.3       -85.7      -56.2     0         --     --          grt-02.rst
-route-02    0a35a01   GDS            --          --         --        --        4,926  --          route-02.rst
-signoff-02  0a35a01   sign-off       -178.5      -309.7     -41.2     --        260    20,099      signoff-02.rst
-cts-03      340885c   clock tree     --          --         --        --        --     --          cts-03.rst
-grt-03      88e5c7d   global route   -15.0       -0.929     -21.9     0         --     --          grt-03.rst
-eco-01      88e5c7d   ECO repair     -61.6 est   --         +3.0      --        --     --          eco-01.rst
-eco-02      392d576   ECO repair     -105.5 est  --         --        --        --     --          eco-02.rst
-route-03    392d576   routed         --          --         --        --        4,624  --          route-03.rst
-signoff-03  392d576   sign-off, cut  -117.8      -171.7     -33.1     --        229    --          signoff-03.rst
-grt-04      ec48f52   global route   -27.7       -3.79      -29.0     0         --     --          signoff-04.rst
-route-04    ec48f52   GDS            --          --         --        --        4,748  --          signoff-04.rst
-signoff-04  ec48f52   sign-off       -194.2      -309.9     -26.3     --        235    20,017      signoff-04.rst
-eco-03      ec48f52   ECO repair     -83.7 est   -24.2 est  +3.0 est  --        --     --          eco-03.rst
-rtl-01      afcc1f5   synthesis      --          --         --        --        --     --          rtl-01.rst
-grt-05      d020503   global route   -37.9       -14.0      -43.0     0         --     --          grt-05.rst
-eco-04      --        ECO routing    --          --         --        --        --     --          eco-04.rst
-eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est -26.3     --        --     --          eco-05.rst
-route-05    bfe52e0   GDS            --          --         --        --        5,280  --          signoff-05.rst
-signoff-05  bfe52e0   sign-off       --          --         -29.9     --        --     20,261      signoff-05.rst
-signoff-06  110f78f   sign-off       -49.3       -8.79      -29.9     --        237    20,261      signoff-06.rst
-==========  ========  =============  ==========  =========  ========  ========  =====  ==========  ==============
+==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
+Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
+==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
+place-01    deb6150+  global place   -176        -124.6      --        --        --      31,660      place-01.rst
+place-02    3600799+  placement      -67.4       -0.379      --        --        --      31,751      place-05.rst
+place-04    ee1ff7e+  placement      -40.5       -24.0       --        --        --      --          place-05.rst
+place-05    b332b94+  placement      +3.5        0           --        --        --      31,440      place-05.rst
+place-06    2283157   placement      +2.6        0           --        --        --      31,366      place-06.rst
+place-07    ec33f3c   placement      +26.3       0           --        --        --      31,379      cts-01.rst
+cts-01      b6d1d04   clock tree     -52.2       -8.7        +3.0      --        --      --          cts-01.rst
+grt-01      b6d1d04+  global route   -131.3      -47.8       -53.1     0         --      --          grt-01.rst
+route-01    aa8ba9a   GDS            --          --          --        --        8,171   --          route-01.rst
+cts-02      2c09d37+  clock tree     --          --          --        --        --      --          cts-02.rst
+signoff-01  aa8ba9a   sign-off       -418.8      -808.8      -40.8     --        117     --          signoff-01.rst
+grt-02      0a35a01   global route   -63.3       -85.7       -56.2     0         --      --          grt-02.rst
+route-02    0a35a01   GDS            --          --          --        --        4,926   --          route-02.rst
+signoff-02  0a35a01   sign-off       -178.5      -309.7      -41.2     --        260     20,099      signoff-02.rst
+cts-03      340885c   clock tree     --          --          --        --        --      --          cts-03.rst
+grt-03      88e5c7d   global route   -15.0       -0.929      -21.9     0         --      --          grt-03.rst
+eco-01      88e5c7d   ECO repair     -61.6 est   --          +3.0      --        --      --          eco-01.rst
+eco-02      392d576   ECO repair     -105.5 est  --          --        --        --      --          eco-02.rst
+route-03    392d576   routed         --          --          --        --        4,624   --          route-03.rst
+signoff-03  392d576   sign-off, cut  -117.8      -171.7      -33.1     --        229     --          signoff-03.rst
+grt-04      ec48f52   global route   -27.7       -3.79       -29.0     0         --      --          signoff-04.rst
+route-04    ec48f52   GDS            --          --          --        --        4,748   --          signoff-04.rst
+signoff-04  ec48f52   sign-off       -194.2      -309.9      -26.3     --        235     20,017      signoff-04.rst
+eco-03      ec48f52   ECO repair     -83.7 est   -24.2 est   +3.0 est  --        --      --          eco-03.rst
+rtl-01      afcc1f5   synthesis      --          --          --        --        --      --          rtl-01.rst
+grt-05      d020503   global route   -37.9       -14.0       -43.0     0         --      --          grt-05.rst
+eco-04      --        ECO routing    --          --          --        --        --      --          eco-04.rst
+eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est  -26.3     --        --      --          eco-05.rst
+route-05    bfe52e0   GDS            --          --          --        --        5,280   --          signoff-05.rst
+signoff-05  bfe52e0   sign-off       --          --          -29.9     --        --      20,261      signoff-05.rst
+signoff-06  110f78f   sign-off       -49.3       -8.79       -29.9     --        237     20,261      signoff-06.rst
+route-06    bfe52e0+  pass 0, 30%    --          --          --        --        11,392  --          route-06.rst
+==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
