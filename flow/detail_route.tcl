@@ -11,8 +11,10 @@ check_placement -verbose
 
 # Router threads
 # The router's memory grows with the area it has routed and only a little
-# with its threads. It peaked at 47.8 GB at eight threads, so the stage runs
-# at most six to stay inside the machine's 47 GB without swap (run route-06).
+# with its threads. At six threads it held 23.5 GB at 30% of pass 0, which
+# scales to a peak of about 32 GB, where eight threads on the denser rail
+# vias peaked at 47.8 GB (run route-06). Eight threads on this grid were not
+# measured, so the stage runs at most six.
 set_thread_count [expr { min([ord::thread_count], 6) }]
 
 # The router runs until it finds no violation, or stops at its own limit of

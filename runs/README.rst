@@ -14,8 +14,9 @@ now shows the endpoint figure, -85.7 ns. From grt-05 on, the row shows the
 figures after the last legalisation with ``scan_en`` held. eco-04 ran from a
 version of the stage that was not committed. signoff-05's layout had 3,466
 open nets from the ECO, so its setup figures are left out.
-route-06 is a probe of the router's first pass on the database of grt-05, stopped
-at 30% of the pass; its DRC column is the router's count at that point.
+route-06 is a probe of the router's first pass on the database of grt-05 with
+the grid of c653b00 built again on it, stopped at 30% of the pass; its DRC
+column is the router's count at that point.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -51,5 +52,5 @@ eco-05      bfe52e0   ECO repair     -161.5 est  -213.8 est  -26.3     --       
 route-05    bfe52e0   GDS            --          --          --        --        5,280   --          signoff-05.rst
 signoff-05  bfe52e0   sign-off       --          --          -29.9     --        --      20,261      signoff-05.rst
 signoff-06  110f78f   sign-off       -49.3       -8.79       -29.9     --        237     20,261      signoff-06.rst
-route-06    bfe52e0+  pass 0, 30%    --          --          --        --        11,392  --          route-06.rst
+route-06    c653b00+  pass 0, 30%    --          --          --        --        11,065  --          route-06.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -5,8 +5,10 @@ The layout of signoff-06 was routed in route-05 (commit bfe52e0), with the
 router stopped after its passes 0 and 1. We sorted the markers that it left
 by cause on its own databases (``5_grt.odb``, ``5_route.odb`` and
 ``reports/5_route/drc.rpt``) and the results of signoff-06, fixed the power
-grid where the markers pointed at it, measured the router's memory in short
-probes of pass 0, and let the stage run the router to its end.
+grid where the markers pointed at it, measured the router's memory in two
+probes of pass 0 at six threads, and let the stage run the router to its
+end. Each probe read grt-05's ``5_grt.odb`` (the second with the grid of
+commit c653b00 built again on it) and was stopped at 30% of pass 0.
 
 Markers by cause
 ----------------
@@ -75,8 +77,8 @@ rail, because with ``-ongrid M4`` pdngen joined the two cuts with an M3
 patch 0.028 um wide, which the kit's deck flags (903 markers of V2.M3.AUX.2
 in a 40 um window of the grid alone). The M1 and M2 rails are joined
 by one V1 cut every 0.18 um instead of on every 0.036 um track, 0.94 million
-cuts against 4.68 million. Pin access was unchanged with the first version
-of the stacks (13,881 via access points, no pin without access).
+cuts against 4.68 million. Pin access is unchanged (13,881 via access
+points, no pin without access).
 
 Router to the end (commit 3a18421). The stage no longer stops after pass 1.
 The router runs until it finds no violation, or stops at its own limit of
@@ -90,8 +92,8 @@ left as it is.
 Memory
 ------
 
-The router logs its memory at each tenth of a pass. On the same
-``5_grt.odb``:
+The router logs its memory at each tenth of a pass. Against its threads, on
+the same ``5_grt.odb`` and the old grid:
 
 ========  ==========  ==========  ==========  ========================
 Threads   10% of      20%         30%         Peak, pass 0 and 1
@@ -105,8 +107,9 @@ Threads   10% of      20%         30%         Peak, pass 0 and 1
 
 Both runs counted 11,392 violations at 30%. The memory follows the area
 routed so far much more than the thread count: six threads save 10% at 30%
-and took 1.6 to 1.7 times as long, with other jobs on the machine. Scaled from route-05's own rise (35.7 GB at
-30%, 47.8 GB at the peak), six threads should peak at about 43 GB.
+and took 1.6 to 1.7 times as long, with other jobs on the machine. Scaled
+from route-05's own rise (35.7 GB at 30%, 47.8 GB at the peak), six threads
+on the old grid would peak at about 43 GB.
 
 The V1 cuts of the rails were 5.08 million of the router's shapes, against
 0.22 million on M2 and less on every other layer::
@@ -114,6 +117,28 @@ The V1 cuts of the rails were 5.08 million of the router's shapes, against
     [INFO DRT-0033] M1 shape region query size = 3014533.
     [INFO DRT-0033] V1 shape region query size = 5084479.
     [INFO DRT-0033] M2 shape region query size = 224377.
+
+With the new grid the router holds 1.34 million V1 shapes, and at six
+threads:
+
+===========================  ==========  ==========  ==========  ==============
+Grid vias                    10% of      20%         30%         Violations at
+                             pass 0                              30%
+===========================  ==========  ==========  ==========  ==============
+old, 5.08 million V1 shapes  17.0 GB     25.7 GB     32.2 GB     11,392
+                             2:40 min    6:10 min    10:37 min
+new, 1.34 million            11.9 GB     19.3 GB     23.5 GB     11,065
+                             2:36 min    5:43 min    8:59 min
+===========================  ==========  ==========  ==========  ==============
+
+The stacks changed about 0.1 million shapes and the V1 cuts 3.7 million, so
+nearly all of the 8.7 GB saved at 30% comes from the V1 cuts, about 2.3 GB
+per million. The memory after pin access is the same in both (1.10 GB), so
+the cost comes with the routing itself, most likely as each routing window
+loads the fixed shapes around it. Scaled from route-05's own rise, the new grid at six threads
+should peak at about 32 GB. The violation count at 30% fell by 3%, as
+expected at that point of pass 0, where the grid stacks are a small share
+of the markers.
 
 Grid check and IR drop
 ----------------------
@@ -139,23 +164,23 @@ Expected time
 -------------
 
 In route-05 at eight threads pass 0 took 33 minutes and pass 1 47 minutes.
-At six threads the probe ran 1.6 times slower, so the first two passes take
-about 2 hours 10 minutes. Later passes rework only the 7 by 7 gcell
-windows (4 um square) that hold a marker. After pass 1 of route-05 these
-were 1,246 of 3,927 windows (32%), so pass 2 should take about 25 minutes
-at six threads and each later pass less. We expect the stage to take about
-3 hours at six threads, against 1 hour 20 minutes for the two passes at
-eight.
+With the new grid at six threads the probe reached 30% of pass 0 in 8:59
+against 6:14 at eight threads on the old grid, 1.44 times slower, so the
+first two passes take about 1 hour 55 minutes. Later passes rework only the
+7 by 7 gcell windows (4 um square) that hold a marker. After pass 1 of
+route-05 these were 1,246 of 3,927 windows (32%), so pass 2 should take
+about 22 minutes at six threads and each later pass less. We expect the
+stage to take about 3 hours at six threads, against 1 hour 20 minutes for
+the two passes at eight.
 
 What was not checked
 --------------------
 
-No run has gone to zero violations. The stage as committed was not run,
-and the pass-0 probe on the new grid could not run within the session
-because another job held the routing lock, so the effect of the grid on the
-router's markers and memory is inferred from the markers' positions above,
-not measured. The later passes' times and the final peak at six threads are
-estimates. The kit's deck ran only on three 40 um windows of the grid alone.
+No run has gone to zero violations, and the stage as committed was not
+run. The effect of the grid on the markers after passes 0 and 1 is inferred
+from the markers' positions above, not measured. The later passes' times
+and the peak memory at six threads are estimates from 30% of pass 0, and
+eight threads were not tried on the new grid. The kit's deck ran only on three 40 um windows of the grid alone.
 In them the macro grid's M4 to M5 vias showed M4.W.3 ("M4 vertical width
 may not be an even multiple of its minimum width") 2 to 4 times per window,
 because pdngen no longer reuses the core stack's via there and draws the
