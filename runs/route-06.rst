@@ -20,7 +20,7 @@ given one cause from the shapes and pins under it:
 =======================================  =======  ==========  ===========================
 Cause                                    Markers  eolKeepOut  Main other rules
 =======================================  =======  ==========  ===========================
-Two inputs of one cell on one M2 track   963      519 (M2)    M2 end-of-line 273,
+Two pins of one cell on one M2 track     963      519 (M2)    M2 end-of-line 273,
                                                               M2 short 81, M2 and M1
                                                               spacing 90
 Signal wiring on M3 to M7, die centre    999      293 (M4     cut spacing V3 to V6 368,
@@ -37,19 +37,19 @@ Total                                    3,706    928
 The M2 eolKeepOut markers are not congestion. 95% of them sit between two
 pins of one cell, 0.054 um apart, that both reached the same M2 track
 through V1. The V1 landing on M2 is 0.028 um long, so two landings on one
-track leave 0.026 um, less than the 0.031 um that M2's rule
-(``EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125 0.031 CORNERONLY`` in the
-technology LEF) keeps clear beyond a line end. The input pins of the complex
-cells (AO221x1 B1 to A2) are 0.094 um high and reach only three M2 tracks,
-for five pins at 0.054 um. Markers sat on 12.6% of the 1,763 AO221x1 cells
-in SLVT, 5.4% of AO222x2 and 1.3% of OA211x2, mostly in the west half of
-the die. Pass 0 left 11,202 M2 eolKeepOut markers (raw count) and pass 1
-1,635, so the router clears them pass by pass.
+track leave 0.026 um, less than the 0.031 um that M2's rule (``EOLKEEPOUT
+0.025 EXTENSION 0.0 0.0125 0.031 CORNERONLY`` in the technology LEF) keeps
+clear beyond a line end. The input pins of the complex cells (AO221x1 B1 to
+A2) are 0.094 um high and reach only three M2 tracks, for five pins at 0.054
+um. Markers sat on 12.6% of the 1,763 AO221x1 cells in SLVT, 5.4% of AO222x2
+and 1.3% of OA211x2, mostly in the west half of the die. Pass 0 left 11,202
+M2 eolKeepOut markers (raw count) and pass 1 1,635, so the router clears
+them pass by pass.
 
-The M4 eolKeepOut markers, and the cut-spacing markers on V3 to V6, are
-signal wiring at the M3, M4 and M5 changes of layer in the busiest part of
-the die (x 120 to 240 um, y 40 to 160 um). They are no closer to the grid
-stacks than a random point would be.
+Most M4 eolKeepOut markers (168 of 188) and the cut-spacing markers on V3 to
+V6 are signal wiring at the M3, M4 and M5 changes of layer in the busiest
+part of the die (x 120 to 240 um, y 40 to 160 um). They are no closer to the
+grid stacks than a random point would be.
 
 The grid stacks were the one cause on the fixed shapes. Each crossing of an
 M2 rail and an M5 strap of its net (31,674 of them) carried three V2 cuts
@@ -62,9 +62,9 @@ under a 0.09 by 0.034 um M3 pad across three M3 tracks, and an M4 pad of
     net29924 VIA23 7.843 73.381 7.871 73.409     (Metal Spacing M3 with VSS)
 
 Sign-off's routing check found the same markers (4,134 in 30 rules, nearly
-the router's own without its Recheck boxes). Of the 237 markers of the kit's deck, 81
-lie on grid stacks (all 38 of M4.AUX.3 "M4 may not bend" and all 38 of
-M4.S.1), 154 on signal wiring (M4.S.2 73, V6 30, V4 19, V5 16, M5.S.2 14)
+the router's own without its Recheck boxes). Of the 237 markers of the kit's
+deck, 81 lie on grid stacks (all 38 of M4.AUX.3 "M4 may not bend" and all 38
+of M4.S.1), 154 on signal wiring (M4.S.2 73, V6 30, V4 19, V5 16, M5.S.2 14)
 and 2 at a macro edge and die-edge pins.
 
 Fixes
@@ -74,20 +74,22 @@ Grid vias (commits ce9ddea and c653b00). The M2 to M5 stacks now take one
 cut on each level, centred on an M3 track, so a stack blocks one M3 track
 with a landing no wider than a signal via's. The M4 landing stays on the
 rail, because with ``-ongrid M4`` pdngen joined the two cuts with an M3
-patch 0.028 um wide, which the kit's deck flags (903 markers of V2.M3.AUX.2
-in a 40 um window of the grid alone). The M1 and M2 rails are joined
-by one V1 cut every 0.18 um instead of on every 0.036 um track, 0.94 million
-cuts against 4.68 million. Pin access is unchanged (13,881 via access
-points, no pin without access).
+patch 0.028 um wide. That patch keeps signal wires off the neighbouring M3
+tracks, and the kit's deck flags it (903 markers of V2.M3.AUX.2 in a 40 um
+window of the grid alone, a rule that sign-off leaves unjudged because stock
+blocks break it too). The M1 and M2 rails are joined by one V1 cut every
+0.18 um instead of on every 0.036 um track, 0.94 million cuts against 4.68
+million. Pin access is unchanged (13,881 via access points, no pin without
+access).
 
 Router to the end (commit 3a18421). The stage no longer stops after pass 1.
-The router runs until it finds no violation, or stops at its own limit of
-64 passes, at six threads at most.
+The router runs until it finds no violation, or stops at its own limit of 64
+passes, at six threads at most.
 
 The cell pins need no change of their own if the router runs on. If the
-AO221x1 markers were to stay after the last passes, the next step is to
-keep AO221x1 out of synthesis; that list is not a routing setting and was
-left as it is.
+AO221x1 markers were to stay after the last passes, the next step is to keep
+AO221x1 out of synthesis, which is not a routing setting and was left as it
+is.
 
 Memory
 ------
@@ -135,10 +137,10 @@ The stacks changed about 0.1 million shapes and the V1 cuts 3.7 million, so
 nearly all of the 8.7 GB saved at 30% comes from the V1 cuts, about 2.3 GB
 per million. The memory after pin access is the same in both (1.10 GB), so
 the cost comes with the routing itself, most likely as each routing window
-loads the fixed shapes around it. Scaled from route-05's own rise, the new grid at six threads
-should peak at about 32 GB. The violation count at 30% fell by 3%, as
-expected at that point of pass 0, where the grid stacks are a small share
-of the markers.
+loads the fixed shapes around it. Scaled from route-05's own rise, the new
+grid at six threads should peak at about 32 GB. The violation count at 30%
+fell by 3%, as expected at that point of pass 0, where the grid stacks are a
+small share of the markers.
 
 Grid check and IR drop
 ----------------------
@@ -156,9 +158,10 @@ V1 every 0.18 um, stack on M3 and M4 tracks     2.78%     2.28%
 V1 every 0.18 um, stack on an M3 track          2.78%     2.29%
 ==============================================  ========  ========
 
-The last row is the committed grid: 19.5 mV at ``wire40162`` (258.2,
-200.6 um) and 16.0 mV at ``clkbuf_macro_2``, within 3% on both rails. Most
-of the 0.11% is the single-cut stacks.
+The last row is the committed grid: 19.5 mV at ``wire40162`` (258.2, 200.6
+um) and 16.0 mV at ``clkbuf_macro_2``, within 3% on both rails. Going from
+0.54 to 0.18 um between V1 cuts gained back only 0.05%, so most of the 0.11%
+is likely the single-cut stacks.
 
 Expected time
 -------------
@@ -176,15 +179,15 @@ the two passes at eight.
 What was not checked
 --------------------
 
-No run has gone to zero violations, and the stage as committed was not
-run. The effect of the grid on the markers after passes 0 and 1 is inferred
-from the markers' positions above, not measured. The later passes' times
-and the peak memory at six threads are estimates from 30% of pass 0, and
-eight threads were not tried on the new grid. The kit's deck ran only on three 40 um windows of the grid alone.
-In them the macro grid's M4 to M5 vias showed M4.W.3 ("M4 vertical width
-may not be an even multiple of its minimum width") 2 to 4 times per window,
-because pdngen no longer reuses the core stack's via there and draws the
-full 0.12 by 0.096 um crossing with the macro pin, which the grid-only GDS
-does not contain. Whether sign-off's deck, which draws the macros' LEF
-pins, judges them is open. The AO221x1 markers were not tried with the cell
-kept out of synthesis.
+No run has gone to zero violations, and the stage as committed was not run.
+The effect of the grid on the markers after passes 0 and 1 is inferred from
+the markers' positions above, not measured. The later passes' times and the
+peak memory at six threads are estimates from 30% of pass 0, and eight
+threads were not tried on the new grid. The kit's deck ran only on four 40
+um windows of the grid alone. In them the macro grid's M4 to M5 vias showed
+M4.W.3 ("M4 vertical width may not be an even multiple of its minimum
+width") up to 4 times per window, because pdngen no longer reuses the core
+stack's via there and draws the full 0.12 by 0.096 um crossing with the
+macro pin, which the grid-only GDS does not contain. Whether sign-off's
+deck, which draws the macros' LEF pins, judges them is open. The AO221x1
+markers were not tried with the cell kept out of synthesis.
