@@ -5,10 +5,10 @@ The layout of signoff-06 was routed in route-05 (commit bfe52e0), with the
 router stopped after its passes 0 and 1. We sorted the markers that it left
 by cause on its own databases (``5_grt.odb``, ``5_route.odb`` and
 ``reports/5_route/drc.rpt``) and the results of signoff-06, fixed the power
-grid where the markers pointed at it, measured the router's memory in two
-probes of pass 0 at six threads, and let the stage run the router to its
-end. Each probe read grt-05's ``5_grt.odb`` (the second with the grid of
-commit c653b00 built again on it) and was stopped at 30% of pass 0.
+grid where the markers pointed at it, measured the router's memory in three
+probes of pass 0, and let the stage run the router to its end. Each probe
+read grt-05's ``5_grt.odb``, the second and third with the grid of commit
+c653b00 built again on it, and was stopped at 30% of pass 0.
 
 Markers by cause
 ----------------
@@ -120,25 +120,27 @@ The V1 cuts of the rails were 5.08 million of the router's shapes, against
     [INFO DRT-0033] V1 shape region query size = 5084479.
     [INFO DRT-0033] M2 shape region query size = 224377.
 
-With the new grid the router holds 1.34 million V1 shapes, and at six
-threads:
+With the new grid the router holds 1.34 million V1 shapes:
 
-===========================  ==========  ==========  ==========  ==============
-Grid vias                    10% of      20%         30%         Violations at
-                             pass 0                              30%
-===========================  ==========  ==========  ==========  ==============
-old, 5.08 million V1 shapes  17.0 GB     25.7 GB     32.2 GB     11,392
-                             2:40 min    6:10 min    10:37 min
-new, 1.34 million            11.9 GB     19.3 GB     23.5 GB     11,065
-                             2:36 min    5:43 min    8:59 min
-===========================  ==========  ==========  ==========  ==============
+===========================  =======  ==========  ==========  ==========  ==========
+Grid vias                    Threads  10% of      20%         30%         Violations
+                                      pass 0                              at 30%
+===========================  =======  ==========  ==========  ==========  ==========
+old, 5.08 million V1 shapes  6        17.0 GB     25.7 GB     32.2 GB     11,392
+                                      2:40 min    6:10 min    10:37 min
+new, 1.34 million            6        11.9 GB     19.3 GB     23.5 GB     11,065
+                                      2:36 min    5:43 min    8:59 min
+new, 1.34 million            4        11.4 GB     18.9 GB     23.2 GB     11,065
+                                      3:47 min    8:11 min    12:31 min
+===========================  =======  ==========  ==========  ==========  ==========
 
 The stacks changed about 0.1 million shapes and the V1 cuts 3.7 million, so
 nearly all of the 8.7 GB saved at 30% comes from the V1 cuts, about 2.3 GB
 per million. The memory after pin access is the same in both (1.10 GB), so
 the cost comes with the routing itself, most likely as each routing window
-loads the fixed shapes around it. Scaled from route-05's own rise, the new
-grid at six threads should peak at about 32 GB. The violation count at 30%
+loads the fixed shapes around it. Four threads save only 0.3 GB against six
+and take 1.4 times as long. Scaled from route-05's own rise, the new grid at
+six threads should peak at about 32 GB. The violation count at 30%
 fell by 3%, as expected at that point of pass 0, where the grid stacks are a
 small share of the markers.
 
@@ -147,7 +149,9 @@ Grid check and IR drop
 
 The grid was rebuilt with each setting on the final database of signoff-06
 (signal wiring unchanged), and ``signoff run --only grid,ir`` was run on it.
-The grid check passed every time.
+The grid check passed every time. The flow's own checks of CI also pass on
+the placed database of signoff-06 with the committed grid, M4 to M5 cuts on
+every macro included.
 
 ==============================================  ========  ========
 Grid vias                                       VDD drop  VSS drop
