@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds routed-picture flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds routed-picture tree-picture flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -41,8 +41,8 @@ INPUTS_scan      = flow/scan.tcl $(STAGE_SCRIPTS) $(BUILD)/3_pdn.odb
 INPUTS_gpl       = flow/global_place.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/3_scan.odb
 INPUTS_stitch    = flow/scan_stitch.tcl $(STAGE_SCRIPTS) $(BUILD)/4_gpl.odb
 INPUTS_place     = flow/place.tcl flow/timing.tcl flow/pictures.py $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_stitch.odb
-INPUTS_tree      = flow/cts.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_place.odb
-INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/macro_clock.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
+INPUTS_tree      = flow/cts.tcl flow/clock_trunk.tcl flow/clock_gates.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/4_place.odb
+INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
 INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_eco.odb
@@ -145,6 +145,13 @@ $(BUILD)/5_route.odb: $(BUILD)/digest/route
 
 $(BUILD)/6_final.odb: $(BUILD)/digest/final
 	$(call run_stage,final)
+
+# Clock tree picture: trunk, tree buffers, gates and clock nets over the floorplan
+tree-picture: $(BUILD)/6_final.odb
+	env BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DB=$< PICTURE_OUT=$(BUILD)/reports/clock_tree \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/clock_picture.tcl > $(BUILD)/logs/clock_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/clock_picture.log; exit 1; }
 
 # Routed layout picture for the README
 routed-picture: $(BUILD)/6_final.gds

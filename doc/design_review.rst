@@ -92,7 +92,8 @@ workaround.
      - The tree builder balances all sinks, gated ones included; macro pins
        join the register tree afterwards; window of flops within 30 ps and
        macro pins 5 to 25 ps early.
-     - clock report from the routed database (not yet run)
+     - clock report from the routed database; the structure changed in
+       run cts-04, see L8
    * - R11
      - Feed points 50 um apart gave 2.7 to 5.5% of static drop over the macro
        rows.
@@ -271,3 +272,24 @@ Found by the testbench and by the ordering models after the RTL was written.
        completion is still to be shown; a pass more costs about 45 minutes
        and needs the machine's whole memory.
      - runs route-01, grt-02, route-02, route-03 and signoff-04
+   * - L8
+     - R10's fix let the tree builder balance every sink from the pin. It
+       did so with delay buffers, because each clock gate drove a register
+       group as wide as the die (an egress entry's 512 data registers span
+       the middle band) and so sat above a tree of its own, whose delay
+       every free branch had to match. The builder also doubled back in x
+       from a root 250 um from the pin (runs cts-02 and signoff-04).
+     - serious
+     - A fixed H-tree of CKINVDCx20 inverters from the pin to eight taps,
+       balanced by construction and routed on M6 and M7 with a wide rule,
+       and a tree from the builder for each tap's region. Each gate is
+       cloned so that every copy drives at most 32 registers from their
+       centre, in place of a leaf buffer, and the builder balances the
+       copies and the region's macros against the registers. Review of the
+       change: the gated-branch imbalance of R10 came from an own trunk with
+       gates as tap nets; here the gates are sinks of the local trees, and
+       after the tree their registers lie within 40 ps before to 10 ps after
+       the mean at SS. Each enable now fans out to the copies of its gate,
+       which L5 had found costly when a gate's clock came 90 to 130 ps
+       early; a leaf gate's clock comes about one buffer delay early.
+     - run cts-04, clock report

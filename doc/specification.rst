@@ -304,17 +304,32 @@ Clocks, resets and test
 ``clk`` is one tree balanced over all flops and macro clock pins. ``csr_clk``
 clocks the register port and its side of the crossing.
 
-The tree builder runs from the southwest ``clk`` pin over every register and
-clock gate, with SLVT BUFx12 buffers under a BUFx24 root, leaf clusters of up
-to 30 sinks within 60 um, and clock wires estimated and routed on M5 and M6.
-The clock gates are SLVT ICGs. The macro clock pins are left off while the
-tree is built. Each macro then gets its own BUFx4 beside its clock pin, fed
-from the tree net whose latency puts the pin closest to 15 ps before the
-flops' mean at the slow corner, within the budget of 5 to 25 ps before it.
-The tree's root stands at the centre of its sinks, so every path first runs
-about 250 um from the pin to the centre. On the present 305 by 203 um die
-this gives the flops a mean latency of about 380 ps at the slow corner after
-placement, above the specification's 350 ps (see the run record cts-01).
+The top of the ``clk`` tree is a fixed trunk, built by the flow before the
+tree builder runs. From the southwest pin it runs up the west edge and east
+to the centre of the core, then splits as an H-tree in x, in y and in x
+again, so it ends in eight taps, one at the centre of each eighth of the
+core (four columns of 75 um by two rows of 99 um). Every path from the pin to
+a tap has the same wire length and the same six CKINVDCx20 inverters, so the
+taps are balanced by construction and no delay buffer is needed. The trunk
+nets are routed on M6 and M7 with a 0.16 um wide, 0.072 um spaced
+non-default rule, the next width that the layers' width table allows, which
+cuts their resistance to about a fifth of a minimum wire.
+
+Each tap then gets a local tree from the tree builder over the registers,
+clock gates and macro clock pins of its region, with SLVT BUFx12f buffers
+under a BUFx24 root and leaf clusters of up to 30 sinks within 60 um. The
+builder puts the gates and macros of a region on a branch of their own and
+balances it against the registers' branch. The upper levels of the local
+trees are routed on M6 and M7 as well, and the leaf nets on the signal
+layers.
+
+Clock gates sit at the leaves. Each ``zha_clock_gate`` is cloned so that
+every copy (an SLVT ICGx8DC) drives at most 32 of its registers directly,
+from the centre of that group, in place of a leaf buffer. An egress entry's
+512 data registers, which span the middle band, so get 16 gates. A gate at
+the root of a wide register group would instead put its delay and a tree of
+its own below it, which every free branch then had to match with delay
+buffers (run cts-02).
 
 Each reset enters through its own ``zha_reset_sync`` (two flops) in its own
 domain, and each is also synchronised into the other domain for the crossing

@@ -75,12 +75,18 @@ proc set_parasitics { } {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 }
 
+# The clock trunk and the upper levels of the tree are routed on M6 and M7,
+# and estimated there. The leaf nets take the signal layers.
+proc clock_layers { } {
+  return {M6 M7}
+}
+
 # Router capacity for the stages from global routing on
 # M2 and M3 hold the cells' pin access, and detailed routing could not clear
 # them in run route-01 while M5 to M7 stayed under 20% full. Their capacity
 # is cut further so that long nets are assigned to the upper layers.
 proc set_routing_capacity { } {
-  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
   set_global_routing_layer_adjustment M2 [setting GRT_ADJUST_M2]
   set_global_routing_layer_adjustment M3 [setting GRT_ADJUST_M3]
   set_global_routing_layer_adjustment M4-[setting MAX_ROUTING_LAYER] [setting GRT_ADJUST_UPPER]

@@ -2,57 +2,70 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_trunk.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 load_corners 4_place
 set_parasitics
 read_constraints
 set_dont_use [setting FLOW_DONT_USE]
-set clock_layers {M5 M6}
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
-
 set block [ord::get_db_block]
+set report $build/reports/5_cts
+file mkdir $report
 
-# Clock wires are estimated on the layers they are routed on. The platform's
-# single clock value (51 ohm/um) is M2's, and would give the tree about 60%
-# more insertion than it will have.
+set clock_layers [clock_layers]
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
 set_wire_rc -clock -layers $clock_layers
 
-# Macro clock pins
-# They leave the tree while it is built, so that the builder does not put the
-# 20 macros on a branch of their own, and join the register tree afterwards.
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set pin [$inst findITerm clk]
-    if { [[$pin getNet] getName] ne "clk" } {
-      error "macro [$inst getName] is clocked from [[$pin getNet] getName]"
-    }
-    $pin disconnect
-    lappend macro_pins $pin
+# Trunk, then gates and registers by region
+set port_net [$block findNet clk]
+set gates [clone_gates_to_leaves 32]
+# The macros' clock pins are sinks of their region's tree too. The tree
+# builder puts the macros and gates of a region on a tree of its own and
+# balances it against the registers' tree.
+set sinks [lmap iterm [$port_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+set taps [build_clock_trunk $port_net]
+foreach gate $gates {
+  lappend sinks [$gate findITerm CLK]
+}
+foreach sink $sinks {
+  set region [sink_region $sink]
+  $sink disconnect
+  $sink connect [lindex $taps $region]
+}
+set trunk_nets {}
+foreach net [$block getNets] {
+  if { [string match clknet_trunk_* [$net getName]] && [$net getName] ni [lmap tap $taps { $tap getName }] } {
+    lappend trunk_nets $net
   }
 }
+trunk_rule $trunk_nets
+detailed_placement
 
-# Clock gates in SLVT, like the tree's buffers
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+# The gate copies load the enable and scan_en nets, which need their
+# buffers again.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L" } {
-    $inst swapMaster $gate_master
+  if { [string match trunk_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
   }
 }
+puts "clock trunk: [llength $trunk_nets] nets, [llength $taps] taps, [llength $gates] gates after cloning"
 
-# Tree
-# The root buffer is a BUFx24 and the tree is built of BUFx12, both SLVT: in
-# LVT the flops' mean latency came out at 432 ps at the slow corner, against
-# the 350 ps that the specification allows, and 372 ps in SLVT. Leaf clusters
-# of 30 sinks within 60 um, in place of 20 within 50, cut the spread of the
-# flops' latencies from 98 to 71 ps and the tree from 3,600 buffers to 1,600,
-# for 7 ps more mean latency.
-# The root stands at the centre of the sinks, 250 um from the southwest pin.
-# -repair_clock_nets repeats that wire with three BUFx12f, which bring the
-# root's input to about 115 ps at the slow corner. Repeating it in BUFx24
-# alone was 35 ps slower (run cts-02).
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+# Local trees
+# One tree for each tap over the registers, gates and macros of its region. The root
+# buffer is a BUFx24 and the tree is built of BUFx12, both SLVT. Leaf
+# clusters of 30 sinks within 60 um.
+set tree_nets [concat $taps [list [$block findNet csr_clk]]]
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
+  -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lift_gate_clocks $gates
+report_gate_clocks $gates $report/gate_clock.txt
 
 write_db $build/5_1_tree.odb

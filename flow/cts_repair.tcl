@@ -1,8 +1,7 @@
-# Macro clock pins, and repair at the slow and fast corners with the tree built
+# Repair at the slow and fast corners with the tree built
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/macro_clock.tcl
 
 load_corners 5_1_tree
 
@@ -14,7 +13,7 @@ source [file dirname [info script]]/scan_reorder.tcl
 reorder_chains [ord::get_db_block] [llength [get_ports scan_in*]] $build/scan_chains_cts.txt
 
 set_parasitics
-set clock_layers {M5 M6}
+set clock_layers [clock_layers]
 set_wire_rc -clock -layers $clock_layers
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
 set_dont_use [setting FLOW_DONT_USE]
@@ -29,13 +28,12 @@ set block [ord::get_db_block]
 set report $build/reports/5_cts
 file mkdir $report
 
-set macro_pins {}
+# Every macro is clocked from the tree.
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL" } {
-    lappend macro_pins [$inst findITerm clk]
+    error "macro [$inst getName] has no clock"
   }
 }
-attach_macro_clocks $macro_pins $report/macro_clock.txt
 
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,7 @@ check_placement -verbose
 # class of violation while the M2 congestion is dealt with upstream (run
 # record route-01).
 set router_passes 1
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
 detailed_route \
   -output_drc $report/drc.rpt -drc_report_iter_step 5 -droute_end_iter $router_passes -verbose 1
 

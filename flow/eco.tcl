@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set report $build/reports/5_eco
 file mkdir $report
 
-set clock_layers {M5 M6}
+set clock_layers [clock_layers]
 set_wire_rc -clock -layers $clock_layers
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join $clock_layers -]
 set_routing_capacity

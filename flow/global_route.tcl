@@ -31,8 +31,8 @@ set report $build/reports/5_grt
 file mkdir $report
 
 # Layers
-# The clock keeps the M5 and M6 that the tree was estimated on.
-set clock_layers {M5 M6}
+# The clock keeps the layers that the tree was estimated on.
+set clock_layers [clock_layers]
 set_wire_rc -clock -layers $clock_layers
 set_routing_capacity
 

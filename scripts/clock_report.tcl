@@ -76,9 +76,9 @@ if { $signal_nets > 0 && $wired_nets >= 0.99 * $signal_nets } {
   read_spef $out/$corner.spef
   line "parasitics: extracted with rcx_patterns.rules from the routing of $wired_nets of $signal_nets nets"
 } else {
-  # Clock wires on M5 and M6, as the tree was built and is routed
-  set_wire_rc -clock -layers {M5 M6}
-  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+  # Clock wires as the tree was built and is routed
+  set_wire_rc -clock -layers [clock_layers]
+  set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
   global_route
   estimate_parasitics -global_routing
   line "parasitics: ESTIMATED from global routing, since only $wired_nets of $signal_nets nets are routed"

@@ -1,0 +1,194 @@
+# Clock gates at the leaves
+#
+# Each gate is cloned so that every copy drives one compact group of at most
+# 32 of its registers directly, as a leaf buffer of the tree would. The
+# copies share the gate's enable and test enable. The tree builder hangs the
+# copies of a region, with its macros, on a branch of their own, which it
+# balances against the registers' branch, so no free branch waits for a
+# gate.
+
+# Latency of a pin's rising clock edge in ps, midway between early and late
+proc clock_latency { pin clock corner } {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set latencies [::clock_arrival::at_vertex $vertex rise]
+  if { ![dict exists $latencies $clock $corner] } {
+    # A new search fills in clock network pins that the last one left out
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set latencies [::clock_arrival::at_vertex $vertex rise]
+  }
+  if { ![dict exists $latencies $clock $corner] } {
+    error "no $clock latency at $pin"
+  }
+  return [sta::time_sta_ui [dict get $latencies $clock $corner]]
+}
+
+proc output_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc gate_sinks { gate } {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Halves a group of sinks across its longer side until each part holds at
+# most size sinks
+proc sink_groups { sinks size } {
+  if { [llength $sinks] <= $size } {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] ok x y
+    lappend points [list $sink $x $y]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+                 [sink_groups [lrange $sorted $half end] $size]]
+}
+
+# Returns every gate after cloning, each with its clock input open
+proc clone_gates_to_leaves { group_size } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+
+  set result {}
+  foreach gate $gates {
+    $gate swapMaster $master
+    [$gate findITerm CLK] disconnect
+    set net_name [[[$gate findITerm GCLK] getNet] getName]
+    set index 0
+    foreach sinks [sink_groups [gate_sinks $gate] $group_size] {
+      # The gate itself keeps the first group.
+      if { $index == 0 } {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_leaf$index"]
+        foreach term {ENA SE} {
+          [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        set net [odb::dbNet_create $block "${net_name}_leaf$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $sinks {
+          $sink disconnect
+          $sink connect $net
+        }
+      }
+      # At the centre of its registers
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        lassign [$sink getAvgXY] ok x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+      $copy setLocation [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]
+      $copy setPlacementStatus PLACED
+      lappend result $copy
+      dict set ::gate_registers [$copy getName] [lmap sink $sinks { pin_name $sink }]
+      incr index
+    }
+  }
+  return $result
+}
+
+proc mean_latency { pins clock corner } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [clock_latency $pin $clock $corner] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# The upright tree nets above a net, nearest first, with their latencies.
+# Trunk inverters flip the clock, so a net counts only after an even number.
+proc upright_ancestors { net } {
+  set found {}
+  set inversions 0
+  while { [set driver [output_pin $net]] ne "" } {
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match CKINV* $master] } {
+      incr inversions
+    } elseif { ![string match BUF* $master] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $inversions % 2 == 0 && [output_pin $net] ne "" } {
+      lappend found [list $net [clock_latency [pin_name [output_pin $net]] clk slow]]
+    }
+  }
+  return $found
+}
+
+# Moves a gate's clock input up the tree where that brings its registers
+# nearer the mean of all registers at the slow corner. Two passes, the
+# second with the loads of the first in place.
+proc lift_gate_clocks { gates } {
+  foreach pass {1 2} {
+    set target [mean_clock_arrival clk slow]
+    set moved 0
+    foreach gate $gates {
+      set net [[$gate findITerm CLK] getNet]
+      set input [clock_latency [pin_name [$gate findITerm CLK]] clk slow]
+      set gated [mean_latency [dict get $::gate_registers [$gate getName]] clk slow]
+      set source_latency [clock_latency [pin_name [output_pin $net]] clk slow]
+      set below [expr { $gated - $source_latency }]
+      set best $net
+      set best_error [expr { abs($gated - $target) }]
+      foreach ancestor [upright_ancestors $net] {
+        lassign $ancestor upper latency
+        set error [expr { abs($latency + $below - $target) }]
+        if { $error < $best_error } {
+          set best $upper
+          set best_error $error
+        }
+      }
+      if { $best ne $net } {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $best
+        incr moved
+      }
+    }
+    estimate_parasitics -placement
+    puts "clock gates: pass $pass, register mean [format %.1f $target] ps, $moved of [llength $gates] gates moved up"
+  }
+}
+
+proc report_gate_clocks { gates report_file } {
+  set file [open $report_file w]
+  puts $file [format "%-60s %8s %10s %10s" gate registers slow_ps fast_ps]
+  puts $file [format "%-60s %8s %10.1f %10.1f" "register mean" "" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+  foreach gate $gates {
+    set sinks [dict get $::gate_registers [$gate getName]]
+    puts $file [format "%-60s %8d %10.1f %10.1f" [$gate getName] [llength $sinks] \
+      [mean_latency $sinks clk slow] [mean_latency $sinks clk fast]]
+  }
+  close $file
+}
