@@ -19,7 +19,7 @@ set_thread_count [expr { min([ord::thread_count], 6) }]
 
 # The router runs until it finds no violation, or stops at its own limit of
 # 64 passes.
-set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock M5-M6
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
 detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
 
 write_db $build/5_route.odb
