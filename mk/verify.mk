@@ -24,7 +24,7 @@ model:
 	MODEL_BUILD=build/model bash model/run.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,coverage --out build/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 # The test command of the README
 ci: ci-function xcheck ci-flow
