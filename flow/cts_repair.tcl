@@ -51,8 +51,8 @@ utl::teeFileEnd
 # scan_en free, so that the shift paths between neighbouring chain flops get
 # their hold buffers too. A hold margin of 10 ps took 14,700 buffers for
 # 13,400 endpoints, against 6,800 endpoints that miss with no margin, so the
-# margin is 3 ps. Neither global routing nor the routed ECO adds hold buffers
-# (run grt-06).
+# margin is 3 ps. Global routing adds no hold buffers (run grt-06), and the
+# routed ECO mends what is left with extracted parasitics (run eco-06).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 0 -setup_margin 10
 unset_case_analysis [get_ports scan_en]

@@ -77,8 +77,8 @@ table; two Murphi models; the RTL of every unit at full size; the testbench
 with its reference model (every run passes, coverage and every drawn mutant
 caught); the constraints of both modes; scan chains stitched by location and
 reordered by clock leaf; the flow through global routing without overflow;
-the project's own target scripts; the hand-off views; CI; an ECO stage that
-swaps Vt on the routed database. In signoff-04 these checks pass: lock,
+the project's own target scripts; the hand-off views from the final database,
+each checked against it; CI; an ECO stage on the routed database. In signoff-04 these checks pass: lock,
 size, placement, structure, design, grid, equiv, bench, crossings,
 coverage, mutants, parasitics, corners, power, macros, gatesim, ir,
 exceptions, constrained and sdc. signoff-06 passes the same, with lock run
@@ -87,24 +87,41 @@ in the checkout, and the electrical check has no miss left.
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- Setup at SS misses by 49 ps on 657 endpoints (194 ps on 3,806 in
-  signoff-04). The global route now estimates wire resistance as the
-  extraction finds it (run grt-05), and the ECO swaps Vt on the routed
-  wires. The worst path loses 88 ps to clock skew between two leaves. Shift
-  setup misses by 35 ps on 30 paths from `rst_n`.
-- Hold misses by 30 ps at FF on 516 scan inputs. The ECO repairs setup
-  only: hold buffers on the routed database need the incremental router,
-  whose first pass reached about two million violations after every change
-  it was given, whether moved cells, Vt swaps or new buffers alone (runs
-  eco-01, eco-03, eco-04). The ECO's swaps themselves need no routing and
-  keep every wire (run signoff-06).
-- Detailed routing stops after two passes on purpose, with 5,280
-  violations. Each pass takes 35 to 50 minutes and about 48 GB at eight
-  threads, so the sign-off rests on a dirty layout, and drc, lvs (135
-  shorts) and routing fail there (design review L7).
-- The clock insertion delay and skew miss after four attempts (design review
-  L6, runs cts-02, cts-03 and signoff-04), and 158 clock pins break the
-  60 ps slew limit at TT.
+- The figures of the targets table come from signoff-06 (commit 110f78f).
+  The flow has changed since in five places that no layout has yet been
+  signed off with, and the next `make signoff` from an empty folder must
+  show their effect: the clock structure (run cts-04), the shift repair pass
+  (grt-06), the power grid's rail vias and stacks (route-06), detailed
+  routing to zero violations (route-06) and the ECO with new cells and an
+  incremental route (eco-06).
+- Setup at SS misses by 49 ps on 657 endpoints in signoff-06. The worst path
+  loses 88 ps to clock skew between two leaves, which the new clock
+  structure addresses. Shift setup missed by 35 ps on 30 paths from `rst_n`
+  through the scan-mode reset bypass; the reset pins stay asynchronous in
+  shift, bounded to one `clk` period, and a repair pass under the shift
+  constraints now meets these paths after the tree (run grt-06).
+- Hold misses by 30 ps at FF on 516 scan inputs in signoff-06. The ECO had
+  stopped at Vt swaps because the incremental router exploded after every
+  change (eco-01, eco-03, eco-04). The cause was the extraction in the same
+  session, which rewrites every wire: the ECO now extracts in a session of
+  its own and repairs setup in both modes, hold and slew with new and
+  resized cells, then routes incrementally (run eco-06, where the router
+  stayed at 4,447 violations to 50% of its pass; the run was stopped for
+  memory, so no ECO layout exists yet). Hold repair at global routing was
+  tried with a 16 ps margin measured against the extraction and dropped,
+  since every buffer reran the incremental router (grt-06).
+- Detailed routing of signoff-06 stopped after two passes, with 5,280
+  violations, and drc, lvs (135 shorts) and routing fail there. The stage
+  now runs the router until it finds no violation, at six threads, with one
+  V1 cut every 0.18 um on the rails (4.68 to 0.94 million cuts), which
+  brings its memory to about 32 GB by a probe of its first pass (run
+  route-06); about three hours are expected and not yet measured.
+- The clock insertion delay and skew missed in signoff-06 (457.0 ps and
+  135.9 ps at SS) after four attempts at the tree builder's settings. The
+  tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
+  the clock gates at the leaves (run cts-04, placement estimate 419.8 and
+  80.7 ps at SS, 333.0 and 70.7 ps at FF, with the trunk priced at minimum
+  width). It has not been routed yet.
 - The sign-off's rtl check is open as a fault of the command (a `tool:`
   row): it passes on the database before scan insertion and after the
   tree's repair, and fails on the other stage databases (one register,
