@@ -293,3 +293,49 @@ Found by the testbench and by the ordering models after the RTL was written.
        which L5 had found costly when a gate's clock came 90 to 130 ps
        early; a leaf gate's clock comes about one buffer delay early.
      - run cts-04, clock report
+   * - L9
+     - Every incremental detailed route after a change on the routed
+       database reached about two million violations at 30 to 40% of its
+       first pass. The ECO extracted parasitics in the same session, and the
+       extraction rewrites every wire of the block: the router's patch shapes
+       went from 398,311 to none, and its checker found 45,448 violations in
+       a 25 um box that held 70 before.
+     - serious
+     - The extraction runs in a session of its own and writes only the
+       parasitics. The ECO session reads them, repairs with new and resized
+       cells, destroys the wires of the changed nets and routes them; its
+       first pass stayed at 4,447 violations to 50%.
+     - run eco-06; ``flow/eco_check.tcl``
+   * - L10
+     - In shift, ``scan_mode`` passes each reset pin straight to the
+       synchronous reset of its whole domain, a path of one ``clk`` period
+       that the flow's repair never saw, since the flow constraints hold
+       ``scan_mode`` at 0. Sign-off's shift setup failed on 30 such paths
+       by 35 ps.
+     - moderate
+     - The reset pins stay asynchronous in shift, as the interface allows a
+       reset at any time, bounded to one ``clk`` period. A tester-timed
+       reset would fail sign-off's crossing bound into the other domain.
+       Repair now runs a second pass under the shift constraints after the
+       tree and at global routing.
+     - run grt-06
+   * - L11
+     - The router left 693 of route-05's markers at the power grid's M2 to
+       M5 via stacks (M3 spacing, M3 and M4 shorts) and held 5.08 million V1
+       cuts of the rail arrays, most of its memory.
+     - moderate
+     - Single-cut stacks on an M3 track, and one V1 cut every 0.18 um
+       between the rails, which keeps the static drop at VDD 2.78% and VSS
+       2.29% and takes the router's memory at 30% of its first pass from
+       32.2 to 23.5 GB at six threads.
+     - run route-06; sign-off ir and grid checks
+   * - L12
+     - The sign-off's rtl check passes on the database before scan insertion
+       and after the tree's repair, and fails on the others, although the
+       registers that it cannot match have the same pins on a passing and a
+       failing database.
+     - moderate
+     - None in the design: equiv proves every stage's netlist equal to the
+       synthesized one. The row stands as a fault of the command.
+     - runs rtl-01 and rtl-02
+
