@@ -44,6 +44,14 @@ What the flow now builds:
   10 ps after the mean of all registers, 339 of the 506 within 10 ps after
   it.
 
+.. image:: clock_tree.png
+   :alt: Clock tree after repair: trunk in red, tree buffers' nets in blue,
+         leaf nets in light blue, gate copies in green, macros in grey
+
+The picture (``make tree-picture``, here drawn from the repaired tree of this
+run) shows the trunk in red, the nets of the local trees in blue, the leaf
+nets in light blue, the gate copies in green and the macros in grey.
+
 Three variants were measured on the way and dropped:
 
 ================================================  =====================================================
