@@ -52,7 +52,7 @@ The picture (``make tree-picture``, here drawn from the repaired tree of this
 run) shows the trunk in red, the nets of the local trees in blue, the leaf
 nets in light blue, the gate copies in green and the macros in grey.
 
-Three variants were measured on the way and dropped:
+Four variants were measured on the way and dropped:
 
 ================================================  =====================================================
 Variant                                           Result at SS, placement estimate
