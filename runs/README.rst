@@ -58,4 +58,6 @@ rtl-02      110f78f   every stage    --          --          --        --       
 eco-06      ca88f1d   routing, cut   +0.2 est    0 est       +5.0 est  --        4,447   --          eco-06.rst
 grt-06      2826e86   global route   -41.0       -22.4       -67.1     0         --      --          grt-06.rst
 route-06    c653b00+  pass 0, 30%    --          --          --        --        11,065  --          route-06.rst
+cts-04      8bfc0bd+  clock tree     --          --          --        --        --      --          cts-04.rst
+grt-07      8bfc0bd+  global route   -38.8       -8.52       -25.3     0         --      --          cts-04.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -86,7 +86,31 @@ are no longer set early on purpose: the builder balances them with the
 registers, so the window of 5 to 25 ps before the mean is missed (4 of 20 in
 it at SS).
 
-GLOBAL_ROUTE_PLACEHOLDER
+Global route (run grt-07, ``flow/global_route.tcl`` of 110f78f with the
+clock layers of this commit, six threads, 2,820 s): no overflow after 13
+extra iterations, and setup repair started from a similar place and ended
+with a smaller TNS and a better hold than grt-05 on the old tree:
+
+::
+
+    after repair, scan_en held
+    worst slack max -38.80
+    tns max -8515.52
+
+=============================================  ==============  ==============
+Figure, after global routing and repair        grt-05          grt-07
+=============================================  ==============  ==============
+setup at SS with scan_en held, WNS             -37.9 ps        -38.8 ps
+setup at SS with scan_en held, TNS             -14.0 ns        -8.52 ns
+endpoints at the start of setup repair         1,072           1,792
+hold, flow constraints, after repair           -43.0 ps        -25.3 ps
+wire after the first route                     1.518 m         1.499 m
+overflow                                       0               0
+=============================================  ==============  ==============
+
+A new route of the repaired database for the congestion picture, without
+the stage's pin access and timing, ended with 3,286 overflows on M6 and M7,
+where the clock's upper nets are held; the stage's own route had none.
 
 Not checked: no routed and extracted clock report of this tree yet, so the
 effect of the wide trunk wires is an estimate; the enables of the gate copies
