@@ -10,15 +10,16 @@ flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 ![Routed layout, signal and grid metals M2 to M7, run signoff-06](runs/routed.png)
 
 The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design has
-been taken through the whole flow to a GDS six times. The latest layout
-(run signoff-06, commit 110f78f) is built from the final RTL: global routing
-with its wire estimate fitted to the extraction (run grt-05), detailed
-routing stopped after two passes of the router with 5,280 violations, and
-the ECO's Vt swaps. Its build ran synthesis to routing in run signoff-05
-(one build folder from empty, 2 h 40 min to the routed database at eight
-threads) and the ECO, fill, GDS and the full sign-off in signoff-06. It is
-not signed off (see Status). The last single `make signoff` from an empty
-folder was run signoff-04: 3 hours 54 minutes (14,054 s).
+been taken through the whole flow to a GDS six times. The latest signed-off
+layout (run signoff-06, commit 110f78f) is built from the final RTL: global
+routing with its wire estimate fitted to the extraction (run grt-05),
+detailed routing stopped after two passes of the router with 5,280
+violations, and the ECO's Vt swaps. It is not signed off (see Status).
+The flow has since changed in its clock structure, shift repair, power grid,
+detailed routing and ECO (runs cts-04, grt-06, route-06, eco-06), judged at
+placement and global routing; no layout from it has been through sign-off
+yet. The last single `make signoff` from an empty folder was run
+signoff-04: 3 hours 54 minutes (14,054 s).
 
 ## Targets
 
