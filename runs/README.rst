@@ -60,4 +60,5 @@ grt-06      2826e86   global route   -41.0       -22.4       -67.1     0        
 route-06    c653b00+  pass 0, 30%    --          --          --        --        11,065  --          route-06.rst
 cts-04      8bfc0bd+  clock tree     --          --          --        --        --      --          cts-04.rst
 grt-07      8bfc0bd+  global route   -38.8       -8.52       -25.3     0         --      --          cts-04.rst
+route-07    8bfc0bd+  two passes     --          --          --        --        5,377   --          cts-04.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

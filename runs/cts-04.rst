@@ -112,6 +112,37 @@ A new route of the repaired database for the congestion picture, without
 the stage's pin access and timing, ended with 3,286 overflows on M6 and M7,
 where the clock's upper nets are held; the stage's own route had none.
 
-Not checked: no routed and extracted clock report of this tree yet, so the
-effect of the wide trunk wires is an estimate; the enables of the gate copies
-were not traced one by one.
+Routed (run route-07): ``flow/detail_route.tcl`` of 110f78f (two router
+passes) on grt-07's database, six threads, 5,477 s, peak 48.9 GB resident
+plus 2.5 GB in swap. The router ended with 5,377 violations (46,928 after
+pass 0), against 5,280 in route-05. The clock report
+(``scripts/clock_report.tcl``, extracted with the platform's rules):
+
+::
+
+    FAIL  clk insertion: 430.6 ps at most, limit 350 ps
+    FAIL  clk skew: 103.3 ps over flops and macro pins, limit 80 ps
+    PASS  clk insertion: 337.8 ps at most, limit 350 ps      (FF)
+    FAIL  clk skew: 82.5 ps over flops and macro pins, limit 80 ps      (FF)
+
+=========================  ====================  ====================
+Figure, routed, extracted  signoff-06 (SS / FF)  route-07 (SS / FF)
+=========================  ====================  ====================
+insertion, latest          457.0 / 314.0 ps      430.6 / 337.8 ps
+skew with macros           135.9 / 101.1 ps      103.3 / 82.5 ps
+flops from mean            74.7 / 47.5 ps        53.1 / 42.8 ps
+macro pins against mean    -88.9 to -7.2 ps      -38.3 to +16.7 ps
+=========================  ====================  ====================
+
+The skew fell by a quarter and the SS insertion by 26 ps, and both still
+miss. The latest sink at both corners is a flop beside a bank 1 macro
+(``u_rob.g_bank[1].g_part[0]``), and the earliest an egress entry's data
+register behind a gate copy. The flops alone spread 53 ps around their mean
+at SS, so the local trees, not the trunk, now hold most of the skew. The
+routed insertion is not the 280 ps estimated: the extracted trunk was not
+measured apart, and whether the router kept the wide rule on every trunk
+net was not checked.
+
+Not checked: the trunk's own extracted delay, the local trees' depth per
+region after routing, the enables of the gate copies one by one, hold and
+setup of the routed database (no sign-off or ECO ran on it).

@@ -32,8 +32,8 @@ abstract SRAM models and are estimates.
 | setup slack, `shift` | 0 | **-35.4 ps at SS, 30 endpoints from `rst_n`** | signoff-06, 110f78f |
 | hold slack, routed, extracted | 0 | **-29.9 ps at FF, 516 endpoints, TNS -2.93 ns**, scan inputs; -21.1 ps at TT, -10.9 ps at SS | signoff-06, 110f78f |
 | setup after global routing, SS, scan_en held | 0 | -38.8 ps, TNS -8.52 ns, with the new clock structure (-37.9 ps and -14.0 ns in grt-05 on the old tree); -76.4 ps extracted after routing and -49.3 ps after the ECO in signoff-06 | grt-07 (cts-04), grt-05, signoff-06 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **457.0 ps at SS**, 314.0 ps at FF (486.5 and 343.2 in signoff-04); the new structure reads 419.8 ps at SS and 333.0 ps at FF on the placement estimate, which prices its trunk at minimum width | make targets on signoff-06; cts-04 |
-| clock skew, macro pins included | at most 80 ps | **135.9 ps at SS, 101.1 ps at FF** (80.7 and 70.7 ps for the new structure on the placement estimate, run cts-04) (135.8 and 108.5 in signoff-04); flops within 74.7 ps of their mean, macro pins 88.9 to 7.2 ps before it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-06 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **457.0 ps at SS**, 314.0 ps at FF (486.5 and 343.2 in signoff-04); the new structure, routed in two router passes and extracted, reads **430.6 ps at SS** and 337.8 ps at FF | make targets on signoff-06; route-07 (cts-04) |
+| clock skew, macro pins included | at most 80 ps | **135.9 ps at SS, 101.1 ps at FF** (103.3 ps at SS and 82.5 ps at FF for the new structure, routed and extracted, run route-07) (135.8 and 108.5 in signoff-04); flops within 74.7 ps of their mean, macro pins 88.9 to 7.2 ps before it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-06 |
 | clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04) | signoff-06 |
 | port register skew, `clk` | at most 47 ps | passes (49.2 ps in signoff-02) | signoff-04 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 86.7 ps and 3.7 ps at SS | make targets on signoff-06 |
@@ -120,9 +120,10 @@ the run records:
 - The clock insertion delay and skew missed in signoff-06 (457.0 ps and
   135.9 ps at SS) after four attempts at the tree builder's settings. The
   tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
-  the clock gates at the leaves (run cts-04, placement estimate 419.8 and
-  80.7 ps at SS, 333.0 and 70.7 ps at FF, with the trunk priced at minimum
-  width). It has not been routed yet.
+  the clock gates at the leaves (run cts-04). Routed in two router passes
+  and extracted (route-07) it reads 430.6 ps and 103.3 ps at SS and 337.8
+  and 82.5 ps at FF: better, still missing, with the flops' own spread of
+  53 ps in the local trees now the larger part.
 - The sign-off's rtl check is open as a fault of the command (a `tool:`
   row): it passes on the database before scan insertion and after the
   tree's repair, and fails on the other stage databases (one register,
