@@ -116,7 +116,10 @@ the run records:
   now runs the router until it finds no violation, at six threads, with one
   V1 cut every 0.18 um on the rails (4.68 to 0.94 million cuts), which
   brings its memory to about 32 GB by a probe of its first pass (run
-  route-06); about three hours are expected and not yet measured.
+  route-06); about three hours are expected and not yet measured. The two
+  passes of route-07 on the old grid with the new clock peaked at 48.9 GB
+  resident plus 2.5 GB in swap at six threads, so the fit in 48 GB without
+  swap is still to be shown.
 - The clock insertion delay and skew missed in signoff-06 (457.0 ps and
   135.9 ps at SS) after four attempts at the tree builder's settings. The
   tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
