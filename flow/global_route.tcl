@@ -38,7 +38,10 @@ set_routing_capacity
 
 # Resistance-aware layer assignment puts the timing-critical long nets on
 # the upper layers. In route-01, 100 um hops on M2 and M3 cost up to 260 ps.
-pin_access
+# The router's own pin access is not run ahead of it: with the clock nets
+# held to M6 and M7, it made the router stop at once on a negative edge
+# usage beside a trunk tap (GRT-0229 on the placement of run signoff-07),
+# and without it the same database routes with no overflow.
 global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $report/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
