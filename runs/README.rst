@@ -61,4 +61,6 @@ route-06    c653b00+  pass 0, 30%    --          --          --        --       
 cts-04      8bfc0bd+  clock tree     --          --          --        --        --      --          cts-04.rst
 grt-07      8bfc0bd+  global route   -38.8       -8.52       -25.3     0         --      --          cts-04.rst
 route-07    8bfc0bd+  two passes     --          --          --        --        5,377   --          cts-04.rst
+rtl-03      110f78f   final, scan    --          --          --        --        --      --          rtl-03.rst
+cts-05      efea6c6+  clock tree     --          --          --        --        --      --          cts-05.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
