@@ -140,6 +140,9 @@ puts "eco: [llength $moved] new or resized cells, $swapped swapped in place, $un
 # violations that the main routing left. eco_check.tcl then compares the
 # result with the routed database.
 set router_passes 0
+# At most six threads, as in detail_route.tcl: this session also holds both
+# corners' timing and parasitics, and run eco-06 ran out of memory here.
+set_thread_count [expr { min([ord::thread_count], 6) }]
 detailed_route -output_drc $report/drc.rpt -droute_end_iter $router_passes -verbose 1
 
 write_db $build/5_eco.odb

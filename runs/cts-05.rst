@@ -46,6 +46,9 @@ trunk of BUFx24 in place of CKINVDCx20           332.7-460.6  460.6      381.3  
 tree over registers only, gates and macros       319.7-460.8  469.3      392.8   149.6
 connected to the tree net at their target
 macro clusters of 8 within 30 um                 335.9-480.0  480.0      393.1   144.1
+9 tree buffers over 60 ps swapped for BUFx24,    340.0-518.6  518.6      390.5   178.6
+then the gates lifted as committed
+the same swap, no lift                           340.0-455.5  455.5      386.3   115.5
 ===============================================  ===========  =========  ======  ======
 
 - The BUFx24 has a fifth of the inverter's input capacitance, so the wire
@@ -62,6 +65,15 @@ macro clusters of 8 within 30 um                 335.9-480.0  480.0      393.1  
   77 ps late.
 - Macro clusters of eight within 30 um made the gates' tree deeper in the
   egress region, and the latest register rose to 480 ps.
+- Split by class, the free registers of each region lie within 20 to
+  35 ps of each other (341 to 398 ps over the die), and the tails are gated
+  registers of the four east regions (up to 455 ps). Nine tree buffers
+  read over 60 ps of slew. Swapping them for BUFx24 (the same input
+  capacitance, twice the drive) brought the gated tails of three regions
+  from 455 to 420 to 428 ps, but left the worst region at 455.5 ps. With
+  the gates then lifted as the flow does, 27 gates moved to upper nets
+  whose added load the lift does not weigh, and the latest register rose
+  to 518.6 ps.
 
 The same scripts gave 419.8 ps and 80.7 ps on the placement of signoff-06
 (cts-04). On this placement they give 455.6 ps and 115.7 ps: the tree
@@ -69,6 +81,16 @@ builder's result moves by 35 ps with the placement alone. On this placement
 the latest registers are egress entries' data registers behind gate copies,
 where a level-2 buffer of the gates' tree drives 23 leaf buffers and
 115 fF at a 120 ps slew.
+
+A second form of the register-only tree took the gate copies in 128
+groups of at most six, each group under a BUFx12f of its own, and connected
+each group's buffer to the tree net nearby whose sinks arrived at the
+register mean less the group's delay, at most three per net. The register
+mean (late) was 359.3 ps against 387.3 ps for the committed tree, the
+builder's buffer above the registers being gone, but after the first pass
+the groups' registers lay 46.8 ps before to 83.7 ps after that mean. The
+second pass stopped on a Tcl error (an arrival that the timer did not
+give), and the attempt was left there.
 
 What was not tried: sizing the trunk for the extracted resistance (shorter
 segments or fewer levels), and a gates' tree with one leaf buffer per gate
