@@ -88,9 +88,11 @@ each group's buffer to the tree net nearby whose sinks arrived at the
 register mean less the group's delay, at most three per net. The register
 mean (late) was 359.3 ps against 387.3 ps for the committed tree, the
 builder's buffer above the registers being gone, but after the first pass
-the groups' registers lay 46.8 ps before to 83.7 ps after that mean. The
-second pass stopped on a Tcl error (an arrival that the timer did not
-give), and the attempt was left there.
+the groups' registers lay 46.8 ps before to 83.7 ps after that mean. In
+the second pass, with each group's measured delay, they lay 35.5 ps before
+to 55.3 ps after it, and the register mean had risen to 386.0 ps: the
+grafted buffers and macro pins, with their wires, load the register tree
+by about as much as the removed buffer saved. The attempt was left there.
 
 What was not tried: sizing the trunk for the extracted resistance (shorter
 segments or fewer levels), and a gates' tree with one leaf buffer per gate
