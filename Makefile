@@ -46,7 +46,7 @@ INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/scan_reorder.tcl $(
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
 INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_eco.odb
-INPUTS_eco       = flow/eco.tcl flow/eco_extract.tcl flow/eco_check.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
+INPUTS_eco       = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_modes.tcl flow/eco_check.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
 .DELETE_ON_ERROR:
@@ -158,10 +158,12 @@ routed-picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed.png
 
 # Timing ECO on the routed database, with extracted parasitics
-# The extraction runs in a session of its own, since it rewrites the wires.
+# The extraction runs in a session of its own, since it rewrites the wires,
+# and so does the routing of the change, which needs no timing.
 $(BUILD)/5_eco.odb: $(BUILD)/digest/eco
 	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
+	$(call run_stage,eco_route)
 	$(call run_stage,eco_check)
 
 # GDS from the final DEF and the kit's cell layouts, cells kept as instances.

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair, legalise and route the change
+# Timing ECO on the routed database: repair and legalise the change, and give its nets new guides
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
@@ -20,26 +20,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $report/routed.spef
 }
 
-# Slack in both modes
-# The flow constraints carry the functional clocks. Shift is judged with its
-# case values (scan_en and scan_mode high) under them, which is stricter than
-# its 100 MHz clock. The reset bound that shift breaks is the same in both.
-proc report_modes { title } {
-  puts $title
-  foreach {mode scan_en scan_mode} {func 0 0 shift 1 1} {
-    set_case_analysis $scan_en [get_ports scan_en]
-    set_case_analysis $scan_mode [get_ports scan_mode]
-    foreach {check corner} {max slow min fast} {
-      set scene [sta::find_scene $corner]
-      puts [format "  %-5s %-5s %-4s slack %8.1f ps  tns %9.2f ns  endpoints %d" $mode $check $corner \
-        [expr { [sta::worst_slack_scene $scene $check] * 1e12 }] \
-        [expr { [sta::total_negative_slack_scene_cmd $scene $check] * 1e9 }] \
-        [sta::endpoint_violation_count $check]]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
-}
+source [file dirname [info script]]/eco_modes.tcl
 
 utl::teeFileBegin $report/eco.txt
 report_modes "routed"
@@ -134,28 +115,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $moved] new or resized cells, $swapped swapped in place, $unrouted nets without wires ($rerouted on moved cells)"
 
-# Routing of the change
-# The router runs in this session, on wires that no extraction has touched.
-# Its first pass still covers the whole die, and it also works on the
-# violations that the main routing left. eco_check.tcl then compares the
-# result with the routed database.
-set router_passes 0
-# At most six threads, as in detail_route.tcl: this session also holds both
-# corners' timing and parasitics, and run eco-06 ran out of memory here.
-set_thread_count [expr { min([ord::thread_count], 6) }]
-detailed_route -output_drc $report/drc.rpt -droute_end_iter $router_passes -verbose 1
-
-write_db $build/5_eco.odb
-
-# Slack on the routed change
-# The extraction rewrites the wires in this session, so it follows write_db.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report/eco.spef
-}
-utl::teeFileAppendBegin $report/eco.txt
-report_modes "after the ECO, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::teeFileEnd
+# The change is routed in a session of its own (eco_route.tcl), which reads
+# constraints and parasitics only once the routed database is written.
+# Routed here, the router's memory came on top of both corners' timing and
+# parasitics (42.5 GB at six threads in run signoff-07).
+write_db $build/5_eco_placed.odb

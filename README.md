@@ -164,7 +164,7 @@ placement most of the rest). Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
 | `make congestion` | the router's congestion picture |
-| `make eco` | timing ECO on the routed database: Vt swaps for setup on the extracted wires, with no router pass; part of `make signoff`, see runs eco-04 and eco-05 |
+| `make eco` | timing ECO on the routed database, in four sessions: extraction, repair of setup in both modes, hold and slew with new and resized cells and new guides for their nets, routing of the change to zero violations with its extracted slack, and a check against the routed database; part of `make signoff`, see runs eco-06 and signoff-07 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | from the final database: GDS, LEF abstract with a pin-order file per edge, early and late Liberty for each mode at SS, TT and FF, SPEF per corner, netlists with and without supplies and physical cells, SDC per mode and corner against the clock pin, under `build/flow/views/`, each checked against the database (about 55 minutes) |
