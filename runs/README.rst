@@ -19,6 +19,10 @@ before the last legalisation, and its hold is that after the first route.
 route-06 is a probe of the router's first pass on the database of grt-05 with
 the grid of c653b00 built again on it, stopped at 30% of the pass; its DRC
 column is the router's count at that point.
+grt-08, route-08 and eco-07 are the stages of signoff-07, the clean
+rebuild: route-08's setup and hold are the extraction of the routed
+database before the ECO, eco-07's the extraction after its single router
+pass, and both DRC columns the router's count.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -63,4 +67,7 @@ grt-07      8bfc0bd+  global route   -38.8       -8.52       -25.3     0        
 route-07    8bfc0bd+  two passes     --          --          --        --        5,377   --          cts-04.rst
 rtl-03      110f78f   final, scan    --          --          --        --        --      --          rtl-03.rst
 cts-05      efea6c6+  clock tree     --          --          --        --        --      --          cts-05.rst
+grt-08      e6d40de   global route   -57.5       -15.2       -34.1     0         --      --          signoff-07.rst
+route-08    e6d40de   routed         -89.0       -38.4       -24.7     --        0       --          signoff-07.rst
+eco-07      aca0417   ECO, failed    -133.1      -92.1       -0.4      --        8,616   --          signoff-07.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
