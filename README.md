@@ -9,17 +9,17 @@ flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
 ![Routed layout, signal and grid metals M2 to M7, run signoff-06](runs/routed.png)
 
-The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design has
-been taken through the whole flow to a GDS six times. The latest signed-off
-layout (run signoff-06, commit 110f78f) is built from the final RTL: global
-routing with its wire estimate fitted to the extraction (run grt-05),
-detailed routing stopped after two passes of the router with 5,280
-violations, and the ECO's Vt swaps. It is not signed off (see Status).
-The flow has since changed in its clock structure, shift repair, power grid,
-detailed routing and ECO (runs cts-04, grt-06, route-06, eco-06), judged at
-placement and global routing; no layout from it has been through sign-off
-yet. The last single `make signoff` from an empty folder was run
-signoff-04: 3 hours 54 minutes (14,054 s).
+The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The latest
+sign-off of a complete layout is run signoff-06 (commit 110f78f), built from
+the final RTL with detailed routing stopped after two passes and the ECO's
+Vt swaps: SIGNOFF FAIL (see Status). A clean rebuild with the current flow,
+`make signoff` from an empty folder (run signoff-07), routed the design to
+zero router violations in seven passes, in 98.6 minutes and 38.2 GB at six
+threads with no swap in use, after a fix to global routing found on the
+way. It then stopped in the ECO, whose single router pass left 8,616
+violations on that clean routing. The ECO now routes until no violation is
+left, and has not run yet. The last `make signoff` that reached its end was
+signoff-04, in 3 hours 54 minutes.
 
 ## Targets
 
@@ -88,13 +88,12 @@ in the checkout, and the electrical check has no miss left.
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- The figures of the targets table come from signoff-06 (commit 110f78f).
-  The flow has changed since in five places that no layout has yet been
-  signed off with, and the next `make signoff` from an empty folder must
-  show their effect: the clock structure (run cts-04), the shift repair pass
-  (grt-06), the power grid's rail vias and stacks (route-06), detailed
-  routing to zero violations (route-06) and the ECO with new cells and an
-  incremental route (eco-06).
+- The figures of the targets table come from signoff-06 (commit 110f78f)
+  unless a row names another run. The clean rebuild of signoff-07 is the
+  first layout with the new clock structure, the shift repair pass, the new
+  power grid and routing to zero violations. Its ECO failed its own check,
+  so it has no fill, GDS or sign-off yet. Before the ECO it read -89.0 ps of
+  setup at SS and -24.7 ps of hold at FF, extracted.
 - Setup at SS misses by 49 ps on 657 endpoints in signoff-06. The worst path
   loses 88 ps to clock skew between two leaves, which the new clock
   structure addresses. Shift setup missed by 35 ps on 30 paths from `rst_n`
@@ -106,27 +105,31 @@ the run records:
   change (eco-01, eco-03, eco-04). The cause was the extraction in the same
   session, which rewrites every wire: the ECO now extracts in a session of
   its own and repairs setup in both modes, hold and slew with new and
-  resized cells, then routes incrementally (run eco-06, where the router
-  stayed at 4,447 violations to 50% of its pass; the run was stopped for
-  memory, so no ECO layout exists yet). Hold repair at global routing was
+  resized cells, then routes incrementally. In signoff-07 it met both modes
+  on its estimate with 1,085 hold buffers, and after its single router pass
+  read -0.4 ps of hold and -133.1 ps of setup, extracted on a layout with
+  8,616 violations left; the check failed it, and it now routes to zero
+  (not yet run). Hold repair at global routing was
   tried with a 16 ps margin measured against the extraction and dropped,
   since every buffer reran the incremental router (grt-06).
 - Detailed routing of signoff-06 stopped after two passes, with 5,280
   violations, and drc, lvs (135 shorts) and routing fail there. The stage
-  now runs the router until it finds no violation, at six threads, with one
-  V1 cut every 0.18 um on the rails (4.68 to 0.94 million cuts), which
-  brings its memory to about 32 GB by a probe of its first pass (run
-  route-06); about three hours are expected and not yet measured. The two
-  passes of route-07 on the old grid with the new clock peaked at 48.9 GB
-  resident plus 2.5 GB in swap at six threads, so the fit in 48 GB without
-  swap is still to be shown.
+  now runs the router until it finds no violation. In signoff-07 it reached
+  zero in seven passes (47,134, 5,395, 3,185, 46, 3, 3, 0) in 98.6 minutes
+  at six threads, peaking at 38.2 GB by the router's count, with the rails'
+  V1 cuts at one every 0.18 um (route-06). The ECO's routing beside both
+  corners' timing peaked at 42.5 GB and touched 1 GB of swap while CI ran
+  beside it; it now routes in a session of its own, without that timing.
 - The clock insertion delay and skew missed in signoff-06 (457.0 ps and
   135.9 ps at SS) after four attempts at the tree builder's settings. The
   tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
   the clock gates at the leaves (run cts-04). Routed in two router passes
-  and extracted (route-07) it reads 430.6 ps and 103.3 ps at SS and 337.8
-  and 82.5 ps at FF: better, still missing, with the flops' own spread of
-  53 ps in the local trees now the larger part.
+  and extracted (route-07) it read 430.6 ps and 103.3 ps at SS and 337.8
+  and 82.5 ps at FF. On the placement of the clean rebuild the same scripts
+  give 436.0 ps and 148.1 ps at SS at the global-route estimate, the tails
+  being gated egress registers. The kit's extraction rules give the trunk's
+  wide wires no lower resistance, and five further changes to the trunk and
+  the local trees missed at the tree's estimate (run cts-05).
 - The sign-off's rtl check is open as a fault of the command (a `tool:`
   row): it passes on the database before scan insertion and after the
   tree's repair, and fails on the other stage databases (one register,
@@ -135,7 +138,8 @@ the run records:
   and equiv proves every stage's netlist equal to the synthesized one (run
   rtl-02). The rtl check on the synthesized netlist (rtl-01) and on the
   database before scan insertion, joined by equiv in every sign-off run,
-  stand in for it.
+  stand in for it. With signoff 1.6d the check fails the same way (run
+  rtl-03).
 - The request rate is 2.021 cycles per line against 2.0 (design review L2,
   three attempts).
 
@@ -154,7 +158,7 @@ through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). The goals are judged by the full sign-off only, since the
 outline's area is a figure of the layout. From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run) and 1,340 s on 44338b2 (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2 and 1,119 s on b040879 (beside the ECO of signoff-07; mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
@@ -171,8 +175,9 @@ placement most of the rest). Other targets:
 | `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views and the target scripts; fails where one fails |
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
-inputs changes. Detailed routing needs about 48 GB of memory at eight threads;
-the build machine had 48 GB and a 32 GB swap file.
+inputs changes. Detailed routing runs at six threads and peaked at 38.2 GB
+(run signoff-07) on the build machine's 48 GB; a 32 GB swap file was
+present and unused by it.
 
 ## Tools
 
