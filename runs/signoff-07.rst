@@ -160,3 +160,43 @@ Fill, the GDS, ``signoff run``, the hand-off views and the target scripts
 did not run on this chain, since the ECO failed. A probe stands in for part
 of it below: the routed database without the ECO, taken through fill and
 GDS by hand.
+
+Probe: sign-off of the routed database without the ECO
+------------------------------------------------------
+
+To see what routing to zero does to the layout checks, the routed database
+of this run was copied as the ECO's result into a clone of b040879, taken
+through ``flow/final.tcl`` (fill) and the Makefile's GDS rule by hand, and
+judged by ``signoff run`` in full (``-j 12``, no ``--record``). This is not
+the chain's layout: it has no ECO, so its timing is that of the routed
+database.
+
+=============  ============================  ====================================
+Check          signoff-06 (route-05 + ECO)   probe (signoff-07 routed, no ECO)
+=============  ============================  ====================================
+setup SS func  -49.3 ps, 657 endpoints,      -89.0 ps, 1,702 endpoints,
+               TNS -8.79 ns                  TNS -38.27 ns
+hold FF        -29.9 ps, 516 endpoints       -24.7 ps, 518 endpoints, TNS -4.13 ns
+hold TT        -21.1 ps, 69 endpoints        -10.2 ps, 4 endpoints
+lvs            135 shorts                    passes (nothing under its row)
+drc            237 markers in 10 rules       1 marker (V1.S.2 at 277.23, 116.27)
+rtl            fails ('tool:' row)           passes, 7 of 7 items
+ir, VDD        2.67%                         3.89% (fails)
+electrical     passes                        9 pins over the 320 ps slew limit
+                                             at SS (338.4 ps)
+=============  ============================  ====================================
+
+The setup and hold figures equal the ECO's own ``routed`` lines above, so
+the flow's extraction and the sign-off's agree on this database.
+
+The drop on VDD is local. The 25 rail points over 3% lie in three spots
+in the north half, each at a row's end beside a macro (the rows' edge
+cells ``PHY_EDGE_ROW_735_6_Right``, ``PHY_EDGE_ROW_713_10_Left`` and
+``PHY_EDGE_ROW_691_4_Left``), and in each the worst cell is a clock leaf
+buffer, which switches every cycle: ``clkbuf_leaf_10_clknet_trunk_trunk_tap6``
+at (189.70, 200.61), 3.89%, ``clkbuf_leaf_1_clknet_trunk_trunk_tap7`` at
+(258.44, 194.67) and ``clkbuf_leaf_6_clknet_trunk_trunk_tap5`` at
+(146.29, 188.73), 3.46% and 3.44%. Every other point is under 3%, and the grid
+passes the grid check. We take it that these short rail pieces between a
+macro and the next strap are fed from one side only, and that the tree
+builder put a leaf buffer on each; this was not traced further.
