@@ -39,15 +39,15 @@ abstract SRAM models and are estimates.
 | `csr_clk` insertion and skew | 350 and 80 ps | 86.7 ps and 3.7 ps at SS | make targets on signoff-06 |
 | hold buffers | under 10% of standard-cell area | 1.67% (4,632 buffers, 337.7 um2) | make targets on signoff-06 |
 | SLVT share of cells | at most 25% | 12.2% of 127,010 cells | make targets on signoff-06 |
-| static IR drop | at most 3% per rail | VDD 2.67% (18.7 mV), VSS 2.11% (14.7 mV), feed points every 30 um on M9 | signoff-06 |
+| static IR drop | at most 3% per rail | VDD 2.67% (18.7 mV), VSS 2.11% (14.7 mV), feed points every 30 um on M9; **VDD 3.89%** at three rail stubs beside macros on the routing of signoff-07 without its ECO | signoff-06; signoff-07 probe |
 | power at TT, bench workload | none set | 172.7 mW | signoff-06 |
 | starting utilisation | 52% | 52.0% before placement on the fixed outline; 55.2% of standard cells at the end | make targets on signoff-06 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | signoff-04 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-06 |
 | global-route overflow | none | 0, 1.518 m of wire | grt-05 |
-| detailed routing | no violation | **5,280 router violations after two passes**; 4,134 in 30 rules in sign-off's routing check, no open net; 135 shorts in its layout trace | signoff-06 (route-05) |
-| DRC in rules that stock blocks keep clean | none | **237 markers in 10 rules** on the unfinished routing (131 of 651 windows read) | signoff-06 |
-| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs**, a fault of the check (`tool:` row); every item passes on the synthesized netlist and on the database before scan insertion | signoff-06; rtl-01; rtl-02 |
+| detailed routing | no violation | 0 router violations after seven passes (signoff-07), and no short or open in the layout trace of that routing without the ECO; then **8,616 after the ECO's single pass**; signoff-06: 5,280 after two passes, 4,134 in 30 rules in sign-off's routing check, 135 shorts in its layout trace | signoff-07; signoff-06 (route-05) |
+| DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2) on signoff-07's routing without its ECO; 237 markers in 10 rules on signoff-06's unfinished routing (131 of 651 windows read) | signoff-07 probe; signoff-06 |
+| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs**, a fault of the check (`tool:` row); every item passes on the synthesized netlist, on the database before scan insertion and on signoff-07's routing without its ECO | signoff-06; rtl-01; rtl-02; signoff-07 probe |
 | full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open | signoff-06, 110f78f |
 | standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-06 |
