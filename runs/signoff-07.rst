@@ -184,7 +184,17 @@ rtl            fails ('tool:' row)           passes, 7 of 7 items
 ir, VDD        2.67%                         3.89% (fails)
 electrical     passes                        9 pins over the 320 ps slew limit
                                              at SS (338.4 ps)
+clock slew TT  76.3 ps, 158 pins             112.4 ps, 390 pins
+routing        4,134 violations in 30 rules  passes (nothing under its row)
 =============  ============================  ====================================
+
+The verdict was SIGNOFF FAIL after 2,788 s: 19 checks pass; routing and
+lvs fail only on their pending rows, which are now removed; ir and
+electrical fail; record fails because the figures differ from the recorded
+ones of signoff-06 (setup -89.0 against -49.3 ps, power 176.9 against
+172.7 mW), as a probe without ``--record`` must; drc, slack, clocks and
+goals are open under their rows. The goals check passes the outline's area
+(61,838 um2) and misses only the request rate.
 
 The setup and hold figures equal the ECO's own ``routed`` lines above, so
 the flow's extraction and the sign-off's agree on this database.
