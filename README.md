@@ -34,7 +34,7 @@ abstract SRAM models and are estimates.
 | setup after global routing, SS, scan_en held | 0 | -38.8 ps, TNS -8.52 ns, with the new clock structure (-37.9 ps and -14.0 ns in grt-05 on the old tree); -76.4 ps extracted after routing and -49.3 ps after the ECO in signoff-06 | grt-07 (cts-04), grt-05, signoff-06 |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **457.0 ps at SS**, 314.0 ps at FF (486.5 and 343.2 in signoff-04); the new structure, routed in two router passes and extracted, reads **430.6 ps at SS** and 337.8 ps at FF | make targets on signoff-06; route-07 (cts-04) |
 | clock skew, macro pins included | at most 80 ps | **135.9 ps at SS, 101.1 ps at FF** (103.3 ps at SS and 82.5 ps at FF for the new structure, routed and extracted, run route-07) (135.8 and 108.5 in signoff-04); flops within 74.7 ps of their mean, macro pins 88.9 to 7.2 ps before it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-06 |
-| clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04) | signoff-06 |
+| clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04); **112.4 ps on 390 pins** on signoff-07's routing without its ECO | signoff-06; signoff-07 probe |
 | port register skew, `clk` | at most 47 ps | passes (49.2 ps in signoff-02) | signoff-04 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 86.7 ps and 3.7 ps at SS | make targets on signoff-06 |
 | hold buffers | under 10% of standard-cell area | 1.67% (4,632 buffers, 337.7 um2) | make targets on signoff-06 |
@@ -48,7 +48,7 @@ abstract SRAM models and are estimates.
 | detailed routing | no violation | 0 router violations after seven passes (signoff-07), and no short or open in the layout trace of that routing without the ECO; then **8,616 after the ECO's single pass**; signoff-06: 5,280 after two passes, 4,134 in 30 rules in sign-off's routing check, 135 shorts in its layout trace | signoff-07; signoff-06 (route-05) |
 | DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2) on signoff-07's routing without its ECO; 237 markers in 10 rules on signoff-06's unfinished routing (131 of 651 windows read) | signoff-07 probe; signoff-06 |
 | RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs**, a fault of the check (`tool:` row); every item passes on the synthesized netlist, on the database before scan insertion and on signoff-07's routing without its ECO | signoff-06; rtl-01; rtl-02; signoff-07 probe |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open | signoff-06, 110f78f |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open (signoff-06). The probe of signoff-07's routing without its ECO: SIGNOFF FAIL, 19 pass, routing and lvs pass but for their rows (now removed), ir and electrical fail, drc, slack, clocks and goals open | signoff-06, 110f78f; signoff-07 probe |
 | standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-06 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
