@@ -120,6 +120,13 @@ the run records:
   V1 cuts at one every 0.18 um (route-06). The ECO's routing beside both
   corners' timing peaked at 42.5 GB and touched 1 GB of swap while CI ran
   beside it; it now routes in a session of its own, without that timing.
+  The routing before the ECO, taken through fill and GDS by hand and signed
+  off as a probe, passes the routing check and the layout trace, and the
+  DRC deck finds one marker (V1.S.2).
+- Static IR drop on VDD reads 3.89% on that probe against 3% (2.67% in
+  signoff-06), at three short rail pieces beside macros in the north half
+  that each carry a clock leaf buffer; every other point is under 3%. The
+  cause was not traced further.
 - The clock insertion delay and skew missed in signoff-06 (457.0 ps and
   135.9 ps at SS) after four attempts at the tree builder's settings. The
   tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
