@@ -16,6 +16,12 @@ set clock_layers [clock_layers]
 set_wire_rc -clock -layers $clock_layers
 set_routing_capacity
 
+# Routed nets take their extracted parasitics, and every net that the
+# repair creates or changes is estimated from placement again. Without the
+# estimate the new nets fell back to wire-load models, which give no wire at
+# all, so the ECO's long-wire buffers read as met and missed by up to 70 ps
+# once routed (run signoff-08).
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $report/routed.spef
 }
@@ -31,11 +37,30 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
+# Pins of every routed net, to find the nets that the repair changes
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
 # Repair
-# The global router marks every net on a changed cell from here on, removes
-# its wires at the end and gives it new guides, so the detailed router
-# routes exactly those nets again.
-global_route -start_incremental
+# The global router's incremental mode stays closed during the repair. With
+# it open, the resizer estimated the changed nets from the global routes of
+# this detailed-routed database and stopped at the first one
+# (GRT-0703, no segment connects to the pin position).
 
 # Slew and capacitance, with the inputs that the constraints hold released:
 # repair_design leaves held nets alone.
@@ -61,6 +86,21 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 utl::teeFileAppendBegin $report/eco.txt
 report_modes "repaired, routed nets extracted, new nets estimated"
 utl::teeFileEnd
+
+# Changed nets
+# A net is routed again if it is new, if its pins changed (a buffer took
+# some of its loads, a clone or a pin swap moved them), or if it reaches a
+# cell whose width changed and which is therefore legalised again.
+set changed [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net] } {
+    dict set changed $name $net
+  }
+}
 
 # Placement of new and resized cells
 # Cells whose width did not change (Vt swaps among them) keep their place,
@@ -90,18 +130,31 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-set rerouted 0
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed [$net getName] $net
     }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+  }
+}
+
+# Guides for the changed nets
+# The incremental router routes the nets that change while it is open, so
+# each changed net has one pin taken off and put back. Its old wires go,
+# and the detailed router routes it again from the new guides.
+global_route -start_incremental
+set rerouted 0
+dict for {name net} $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 global_route -end_incremental -congestion_report_file $report/congestion.rpt
@@ -113,7 +166,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: [llength $moved] new or resized cells, $swapped swapped in place, $unrouted nets without wires ($rerouted on moved cells)"
+puts "eco: [llength $moved] new or resized cells, $swapped swapped in place, [dict size $changed] changed nets ($rerouted with wires removed), $unrouted nets without wires"
 
 # The change is routed in a session of its own (eco_route.tcl), which reads
 # constraints and parasitics only once the routed database is written.
