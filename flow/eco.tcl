@@ -140,22 +140,40 @@ foreach inst $moved {
 }
 
 # Guides for the changed nets
-# The incremental router routes the nets that change while it is open, so
-# each changed net has one pin taken off and put back. Its old wires go,
-# and the detailed router routes it again from the new guides.
+# The incremental router gives guides only to nets created or changed while
+# it is open. A net that the repair created before that had none, and the
+# detailed router left all 1,274 of them unrouted (run signoff-09). So every
+# changed net is made again inside the window under its own name, with its
+# pins moved over, and loses its old wires and guides with the old net.
+proc renew_net { net } {
+  set block [$net getBlock]
+  set name [$net getName]
+  set renewed [odb::dbNet_create $block "${name}__renewed"]
+  $renewed setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    $renewed setNonDefaultRule $rule
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $renewed
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $renewed
+  }
+  odb::dbNet_destroy $net
+  $renewed rename $name
+  return $renewed
+}
+
 global_route -start_incremental
 set rerouted 0
 dict for {name net} $changed {
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm ne "" } {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  if { [$net getWire] ne "NULL" } {
     incr rerouted
   }
+  dict set changed $name [renew_net $net]
 }
 global_route -end_incremental -congestion_report_file $report/congestion.rpt
 
