@@ -23,6 +23,8 @@ grt-08, route-08 and eco-07 are the stages of signoff-07, the clean
 rebuild: route-08's setup and hold are the extraction of the routed
 database before the ECO, eco-07's the extraction after its single router
 pass, and both DRC columns the router's count.
+pdn-01 rebuilt the stages from the power grid through placement at four
+threads. Its static IR figures are an estimate, given in the record.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -70,4 +72,5 @@ cts-05      efea6c6+  clock tree     --          --          --        --       
 grt-08      e6d40de   global route   -57.5       -15.2       -34.1     0         --      --          signoff-07.rst
 route-08    e6d40de   routed         -89.0       -38.4       -24.7     --        0       --          signoff-07.rst
 eco-07      aca0417   ECO, failed    -133.1      -92.1       -0.4      --        8,616   --          signoff-07.rst
+pdn-01      8340610   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
