@@ -22,7 +22,9 @@ column is the router's count at that point.
 grt-08, route-08 and eco-07 are the stages of signoff-07, the clean
 rebuild: route-08's setup and hold are the extraction of the routed
 database before the ECO, eco-07's the extraction after its single router
-pass, and both DRC columns the router's count.
+pass, and both DRC columns the router's count. eco-08 is the ECO of
+signoff-08 on the same routed database, routed to zero; its DRC column is
+the router's count, and the sign-off's routing check found 17.
 pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
 
@@ -72,5 +74,7 @@ cts-05      efea6c6+  clock tree     --          --          --        --       
 grt-08      e6d40de   global route   -57.5       -15.2       -34.1     0         --      --          signoff-07.rst
 route-08    e6d40de   routed         -89.0       -38.4       -24.7     --        0       --          signoff-07.rst
 eco-07      aca0417   ECO, failed    -133.1      -92.1       -0.4      --        8,616   --          signoff-07.rst
-pdn-01      8340610   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
+pdn-01      e0df5ad   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
+eco-08      f589cb5   ECO, routed    -110.8      -65.6       -1.3      --        0       --          signoff-08.rst
+signoff-08  f589cb5   sign-off       -110.8      -65.6       -1.3      --        1       20,568      signoff-08.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
