@@ -153,9 +153,12 @@ tree-picture: $(BUILD)/6_final.odb
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/clock_picture.tcl > $(BUILD)/logs/clock_picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/logs/clock_picture.log; exit 1; }
 
-# Routed layout picture for the README
+# Routed layout pictures: every signal metal for the README, then the lower
+# and the upper three apart, where the layers can be told from each other
 routed-picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed.png
+	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed_m2_m4.png M2,M3,M4
+	$(PYTHON_EXE) flow/route_picture.py $< $(BUILD)/reports/routed_m5_m7.png M5,M6,M7
 
 # Timing ECO on the routed database, with extracted parasitics
 # The extraction runs in a session of its own, since it rewrites the wires,
