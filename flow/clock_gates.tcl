@@ -1,11 +1,12 @@
 # Clock gates at the leaves
 #
 # Each gate is cloned so that every copy drives one compact group of at most
-# 32 of its registers directly, as a leaf buffer of the tree would. The
-# copies share the gate's enable and test enable. The tree builder hangs the
-# copies of a region, with its macros, on a branch of their own, which it
-# balances against the registers' branch, so no free branch waits for a
-# gate.
+# 16 of its registers within 30 um directly, as a leaf buffer of the tree
+# would. The copies share the gate's enable and test enable. The tree
+# builder hangs the copies of a region, with its macros, on a branch of
+# their own, which it balances against the registers' branch, so no free
+# branch waits for a gate. Groups of 32 with no bound on their span read up
+# to 112 ps of slew at TT once routed (run cts-06).
 
 # Latency of a pin's rising clock edge in ps, midway between early and late
 proc clock_latency { pin clock corner } {
@@ -47,9 +48,9 @@ proc gate_sinks { gate } {
 }
 
 # Halves a group of sinks across its longer side until each part holds at
-# most size sinks
-proc sink_groups { sinks size } {
-  if { [llength $sinks] <= $size } {
+# most size sinks within a box of span by span (dbu)
+proc sink_groups { sinks size span } {
+  if { [llength $sinks] <= 1 } {
     return [list $sinks]
   }
   set points {}
@@ -59,16 +60,20 @@ proc sink_groups { sinks size } {
   }
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $size && max($width, $height) <= $span } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
   set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
-                 [sink_groups [lrange $sorted $half end] $size]]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $size $span] \
+                 [sink_groups [lrange $sorted $half end] $size $span]]
 }
 
 # Returns every gate after cloning, each with its clock input open
-proc clone_gates_to_leaves { group_size } {
+proc clone_gates_to_leaves { group_size group_span } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
   set gates {}
@@ -84,7 +89,7 @@ proc clone_gates_to_leaves { group_size } {
     [$gate findITerm CLK] disconnect
     set net_name [[[$gate findITerm GCLK] getNet] getName]
     set index 0
-    foreach sinks [sink_groups [gate_sinks $gate] $group_size] {
+    foreach sinks [sink_groups [gate_sinks $gate] $group_size [expr { round($group_span * [$block getDbUnitsPerMicron]) }]] {
       # The gate itself keeps the first group.
       if { $index == 0 } {
         set copy $gate
@@ -192,3 +197,4 @@ proc report_gate_clocks { gates report_file } {
   }
   close $file
 }
+

@@ -19,7 +19,7 @@ set_wire_rc -clock -layers $clock_layers
 
 # Trunk, then gates and registers by region
 set port_net [$block findNet clk]
-set gates [clone_gates_to_leaves 32]
+set gates [clone_gates_to_leaves 16 30]
 # The macros' clock pins are sinks of their region's tree too. The tree
 # builder puts the macros and gates of a region on a tree of its own and
 # balances it against the registers' tree.
