@@ -72,6 +72,18 @@ proc sink_groups { sinks size span } {
                  [sink_groups [lrange $sorted $half end] $size $span]]
 }
 
+proc place_at_centre { inst sinks } {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] ok x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  $inst setLocation [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]
+  $inst setPlacementStatus PLACED
+}
+
 # Returns every gate after cloning, each with its clock input open
 proc clone_gates_to_leaves { group_size group_span } {
   set block [ord::get_db_block]
@@ -106,16 +118,7 @@ proc clone_gates_to_leaves { group_size group_span } {
           $sink connect $net
         }
       }
-      # At the centre of its registers
-      set sum_x 0
-      set sum_y 0
-      foreach sink $sinks {
-        lassign [$sink getAvgXY] ok x y
-        set sum_x [expr { $sum_x + $x }]
-        set sum_y [expr { $sum_y + $y }]
-      }
-      $copy setLocation [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]
-      $copy setPlacementStatus PLACED
+      place_at_centre $copy $sinks
       lappend result $copy
       dict set ::gate_registers [$copy getName] [lmap sink $sinks { pin_name $sink }]
       incr index
@@ -198,3 +201,84 @@ proc report_gate_clocks { gates report_file } {
   close $file
 }
 
+# Worst slew over the load pins of a net, in ps
+proc load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst [expr { max($worst, [get_property [get_pins [pin_name $iterm]] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+set ::clock_splits 0
+
+# Repairs the tree buffers whose loads see more than limit ps of slew. A
+# buffer is first swapped for the BUFx24, which has the same input
+# capacitance, then split in two beside itself, each half of its loads
+# under a copy at their centre. Neither adds a level, so the branch only
+# gets faster. Returns the drivers whose loads are still over, trunk and
+# gates included.
+proc repair_clock_slew { limit } {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  set resized 0
+  set split 0
+  for { set round 1 } { $round <= 8 } { incr round } {
+    estimate_parasitics -placement
+    set changed 0
+    set buffers [lmap inst [$block getInsts] { expr { [string match clkbuf_* [$inst getName]] ? $inst : [continue] } }]
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      if { $net eq "NULL" || [load_slew $net] <= $limit } {
+        continue
+      }
+      if { [$inst getMaster] ne $strong } {
+        $inst swapMaster $strong
+        incr resized
+        incr changed
+        continue
+      }
+      set sinks [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+      if { [llength $sinks] < 2 } {
+        continue
+      }
+      lassign [sink_groups $sinks [expr { ([llength $sinks] + 1) / 2 }] 1e9] kept moved
+      incr ::clock_splits
+      set copy [odb::dbInst_create $block $strong "[$inst getName]_split$::clock_splits"]
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$::clock_splits"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $moved {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      place_at_centre $inst $kept
+      place_at_centre $copy $moved
+      incr split
+      incr changed
+    }
+    puts "clock slew: round $round, $changed buffers changed"
+    if { $changed == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock slew: $resized buffers swapped for BUFx24, $split split"
+
+  # What is left over the limit, by driver
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match clkbuf_* [$inst getName]] && ![string match trunk_* [$inst getName]] && ![string match ICG* $master] } {
+      continue
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] getNet]
+    if { $net ne "NULL" && [load_slew $net] > $limit } {
+      lappend left [format "%s (%s) %.1f ps" [$inst getName] $master [load_slew $net]]
+    }
+  }
+  return $left
+}

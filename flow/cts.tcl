@@ -66,6 +66,22 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }] " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lift_gate_clocks $gates
+
+# Clock slew
+# The specification's 60 ps holds at every clock pin, and the tree is built
+# to meet it at the slow corner. The target is 10 ps below, since the leaf
+# nets are routed on the signal layers and read a median 15% more slew once
+# extracted than this estimate on M6 and M7 (run cts-06).
+# The repair runs again once its buffers are legalised, because a buffer
+# placed at the centre of macro clock pins can land on a macro and be moved
+# away from its loads.
+repair_clock_slew 50.0
+detailed_placement
+set over [repair_clock_slew 50.0]
+puts "clock slew: [llength $over] nets over 50 ps at the slow corner"
+foreach line $over {
+  puts "  $line"
+}
 report_gate_clocks $gates $report/gate_clock.txt
 
 write_db $build/5_1_tree.odb
