@@ -27,6 +27,8 @@ signoff-08 on the same routed database, routed to zero; its DRC column is
 the router's count, and the sign-off's routing check found 17.
 pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
+cts-06 is the tree stage and its repair on signoff-07's placement, timed
+in the functional mode with the placement estimate.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -77,4 +79,5 @@ eco-07      aca0417   ECO, failed    -133.1      -92.1       -0.4      --       
 pdn-01      e0df5ad   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
 eco-08      f589cb5   ECO, routed    -110.8      -65.6       -1.3      --        0       --          signoff-08.rst
 signoff-08  f589cb5   sign-off       -110.8      -65.6       -1.3      --        1       20,568      signoff-08.rst
+cts-06      f589cb5+  tree repair    -16.3       -0.65       -0.6      --        --      20,605      cts-06.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
