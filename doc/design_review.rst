@@ -283,8 +283,9 @@ Found by the testbench and by the ordering models after the RTL was written.
      - A fixed H-tree of CKINVDCx20 inverters from the pin to eight taps,
        balanced by construction and routed on M6 and M7 with a wide rule,
        and a tree from the builder for each tap's region. Each gate is
-       cloned so that every copy drives at most 32 registers from their
-       centre, in place of a leaf buffer, and the builder balances the
+       cloned so that every copy drives at most 16 registers within 30 um
+       from their centre (32 at any span until run cts-06), in place of a
+       leaf buffer, and the builder balances the
        copies and the region's macros against the registers. Review of the
        change: the gated-branch imbalance of R10 came from an own trunk with
        gates as tap nets; here the gates are sinks of the local trees, and
@@ -336,6 +337,54 @@ Found by the testbench and by the ordering models after the RTL was written.
        failing database.
      - moderate
      - None in the design: equiv proves every stage's netlist equal to the
-       synthesized one. The row stands as a fault of the command.
-     - runs rtl-01 and rtl-02
+       synthesized one. The check passes on the final database of the
+       clean rebuild, so the sign-off no longer lists it.
+     - runs rtl-01, rtl-02, rtl-03 and signoff-08
+   * - L13
+     - The ECO timed every net that its repair created or changed with no
+       wire, because it read the routed nets' extraction and estimated
+       nothing else (wire-load fallback). It met setup on that estimate and
+       read -110.8 ps once routed, each failing path passing through small
+       buffers of its own on long wires.
+     - serious
+     - Every net is estimated from placement before the extraction is
+       read, and the incremental global router opens only after the repair,
+       for the nets whose pins changed. The repair then starts from the
+       routed figure and meets both modes on its estimate. Not yet routed.
+     - run signoff-08
+   * - L14
+     - The ECO's router put signal wires 0.032 um from the clock trunk's
+       0.16 um wires on M6 and M7, where 0.072 um is needed, and counted no
+       violation. The detailed routing stage had kept them clear.
+     - moderate
+     - Listed (17 in the routing check); the cause is not traced.
+     - run signoff-08, sign-off routing check
+   * - L15
+     - A router V1 on a pin of the clock gate ICGx8DC lies 18.4 nm corner to
+       corner from a V1 inside the cell, against the deck's 23 nm. The
+       technology LEF carries no such rule, so the router can't see it.
+     - minor
+     - Listed (one marker in the windows read).
+     - run signoff-08, sign-off drc check
+   * - L16
+     - The macro pair channels hold 4.4 um of rows and one M5 pair, so a
+       clock leaf buffer sat up to 3.5 um of rail from its only via stack,
+       and VDD's last row of feed points lies 28.7 um below the top edge
+       under the north macros. VDD read 3.89% against 3%.
+     - moderate
+     - A VDD and VSS pair at every row end beside a macro, and an M6 pair and
+       a VDD M8 strap along the top edge: 2.16% on the same placement, by
+       estimate. Not yet in a built layout.
+     - run pdn-01; sign-off ir check
+   * - L17
+     - A clock gate copy drove up to 32 registers at any span, about 45 fF,
+       which no gate of the kit drives within 60 ps at SS, and the tree
+       builder's buffers had no slew bound. 379 register clock pins read
+       over 60 ps at TT once routed.
+     - moderate
+     - Copies of at most 16 registers within 30 um, and a slew repair of the
+       tree's buffers to 50 ps at SS after the gates are lifted. On the
+       placement estimate no register, gate or buffer pin is over 60 ps and
+       the skew falls from 115.7 to 75.8 ps at SS. Not yet routed.
+     - run cts-06; sign-off clocks check
 

@@ -324,9 +324,13 @@ trees are routed on M6 and M7 as well, and the leaf nets on the signal
 layers.
 
 Clock gates sit at the leaves. Each ``zha_clock_gate`` is cloned so that
-every copy (an SLVT ICGx8DC) drives at most 32 of its registers directly,
-from the centre of that group, in place of a leaf buffer. An egress entry's
-512 data registers, which span the middle band, so get 16 gates. A gate at
+every copy (an SLVT ICGx8DC) drives at most 16 of its registers within a
+30 by 30 um box directly, from the centre of that group, in place of a leaf
+buffer. That keeps each copy's net under about 24 fF, which the strongest
+gate of the kit drives within the 60 ps clock slew limit at the slow corner
+(groups of 32 at any span reached 112 ps at TT once routed, run cts-06).
+After the gates are lifted, every tree buffer whose loads read over 50 ps
+at SS is swapped for a BUFx24 or split in two. A gate at
 the root of a wide register group would instead put its delay and a tree of
 its own below it, which every free branch then had to match with delay
 buffers (run cts-02).
