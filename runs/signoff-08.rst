@@ -147,6 +147,43 @@ The clocks check fails only on slew at TT: 111.6 ps against 60 ps on 379 of
 corner. The clock report of the target scripts is in the README's targets
 table.
 
+Hand-off views and target scripts
+---------------------------------
+
+``make handoff`` built every view from this final database in 49 minutes
+(03:10 to 04:00, one session at a time) and its check passed on every
+item: netlists with 1,440 ports and 128,947 cells (337,336 with supplies
+and physical cells), the abstract with its pins, supply straps (all 130
+feed points on an M8 and an M9 strap) and obstructions, the pin order of
+every edge (west 679, east 641, north 82, south 38), the twelve SDC files,
+the Liberty models of both modes at SS, TT and FF (worst difference to the
+flat timing 0.002 ps against a 5 ps tolerance), the three SPEF files and
+the GDS (337,336 instances in 203 masters, no layer outside the map).
+
+The target scripts then ran for 8 minutes. Every scan chain shifts in the
+simulation of the final netlist (17 chains, 26,741 flops), hold buffers
+take 2.46% of the standard-cell area (6,939 cells), SLVT 10.4% of 128,927
+cells, utilisation was 52.0% before placement, the pins per edge and the
+feed points pass, and the clock report fails:
+
+======  ==============  ==============  =================================
+Corner  insertion (ps)  skew (ps)       flops around their mean
+======  ==============  ==============  =================================
+SS      464.9           138.3           within 87.2 ps
+FF      369.3           115.3
+======  ==============  ==============  =================================
+
+At SS the macro pins lie 51.1 ps before to 35.3 ps after the flop mean,
+4 of 20 within the window of 25 to 5 ps before it. The latest flops are
+gated egress registers (``u_egress.g_entry[5].data_q[511]`` at 464.9 ps),
+as in cts-05. ``csr_clk`` passes (87.4 ps and 4.5 ps at SS).
+
+This call of ``make signoff`` took 11,371 s (3 h 10 min) from the ECO to
+the end, so the chain from an empty folder took 9,320 s of stage time to
+the end of detailed routing (signoff-07) and 11,371 s after it, 5 h 49 min
+in all, of which detailed routing (98.6 min), the ECO's routing (60.1 min)
+and the sign-off command (52.5 min) are the long stages.
+
 Not done
 --------
 

@@ -7,56 +7,59 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal and grid metals M2 to M7, run signoff-06](runs/routed.png)
+![Routed layout, signal metals M2 to M7, run signoff-08](runs/routed.png)
 
-The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The latest
-sign-off of a complete layout is run signoff-06 (commit 110f78f), built from
-the final RTL with detailed routing stopped after two passes and the ECO's
-Vt swaps: SIGNOFF FAIL (see Status). A clean rebuild with the current flow,
-`make signoff` from an empty folder (run signoff-07), routed the design to
-zero router violations in seven passes, in 98.6 minutes and 38.2 GB at six
-threads with no swap in use, after a fix to global routing found on the
-way. It then stopped in the ECO, whose single router pass left 8,616
-violations on that clean routing. The ECO now routes until no violation is
-left, and has not run yet. The last `make signoff` that reached its end was
-signoff-04, in 3 hours 54 minutes.
+The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design
+is **not signed off**. The latest complete layout is run signoff-08:
+`make signoff` from an empty folder (run signoff-07, continued in the same
+folder after a fix to the ECO), 5 h 49 min of stage time, with detailed
+routing and the ECO's routing both run to zero router violations, the
+hand-off views built and checked from its final database, and the target
+scripts. Its sign-off ends SIGNOFF FAIL with 20 checks passing, setup,
+clock, IR, routing and DRC misses open and listed in `signoff/pending`
+(see Status). Changes to the ECO's estimate, the power grid and the clock
+gates followed from that run and are judged at their stage, not yet in a
+built layout.
 
 ## Targets
 
 Measured on the commit and run named in each row. Bench figures rest on the
-abstract SRAM models and are estimates.
+abstract SRAM models and are estimates. Figures marked "estimate" are a
+stage's own estimate of a change that no built layout carries yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-49.3 ps, 657 endpoints, TNS -8.79 ns** (-194.2 ps in signoff-04); TT and FF met | signoff-06, 110f78f |
-| setup slack, `shift` | 0 | **-35.4 ps at SS, 30 endpoints from `rst_n`** | signoff-06, 110f78f |
-| hold slack, routed, extracted | 0 | **-29.9 ps at FF, 516 endpoints, TNS -2.93 ns**, scan inputs; -21.1 ps at TT, -10.9 ps at SS | signoff-06, 110f78f |
-| setup after global routing, SS, scan_en held | 0 | -38.8 ps, TNS -8.52 ns, with the new clock structure (-37.9 ps and -14.0 ns in grt-05 on the old tree); -76.4 ps extracted after routing and -49.3 ps after the ECO in signoff-06 | grt-07 (cts-04), grt-05, signoff-06 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **457.0 ps at SS**, 314.0 ps at FF (486.5 and 343.2 in signoff-04); the new structure, routed in two router passes and extracted, reads **430.6 ps at SS** and 337.8 ps at FF | make targets on signoff-06; route-07 (cts-04) |
-| clock skew, macro pins included | at most 80 ps | **135.9 ps at SS, 101.1 ps at FF** (103.3 ps at SS and 82.5 ps at FF for the new structure, routed and extracted, run route-07) (135.8 and 108.5 in signoff-04); flops within 74.7 ps of their mean, macro pins 88.9 to 7.2 ps before it (5 of 20 in the window of 25 to 5 ps before) | make targets on signoff-06 |
-| clock slew at TT | at most 60 ps | **76.3 ps, 158 of 26,747 clock pins over** (88.9 ps and 115 in signoff-04); **112.4 ps on 390 pins** on signoff-07's routing without its ECO | signoff-06; signoff-07 probe |
-| port register skew, `clk` | at most 47 ps | passes (49.2 ps in signoff-02) | signoff-04 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 86.7 ps and 3.7 ps at SS | make targets on signoff-06 |
-| hold buffers | under 10% of standard-cell area | 1.67% (4,632 buffers, 337.7 um2) | make targets on signoff-06 |
-| SLVT share of cells | at most 25% | 12.2% of 127,010 cells | make targets on signoff-06 |
-| static IR drop | at most 3% per rail | VDD 2.67% (18.7 mV), VSS 2.11% (14.7 mV), feed points every 30 um on M9; **VDD 3.89%** at three rail stubs beside macros on the routing of signoff-07 without its ECO | signoff-06; signoff-07 probe |
-| power at TT, bench workload | none set | 172.7 mW | signoff-06 |
-| starting utilisation | 52% | 52.0% before placement on the fixed outline; 55.2% of standard cells at the end | make targets on signoff-06 |
-| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed) | signoff-04 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-06 |
-| global-route overflow | none | 0, 1.518 m of wire | grt-05 |
-| detailed routing | no violation | 0 router violations after seven passes (signoff-07), and no short or open in the layout trace of that routing without the ECO; then **8,616 after the ECO's single pass**; signoff-06: 5,280 after two passes, 4,134 in 30 rules in sign-off's routing check, 135 shorts in its layout trace | signoff-07; signoff-06 (route-05) |
-| DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2) on signoff-07's routing without its ECO; 237 markers in 10 rules on signoff-06's unfinished routing (131 of 651 windows read) | signoff-07 probe; signoff-06 |
-| RTL against the final netlist | every register matched | **1 register differs, 640 unmatched, 4 outputs**, a fault of the check (`tool:` row); every item passes on the synthesized netlist, on the database before scan insertion and on signoff-07's routing without its ECO | signoff-06; rtl-01; rtl-02; signoff-07 probe |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 19 checks pass; electrical fails only on its pending row, now removed; 7 open (signoff-06). The probe of signoff-07's routing without its ECO: SIGNOFF FAIL, 19 pass, routing and lvs pass but for their rows (now removed), ir and electrical fail, drc, slack, clocks and goals open | signoff-06, 110f78f; signoff-07 probe |
-| standard cells | about 50,000 | 113,255 after synthesis, 116,805 after placement (119,255 with the kept registers) | signoff-04; rtl-01 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-06 |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload |
-| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload |
-| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload |
-| testbench | every run passes | 12 of 12 runs | signoff-04 |
-| coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-04 |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-04 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-110.8 ps, 1,806 endpoints, TNS -65.6 ns**, from the ECO's long-wire buffers; -89.0 ps before the ECO; TT +131.2 ps and FF +194.1 ps | signoff-08, f589cb5 |
+| setup slack, `shift` | 0 | +92.6 ps at SS | signoff-08 |
+| hold slack, routed, extracted | 0 | **-1.3 ps at FF, 4 endpoints**; +10.0 ps at TT, +15.4 ps at SS | signoff-08 |
+| ECO on the routed database, repaired on its estimate | 0 | setup +0.1 ps, hold +5.0 ps, estimate with every changed net estimated from placement (before: 0.0 ps on an estimate that gave new nets no wire) | signoff-08 (eco fix 4205fc1) |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **464.9 ps at SS, 369.3 ps at FF**; estimate with the gate groups of cts-06 on signoff-07's placement: 417.6 ps at SS, 317.7 ps at FF | make targets on signoff-08; cts-06 |
+| clock skew, macro pins included | at most 80 ps | **138.3 ps at SS, 115.3 ps at FF**; flops within 87.2 ps of their mean, macro pins 51.1 ps before to 35.3 ps after it (4 of 20 in the window); estimate with cts-06: 75.8 ps at SS, 49.2 ps at FF | make targets on signoff-08; cts-06 |
+| clock slew at TT | at most 60 ps | **111.6 ps, 379 of 26,747 clock pins over**, behind gate copies of 32 registers; estimate with cts-06: no register, gate or tree-buffer pin over 60 ps at SS or TT, 4 trunk and port pins at TT | signoff-08; cts-06 |
+| port register skew, `clk` | at most 47 ps | 42.8 ps at SS | signoff-08 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 87.4 ps and 4.5 ps at SS | make targets on signoff-08 |
+| hold buffers | under 10% of standard-cell area | 2.46% (6,939 buffers, 505.9 um2) | make targets on signoff-08 |
+| SLVT share of cells | at most 25% | 10.4% of 128,927 cells | make targets on signoff-08 |
+| static IR drop | at most 3% per rail | **VDD 3.88% (27.2 mV)** at a clock leaf buffer in a macro pair channel, VSS 2.88% (20.1 mV), feed points every 30 um on M9; estimate with the grid of pdn-01 on the same placement: VDD 2.16%, VSS 1.99% | signoff-08; pdn-01 |
+| power at TT, bench workload | none set | 177.0 mW | signoff-08 |
+| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.2% of the core at the end | make targets and sign-off on signoff-08 |
+| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-08 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-08 |
+| global-route overflow | none | 0, 1.497 m of wire | grt-08 (signoff-07) |
+| detailed routing | no violation | 0 router violations after seven passes, and 0 after the ECO's five; the sign-off's routing check finds **17 metal spacing violations** beside the clock trunk, placed by the ECO's router (none before the ECO) | signoff-07, signoff-08 |
+| DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2), a router V1 18.4 nm from a V1 inside a clock gate cell (131 of 651 windows read) | signoff-08 |
+| LVS | no short or open | passes | signoff-08 |
+| RTL against the final netlist | every register matched | passes (7 of 7 items) | signoff-08 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 20 checks pass; routing fails (17 spacing violations), electrical fails only on its pending row, now removed; ir, drc, slack, clocks and goals open | signoff-08 |
+| standard cells | about 50,000 | 115,290 after synthesis, 128,927 in the final layout with hold buffers and repair | signoff-08 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-08 |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-08 |
+| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, signoff-08 |
+| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, signoff-08 |
+| testbench | every run passes | 12 of 12 runs, and on the final netlist (gatesim, 24 of 24 items) | signoff-08 |
+| coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-08 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-08 |
+| hand-off views | each checked against the final database | every item of the view check passes, models within 0.002 ps of the flat timing | make handoff on signoff-08 |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
@@ -77,76 +80,56 @@ Closed: the specification with the ports and registers and the design review
 table; two Murphi models; the RTL of every unit at full size; the testbench
 with its reference model (every run passes, coverage and every drawn mutant
 caught); the constraints of both modes; scan chains stitched by location and
-reordered by clock leaf; the flow through global routing without overflow;
-the project's own target scripts; the hand-off views from the final database,
-each checked against it; CI; an ECO stage on the routed database. In signoff-04 these checks pass: lock,
-size, placement, structure, design, grid, equiv, bench, crossings,
-coverage, mutants, parasitics, corners, power, macros, gatesim, ir,
-exceptions, constrained and sdc. signoff-06 passes the same, with lock run
-in the checkout, and the electrical check has no miss left.
+reordered by clock leaf; the flow through global routing without overflow,
+detailed routing to zero router violations and an ECO that routes its change
+to zero; the project's own target scripts; the hand-off views from the final
+database, each checked against it; CI. In signoff-08 these checks pass:
+size, structure, placement, grid, design, bench, equiv, crossings,
+coverage, mutants, lvs, macros, power, parasitics, corners, gatesim, rtl,
+exceptions, constrained and sdc.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
-the run records:
+the run records. Three changes below are in the flow and judged at their
+stage, and the next `make signoff` builds them from the power grid on:
 
-- The figures of the targets table come from signoff-06 (commit 110f78f)
-  unless a row names another run. The clean rebuild of signoff-07 is the
-  first layout with the new clock structure, the shift repair pass, the new
-  power grid and routing to zero violations. Its ECO failed its own check,
-  so it has no fill, GDS or sign-off yet. Before the ECO it read -89.0 ps of
-  setup at SS and -24.7 ps of hold at FF, extracted.
-- Setup at SS misses by 49 ps on 657 endpoints in signoff-06. The worst path
-  loses 88 ps to clock skew between two leaves, which the new clock
-  structure addresses. Shift setup missed by 35 ps on 30 paths from `rst_n`
-  through the scan-mode reset bypass; the reset pins stay asynchronous in
-  shift, bounded to one `clk` period, and a repair pass under the shift
-  constraints now meets these paths after the tree (run grt-06).
-- Hold misses by 30 ps at FF on 516 scan inputs in signoff-06. The ECO had
-  stopped at Vt swaps because the incremental router exploded after every
-  change (eco-01, eco-03, eco-04). The cause was the extraction in the same
-  session, which rewrites every wire: the ECO now extracts in a session of
-  its own and repairs setup in both modes, hold and slew with new and
-  resized cells, then routes incrementally. In signoff-07 it met both modes
-  on its estimate with 1,085 hold buffers, and after its single router pass
-  read -0.4 ps of hold and -133.1 ps of setup, extracted on a layout with
-  8,616 violations left; the check failed it, and it now routes to zero
-  (not yet run). Hold repair at global routing was
-  tried with a 16 ps margin measured against the extraction and dropped,
-  since every buffer reran the incremental router (grt-06).
-- Detailed routing of signoff-06 stopped after two passes, with 5,280
-  violations, and drc, lvs (135 shorts) and routing fail there. The stage
-  now runs the router until it finds no violation. In signoff-07 it reached
-  zero in seven passes (47,134, 5,395, 3,185, 46, 3, 3, 0) in 98.6 minutes
-  at six threads, peaking at 38.2 GB by the router's count, with the rails'
-  V1 cuts at one every 0.18 um (route-06). The ECO's routing beside both
-  corners' timing peaked at 42.5 GB and touched 1 GB of swap while CI ran
-  beside it; it now routes in a session of its own, without that timing.
-  The routing before the ECO, taken through fill and GDS by hand and signed
-  off as a probe, passes the routing check and the layout trace, and the
-  DRC deck finds one marker (V1.S.2).
-- Static IR drop on VDD reads 3.89% on that probe against 3% (2.67% in
-  signoff-06), at three short rail pieces beside macros in the north half
-  that each carry a clock leaf buffer; every other point is under 3%. The
-  cause was not traced further.
-- The clock insertion delay and skew missed in signoff-06 (457.0 ps and
-  135.9 ps at SS) after four attempts at the tree builder's settings. The
-  tree now has a fixed H-tree trunk to eight taps, a local tree per tap and
-  the clock gates at the leaves (run cts-04). Routed in two router passes
-  and extracted (route-07) it read 430.6 ps and 103.3 ps at SS and 337.8
-  and 82.5 ps at FF. On the placement of the clean rebuild the same scripts
-  give 436.0 ps and 148.1 ps at SS at the global-route estimate, the tails
-  being gated egress registers. The kit's extraction rules give the trunk's
-  wide wires no lower resistance, and five further changes to the trunk and
-  the local trees missed at the tree's estimate (run cts-05).
-- The sign-off's rtl check is open as a fault of the command (a `tool:`
-  row): it passes on the database before scan insertion and after the
-  tree's repair, and fails on the other stage databases (one register,
-  `u_rob.entry_slot`, differs and about 640 are unmatched), although the
-  registers' pins do not change between a passing and a failing database
-  and equiv proves every stage's netlist equal to the synthesized one (run
-  rtl-02). The rtl check on the synthesized netlist (rtl-01) and on the
-  database before scan insertion, joined by equiv in every sign-off run,
-  stand in for it. With signoff 1.6d the check fails the same way (run
-  rtl-03).
+- Setup at SS misses by 110.8 ps on 1,806 endpoints after the ECO (-89.0
+  ps before it). The ECO had timed every net that it created or changed
+  with no wire, because it estimated nothing beyond the routed nets'
+  extraction, so its long-wire BUFx2 buffers read as met and cost up to 70
+  ps once routed; all of the 300 worst endpoints pass through cells that
+  the ECO added (run signoff-08). The ECO now estimates every changed net
+  from placement and gives new guides only to the nets whose pins changed.
+  On signoff-08's routed database it then starts from the routed figure
+  and meets both modes on its estimate (setup +0.1 ps, hold +5.0 ps).
+  Hold misses by 1.3 ps at FF on 4 scan inputs.
+- The clock misses insertion (464.9 ps at SS) and skew (138.3 ps) in the
+  clock report, and slew at TT on 379 register clock pins behind gate
+  copies of 32 registers. Tree structures and settings were tried in runs
+  cts-01 to cts-05. Run cts-06 found that a copy of 32 registers spans up
+  to 184 um, which no gate of the kit drives within 60 ps at SS, and that
+  the tree builder's buffers had no slew bound. Copies of at most 16
+  registers within 30 um and a slew repair of the tree's buffers give, on
+  signoff-07's placement, no clock pin over 60 ps but the trunk and ports,
+  skew 75.8 ps at SS and 49.2 ps at FF, and insertion 417.6 ps at SS and
+  317.7 ps at FF. Insertion at SS stays above 350 ps: the pin is 250 um
+  from the sinks' centre on a 305 by 203 um die.
+- Static IR drop on VDD reads 3.88% against 3% at a clock leaf buffer in
+  a macro pair channel. Run pdn-01 traced it to channels that hold one M5
+  pair for 4.4 um of rows and to VDD's last row of feed points, 28.7 um
+  below the top edge. The grid now adds a pair at every row end beside a
+  macro and an M6 pair and a VDD M8 strap along the top edge: 2.16% on the
+  same placement, by estimate.
+- The sign-off's routing check finds 17 metal spacing violations on M6
+  and M7 between the clock trunk's 0.16 um wires and signal wires that the
+  ECO's router placed 0.032 um from them, where 0.072 um is needed. The
+  router counted none, and the routing before the ECO had none. The cause
+  is not traced.
+- The DRC deck finds one V1.S.2 marker: a router V1 on a clock gate's pin
+  lies 18.4 nm corner to corner from a V1 inside the cell, a rule that the
+  kit's technology LEF does not carry, so the router can't see it.
+- The sign-off's rtl check passes on signoff-08's final database, and its
+  `tool:` row is removed. It still fails on the scan, stitched and placed
+  databases (runs rtl-02 and rtl-03), which the sign-off does not judge.
 - The request rate is 2.021 cycles per line against 2.0 (design review L2,
   three attempts).
 
@@ -175,7 +158,7 @@ placement most of the rest). Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
 | `make congestion` | the router's congestion picture |
-| `make eco` | timing ECO on the routed database, in four sessions: extraction, repair of setup in both modes, hold and slew with new and resized cells and new guides for their nets, routing of the change to zero violations with its extracted slack, and a check against the routed database; part of `make signoff`, see runs eco-06 and signoff-07 |
+| `make eco` | timing ECO on the routed database, in four sessions: extraction, repair of setup in both modes, hold and slew with new and resized cells (every changed net estimated from placement) and new guides for the nets whose pins changed, routing of the change to zero violations with its extracted slack, and a check against the routed database; part of `make signoff`, see runs eco-06, signoff-07 and signoff-08 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | from the final database: GDS, LEF abstract with a pin-order file per edge, early and late Liberty for each mode at SS, TT and FF, SPEF per corner, netlists with and without supplies and physical cells, SDC per mode and corner against the clock pin, under `build/flow/views/`, each checked against the database (about 55 minutes) |
@@ -183,8 +166,10 @@ placement most of the rest). Other targets:
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
 inputs changes. Detailed routing runs at six threads and peaked at 38.2 GB
-(run signoff-07) on the build machine's 48 GB; a 32 GB swap file was
-present and unused by it.
+(run signoff-07), the ECO's routing at 40.0 GB (run signoff-08), on the
+build machine's 48 GB; a 32 GB swap file was present, and at most 1 MB of
+it was in use during either. `make signoff` from an empty folder took
+5 h 49 min of stage time (runs signoff-07 and signoff-08).
 
 ## Tools
 
