@@ -6,7 +6,7 @@ chiplet carries four of them, and each is one flat ASAP7 block with its own
 clock tree, power grid and scan chains. The chiplet sees it through the
 views that ``make handoff`` builds from the final layout.
 
-Every figure here comes from the layout of run signoff-06 and from the
+Every figure here comes from the layout of run signoff-08 and from the
 hand-off views built on it, and will change with the next layout. That layout
 is not signed off (see `Open items`_). The ports, their protocols and the
 registers are specified in the Zander-HA ports and registers document, and
@@ -120,29 +120,29 @@ boundary constraints (``zander_ha_MODE_CORNER.sdc``) therefore state every
 budget against the clock edge at the block's clock pin, with the clock
 arrival of the register nearest the mean added. That arrival is the early
 one for minimum delays and the late one for maximum delays. For ``clk`` in
-mode ``func`` (hand-off views on the signoff-06 layout, times in ps after
+mode ``func`` (hand-off views on the signoff-08 layout, times in ps after
 the clock edge at the pin):
 
 ======  =======  =======  ===========  ===========  ===========  ===========
 Corner  Arrival  Arrival  Fabric       Adapter      Fabric       Adapter
         early    late     inputs by    inputs by    outputs by   outputs by
 ======  =======  =======  ===========  ===========  ===========  ===========
-SS      345.1    392.3    772.3        862.3        953.3        863.3
-TT      274.9    316.3    696.3        786.3        877.3        787.3
-FF      241.1    274.6    654.6        744.6        835.6        745.6
+SS      263.1    336.3    716.3        806.3        897.3        807.3
+TT      227.8    287.9    667.9        757.9        848.9        758.9
+FF      210.3    270.2    650.2        740.2        831.2        741.2
 ======  =======  =======  ===========  ===========  ===========  ===========
 
 Outputs are due in the next cycle, so "outputs by" counts from the launching
 edge and includes the 941 ps period. No input may change, and no output
 changes, earlier than the early arrival after the edge. For example, at SS a
-fabric input must reach the block's pin between 345.1 and 772.3 ps after the
+fabric input must reach the block's pin between 263.1 and 716.3 ps after the
 clock edge at ``clk``. A neighbour whose registers are clocked about as late
 as the block's own sees the plain 380 ps. A neighbour clocked at the block's
-pin would have to hold its outputs for 345 ps, so the chiplet's tree should
+pin would have to hold its outputs for 263 ps, so the chiplet's tree should
 give the neighbours on both edges the block's insertion delay (see
 `Clocks`_). The register port is treated alike with ``csr_clk``, whose
-reference register sees the clock 48.1 to 56.2 ps after the pin at SS. In
-mode ``shift`` the reference register differs (357.4 and 407.3 ps at SS).
+reference register sees the clock 45.1 to 53.2 ps after the pin at SS. In
+mode ``shift`` the reference register differs (261.4 and 330.7 ps at SS).
 
 The boundary constraints also keep the block's clocks, uncertainties, case
 analysis, the bounds on the reset pins and the 4 fF load on every output.
@@ -193,20 +193,20 @@ clocks with no generated or divided clock inside the block.
 The insertion delay that the parent must budget is in the models'
 clock-tree arcs: the latest and the earliest arrival at any register's
 clock pin, with the 5% derates, counted from a sharp edge at the block's
-pin (hand-off views on the signoff-06 layout, mode ``func``):
+pin (hand-off views on the signoff-08 layout, mode ``func``):
 
 ======  =====================  =====================  ======================
 Corner  ``clk`` latest (ps)    ``clk`` earliest (ps)  ``csr_clk`` latest (ps)
 ======  =====================  =====================  ======================
-SS      440.8                  266.6                  58.6
-TT      356.9                  212.0                  48.2
-FF      317.7                  181.9                  43.0
+SS      410.1                  222.1                  51.8
+TT      350.5                  192.1                  44.1
+FF      329.0                  178.6                  40.1
 ======  =====================  =====================  ======================
 
-The sign-off clock report of signoff-06, which drives the pin through the
-``BUFx2`` cell of the block's constraints, gives 457.0 ps at SS and 314.0 ps
-at FF for ``clk``. At SS both are above the specification's 350 ps (see
-`Open items`_).
+The clock report of signoff-08, which drives the pin through the ``BUFx2``
+cell of the block's constraints, gives 464.9 ps at SS and 369.3 ps at FF
+for ``clk``. Both are above the specification's 350 ps (see `Open
+items`_).
 
 ``csr_clk`` (4 ns) is asynchronous to ``clk``. The register port crosses
 between them inside the block by a four-phase handshake with a two-flop
@@ -256,7 +256,7 @@ Chain      Clock        Length (flops)             Ports
 16         ``csr_clk``  88                         ``scan_in[16]``, ``scan_out[16]``
 =========  ===========  =========================  =============
 
-That is 26,741 flops in all (signoff-06). The scan flops (``SDFH``) have only
+That is 26,741 flops in all (signoff-08). The scan flops (``SDFH``) have only
 an inverted output, so the data inverts at every stage of a chain.
 
 ==============  ==========  ======  ===============================================
@@ -285,16 +285,18 @@ M8 straps cross:
 ======  ==================================  ==========  ================
 Rail    Feed points (um)                    Count       Static drop
 ======  ==================================  ==========  ================
-VDD     x, y = 22.16 + 30 n                 60          2.67% (18.7 mV)
-VSS     x, y = 7.16 + 30 n                  70          2.11% (14.7 mV)
+VDD     x, y = 22.16 + 30 n                 60          3.88% (27.2 mV)
+VSS     x, y = 7.16 + 30 n                  70          2.88% (20.1 mV)
 ======  ==================================  ==========  ================
 
 The drop is the block's own at TT (0.70 V), from ideal sources at those feed
-points, with 172.7 mW in the testbench's workload and 3 mW for each SRAM
-at full rate (signoff-06). That is 0.25 A on each rail. The specification
-allows 3% per rail in all, and the two levels' drops add, so the chiplet's
-grid and bumps may drop at most 0.33% (2.3 mV) on VDD and 0.89% (6.2 mV) on
-VSS at the feed points. The supply pins in the abstract are the straps
+points, with 177.0 mW in the testbench's workload and 3 mW for each SRAM
+at full rate (signoff-08). That is 0.25 A on each rail. The specification
+allows 3% per rail in all, and the two levels' drops add. On this layout
+VDD is over the 3% on its own (see `Open items`_), and VSS leaves the
+chiplet's grid and bumps 0.12% (0.8 mV) at the feed points. The grid of
+the next layout is estimated at 2.16% on VDD and 1.99% on VSS, which would
+leave 0.84% (5.9 mV) and 1.01% (7.1 mV). The supply pins in the abstract are the straps
 themselves, and the check below confirms that every feed point lands on both
 an M9 and an M8 strap of its rail.
 
@@ -305,18 +307,17 @@ Views and checks
 (``build/flow/6_final.odb``) into ``build/flow/views/`` and then runs
 ``flow/handoff_check.tcl``, which holds each view against the database and
 the others and fails on any difference. The scripts are in ``flow/``. The
-results below are from the signoff-06 layout, where every check passes but
-the GDS's layer map.
+results below are from the signoff-08 layout, where every check passes.
 
 =============================  ===============================  ==============================================
 View                           Made by                          Checked against the database and the others
 =============================  ===============================  ==============================================
 ``zander_ha.gds``              the flow's GDS rule (klayout     Top cell and extent equal the die, and the
-                               streams the final DEF with the   335,997 cell instances of 198 masters match
-                               platform's layer map and merges  the database, 200,503 of them fill and decaps.
-                               the kit's cell layouts, cells    Only the SRAM macros are empty. The GDS of
-                               kept as instances, without the   signoff-06 failed on 10 shapes on layer 31/0,
-                               floorplan's soft blockages)      outside the layer map, since taken out
+                               streams the final DEF with the   337,336 cell instances of 203 masters match
+                               platform's layer map and merges  the database, 199,925 of them fill and decaps.
+                               the kit's cell layouts, cells    Only the SRAM macros are empty, and no shape
+                               kept as instances, without the   lies outside the layer map
+                               floorplan's soft blockages)
 ``zander_ha.lef``              ``handoff_physical.tcl``         Size and site as built, 1,440 signal pins on
                                                                 their placed layer and box, supply pins equal
                                                                 to the straps with all 130 feed points on an
@@ -324,10 +325,10 @@ View                           Made by                          Checked against 
                                                                 extent of the layout's shapes on M1 to M7
 ``zander_ha_EDGE.pins``        ``handoff_physical.tcl``         Every pin once, in order along its edge, with
                                                                 the abstract's layer and centre
-``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 127,030 cells
-                                                                without taps and fill, 335,997 with them and
+``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 128,947 cells
+                                                                without taps and fill, 337,336 with them and
                                                                 with the supply ports
-``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    128,418 nets, every routed net, and the three
+``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    130,638 nets, every routed net, and the three
                                                                 files identical
 ``zander_ha_MODE_CORNER.sdc``  ``handoff_timing.tcl``           Read on the database without a warning, with
                                                                 no object inside the block; slacks under it
@@ -382,33 +383,24 @@ every arc.
 Open items
 ----------
 
-The signoff-06 layout misses these targets, as listed in the sign-off's
+The signoff-08 layout misses these targets, as listed in the sign-off's
 pending file. The views describe the layout as it is, misses included.
 
-* Setup at SS in ``func`` misses by 49.3 ps on 657 internal paths, the worst
-  from the splitter's write queue into a drain stream's head entry. Hold
-  misses by up to 29.9 ps at FF on 516 scan inputs of the egress entries,
-  because the ECO adds no hold buffers on the routed database. Shift setup
-  misses by 35.4 ps at SS on 30 paths from ``rst_n``. Of the ports in the
-  model check's sample, ``adp_crd_req[7]`` misses setup at SS by 1.4 ps and
-  ``fab_rsp_ready`` misses hold at FF by 1.2 ps, under the budgets above.
-* The ``clk`` insertion delay is 457.0 ps at SS and its skew 135.9 ps,
+* Setup at SS in ``func`` misses by 110.8 ps on 1,806 internal paths,
+  through buffers that the ECO added, and hold misses by 1.3 ps at FF on
+  four scan inputs. Every port in the model check's sample meets its
+  budget at every corner in both modes.
+* The ``clk`` insertion delay is 464.9 ps at SS and its skew 138.3 ps,
   against 350 and 80 ps. The pin lies about 250 um from the centre of the
-  registers. The parent must budget the measured insertion above, not 350 ps.
-* Clock slew at TT is 76.3 ps on 158 clock pins, against 60 ps.
-* Detailed routing stopped after two passes with 4,134 violations in 30
-  rules and no open net. The deck finds 237 markers in 10 rules, and the
-  layout trace finds 135 shorts. The GDS and the netlists carry those shorts.
-* The sign-off's RTL check finds one register (``u_rob.entry_slot``), 640
-  unmatched registers and four ``fab_rsp_hdr`` outputs that differ from the
-  RTL on this layout, while every item matches on the synthesized netlist.
+  registers. The parent must budget the measured insertion above, not
+  350 ps.
+* Clock slew at TT is 111.6 ps on 379 register clock pins, against 60 ps.
+* Static IR drop on VDD is 3.88% against 3% (see `Supply`_).
+* The sign-off's routing check finds 17 metal spacing violations on M6 and
+  M7 beside the clock trunk, and the DRC deck one V1 corner marker. The
+  layout trace finds no short or open.
 * The sustained request rate is 2.021 cycles per line against 2.0, on the
   abstract SRAM models.
-* The GDS of signoff-06 carried the floorplan's 10 soft placement blockages
-  (the macro channels) as shapes on layer 31/0, which the platform's layer
-  map does not define, and the view check failed on it. The GDS rule now
-  turns placement blockages off in the technology file before streaming, which
-  gave the same cells without that layer.
 
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
