@@ -76,7 +76,7 @@ cts-05      efea6c6+  clock tree     --          --          --        --       
 grt-08      e6d40de   global route   -57.5       -15.2       -34.1     0         --      --          signoff-07.rst
 route-08    e6d40de   routed         -89.0       -38.4       -24.7     --        0       --          signoff-07.rst
 eco-07      aca0417   ECO, failed    -133.1      -92.1       -0.4      --        8,616   --          signoff-07.rst
-pdn-01      e0df5ad   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
+pdn-01      f9506ba   placement      +22.6       0           --        --        --      32,150      pdn-01.rst
 eco-08      f589cb5   ECO, routed    -110.8      -65.6       -1.3      --        0       --          signoff-08.rst
 signoff-08  f589cb5   sign-off       -110.8      -65.6       -1.3      --        1       20,568      signoff-08.rst
 cts-06      f589cb5+  tree repair    -16.3       -0.65       -0.6      --        --      20,605      cts-06.rst

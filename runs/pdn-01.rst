@@ -17,7 +17,7 @@ signoff-07) failed the ir check on VDD, with VSS just inside the limit::
 
 The 25 points over 3% lie in three spots, each with a clock leaf buffer
 of 50 to 60 uW on it. We traced the drop node by node and changed the
-power grid (commit e0df5ad).
+power grid (commit f9506ba).
 
 Cause
 -----
@@ -126,7 +126,7 @@ top M6 pair alone                              3.74%   2.89%
 row-end pairs                                  2.74%   1.99%
 row-end pairs and top M6 pair                  2.67%   1.99%
 row-end pairs and top VDD M8 strap             2.24%   1.99%
-all three (commit e0df5ad)                     2.16%   1.99%
+all three (commit f9506ba)                     2.16%   1.99%
 =============================================  ======  ======
 
 Cost
