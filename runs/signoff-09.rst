@@ -1,0 +1,60 @@
+signoff-09: the ECO on honest estimates
+=======================================
+
+A fresh clone took the build folder of signoff-07 through detailed routing
+(every stage before the ECO, unchanged inputs), and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` was called in it with the ECO of commit 4205fc1
+and later 4f5f91f, so the chain went on from the ECO. The ECO there
+estimates every net from placement before the routed nets' extraction is
+read, repairs with the incremental global router closed, and gives new
+guides only to the nets whose pins changed (signoff-08 found why its
+predecessor lost 110 ps once routed). Between the calls only the ECO's own
+script and the records changed.
+
+First call: unrouted new nets
+-----------------------------
+
+Commit 4205fc1, 03:17 to 04:34. The repair started from the routed figure
+and met both modes on its estimate::
+
+    routed
+      func  max   slow slack    -89.0 ps  tns    -38.37 ns  endpoints 1709
+    ...
+      0* | ... |  -110.544 | ... | 2081 | u_egress.g_entry\[2\].u_data_gate.u_icg/ENA
+    repaired, routed nets extracted, new nets estimated
+      func  max   slow slack      0.1 ps  tns      0.00 ns  endpoints 0
+      func  min   fast slack      5.0 ps  tns      0.00 ns  endpoints 0
+    eco: 1336 new or resized cells, 110 swapped in place, 2827 changed nets (1459 with wires removed), 2733 nets without wires
+
+After the long-wire repair the estimate read -110.5 ps, the figure that
+signoff-08 measured after routing, so the estimate now sees the new wires.
+The repair needed fewer changes than signoff-08's (193 cells resized, 35
+buffers and 29 removed, against 418 resized). The router took 3,584 s to
+zero violations (3,493, 133, 97, 6, 6, 0). The ECO check then failed::
+
+    eco check: 1274 nets without wires, 0 open before
+    FAIL eco nets without wires: 1274, first net42875 net42856 net42863 net42876 net42868
+
+The 1,274 nets are exactly those that the repair created: of the 2,704
+nets without wires in the ECO's placed database, 1,430 had guides (the
+nets whose wires the ECO removed) and none of the new ones had. The
+incremental global router gives guides to nets created or changed while it
+is open, and it is now opened after the repair, so it never saw them. The
+detailed router routes no net without guides and counts no violation for
+it. The extracted figures of this call (setup -16.3 ps over 70 endpoints,
+hold -19.6 ps over 24) are therefore not valid, since those nets had no
+wire.
+
+Commit 4f5f91f makes every changed net again inside the window, under its
+own name, with its pins moved over. We tried this on the ECO's placed
+database before the second call: 20 nets that had no guides each got 6 to
+10 guides, and 20 old nets got new ones.
+
+The router peaked at 42.0 GB. A global-routing experiment of 5 GB ran
+beside it, the machine reached 44.8 GB in use, and up to 430 MB of swap
+was in use.
+
+Second call
+-----------
+
+Commit 4f5f91f, from 04:35.
