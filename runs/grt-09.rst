@@ -49,6 +49,28 @@ The layers are 53.6% (M2), 44.3% (M3), 45.4% (M4), 15.4% (M5), 25.0% (M6)
 and 5.1% (M7) used, with no overflow on any, so the 19 new M5 pairs cost no
 overflow.
 
+Clock report at the global-route estimate
+-----------------------------------------
+
+``scripts/clock_report.tcl`` on the global-routed database, with the
+parasitics estimated from the global routes (late arrivals with the 5%
+derate, as on a routed database):
+
+======  ==============  ==============  ==============  ==============
+Corner  insertion (ps)  skew (ps)       grt-08          signoff-08,
+                                        (signoff-07)    routed
+======  ==============  ==============  ==============  ==============
+SS      **355.0**       76.4            436.0 / 148.1   464.9 / 138.3
+FF      256.2           55.4            326.8 / 121.5   369.3 / 115.3
+======  ==============  ==============  ==============  ==============
+
+At SS the flops lie within 55.2 ps of their mean (87.2 ps routed in
+signoff-08) and 14 of the 20 macro pins within the window of 25 to 5 ps
+before it (34.0 ps before to 2.2 ps before). Skew passes at both corners
+and insertion at FF. Insertion at SS misses by 5 ps on this estimate; in
+signoff-07 and -08 the routed figure came out 29 ps above the global-route
+estimate at SS.
+
 Not done
 --------
 
