@@ -33,8 +33,8 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, `shift` | 0 | +92.6 ps at SS | signoff-08 |
 | hold slack, routed, extracted | 0 | **-1.3 ps at FF, 4 endpoints**; +10.0 ps at TT, +15.4 ps at SS | signoff-08 |
 | ECO on the routed database, repaired on its estimate | 0 | setup +0.1 ps, hold +5.0 ps, estimate with every changed net estimated from placement (before: 0.0 ps on an estimate that gave new nets no wire) | signoff-08 (eco fix 4205fc1) |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **464.9 ps at SS, 369.3 ps at FF**; estimate with the gate groups of cts-06 on signoff-07's placement: 417.6 ps at SS, 317.7 ps at FF | make targets on signoff-08; cts-06 |
-| clock skew, macro pins included | at most 80 ps | **138.3 ps at SS, 115.3 ps at FF**; flops within 87.2 ps of their mean, macro pins 51.1 ps before to 35.3 ps after it (4 of 20 in the window); estimate with cts-06: 75.8 ps at SS, 49.2 ps at FF | make targets on signoff-08; cts-06 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **464.9 ps at SS, 369.3 ps at FF**; with the grid of pdn-01 and the tree of cts-06, rebuilt through global routing: 355.0 ps at SS and 256.2 ps at FF at the global-route estimate | make targets on signoff-08; grt-09 |
+| clock skew, macro pins included | at most 80 ps | **138.3 ps at SS, 115.3 ps at FF**; flops within 87.2 ps of their mean, macro pins 51.1 ps before to 35.3 ps after it (4 of 20 in the window); grt-09 estimate: 76.4 ps at SS, 55.4 ps at FF, 14 of 20 macro pins in the window | make targets on signoff-08; grt-09 |
 | clock slew at TT | at most 60 ps | **111.6 ps, 379 of 26,747 clock pins over**, behind gate copies of 32 registers; estimate with cts-06: no register, gate or tree-buffer pin over 60 ps at SS or TT, 4 trunk and port pins at TT | signoff-08; cts-06 |
 | port register skew, `clk` | at most 47 ps | 42.8 ps at SS | signoff-08 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 87.4 ps and 4.5 ps at SS | make targets on signoff-08 |
@@ -45,7 +45,7 @@ stage's own estimate of a change that no built layout carries yet.
 | starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.2% of the core at the end | make targets and sign-off on signoff-08 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-08 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-08 |
-| global-route overflow | none | 0, 1.497 m of wire | grt-08 (signoff-07) |
+| global-route overflow | none | 0, 1.497 m of wire; 0 and 1.515 m with the grid of pdn-01 and the tree of cts-06 (setup -35.1 ps with `scan_en` held, hold -21.4 ps, at the estimate) | grt-08 (signoff-07); grt-09 |
 | detailed routing | no violation | 0 router violations after seven passes, and 0 after the ECO's five; the sign-off's routing check finds **17 metal spacing violations** beside the clock trunk, placed by the ECO's router (none before the ECO) | signoff-07, signoff-08 |
 | DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2), a router V1 18.4 nm from a V1 inside a clock gate cell (131 of 651 windows read) | signoff-08 |
 | LVS | no short or open | passes | signoff-08 |
@@ -111,8 +111,10 @@ stage, and the next `make signoff` builds them from the power grid on:
   registers within 30 um and a slew repair of the tree's buffers give, on
   signoff-07's placement, no clock pin over 60 ps but the trunk and ports,
   skew 75.8 ps at SS and 49.2 ps at FF, and insertion 417.6 ps at SS and
-  317.7 ps at FF. Insertion at SS stays above 350 ps: the pin is 250 um
-  from the sinks' centre on a 305 by 203 um die.
+  317.7 ps at FF. Rebuilt from the power grid through global routing with
+  the grid of pdn-01 (run grt-09), the clock report at the global-route
+  estimate reads 355.0 ps and 76.4 ps at SS and 256.2 and 55.4 ps at FF;
+  in signoff-07 the routed insertion came out 29 ps above that estimate.
 - Static IR drop on VDD reads 3.88% against 3% at a clock leaf buffer in
   a macro pair channel. Run pdn-01 traced it to channels that hold one M5
   pair for 4.4 um of rows and to VDD's last row of feed points, 28.7 um
