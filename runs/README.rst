@@ -80,5 +80,5 @@ pdn-01      f9506ba   placement      +22.6       0           --        --       
 eco-08      f589cb5   ECO, routed    -110.8      -65.6       -1.3      --        0       --          signoff-08.rst
 signoff-08  f589cb5   sign-off       -110.8      -65.6       -1.3      --        1       20,568      signoff-08.rst
 cts-06      f589cb5+  tree repair    -16.3       -0.65       -0.6      --        --      20,605      cts-06.rst
-grt-09      f9506ba+  global route   -35.1       -1.40       -21.4     0         --      --          grt-09.rst
+grt-09      f9e4db1   global route   -35.1       -1.40       -21.4     0         --      --          grt-09.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
