@@ -24,7 +24,9 @@ rebuild: route-08's setup and hold are the extraction of the routed
 database before the ECO, eco-07's the extraction after its single router
 pass, and both DRC columns the router's count. eco-08 is the ECO of
 signoff-08 on the same routed database, routed to zero; its DRC column is
-the router's count, and the sign-off's routing check found 17.
+the router's count, and the sign-off's routing check found 17. eco-09 is
+the fixed ECO on that database in signoff-09, its DRC column the router's
+count.
 pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
 cts-06 is the tree stage and its repair on signoff-07's placement, timed
@@ -81,4 +83,5 @@ eco-08      f589cb5   ECO, routed    -110.8      -65.6       -1.3      --       
 signoff-08  f589cb5   sign-off       -110.8      -65.6       -1.3      --        1       20,568      signoff-08.rst
 cts-06      f589cb5+  tree repair    -16.3       -0.65       -0.6      --        --      20,605      cts-06.rst
 grt-09      f9e4db1   global route   -35.1       -1.40       -21.4     0         --      --          grt-09.rst
+eco-09      4f5f91f   ECO, routed    -70.1       -29.3       -12.3     --        0       --          signoff-09.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

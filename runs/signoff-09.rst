@@ -54,7 +54,32 @@ The router peaked at 42.0 GB. A global-routing experiment of 5 GB ran
 beside it, the machine reached 44.8 GB in use, and up to 430 MB of swap
 was in use.
 
-Second call
------------
+Second call: routed and checked
+-------------------------------
 
-Commit 4f5f91f, from 04:35.
+Commit 4f5f91f, from 04:35. The repair was the same as in the first call
+(setup 0.1 ps and hold 5.0 ps on its estimate, 1,336 new or resized cells,
+2,827 changed nets). The router reached zero violations in five passes
+(6,138, 284, 166, 2, 0) in 51.6 minutes, the stage in 3,890 s at 40.1 GB,
+and the ECO check passed: every net has wires and the router counts no
+violation. The machine peaked at 45.3 GB in use with 1 MB of swap.
+
+===============================  ==========  ==========  ==========  ==========
+Figure, extracted after routing  before ECO  signoff-08  ECO est.    signoff-09
+===============================  ==========  ==========  ==========  ==========
+setup, SS, ``func`` (ps)         -89.0       -110.8      +0.1        **-70.1**
+endpoints over                   1,709       1,806       0           1,425
+TNS (ns)                         -38.4       -65.6       0           -29.3
+hold, FF (ps)                    -24.7       -1.3        +5.0        **-12.3**
+endpoints over                   495         4           0           3
+===============================  ==========  ==========  ==========  ==========
+
+The ECO now gains 19 ps of setup and 12 ps of hold over the routed database
+instead of losing 22 ps of setup, but the routed figure is still 70 ps
+below its estimate. Its first router pass covers the whole die again (6,138
+violations on a database that had none), so nets that the ECO did not
+change are routed again too. Where the remaining 70 ps come from, the
+estimate of the changed nets or the new routes of unchanged ones, is not
+yet traced.
+
+The second call went on to fill, GDS and the sign-off command.

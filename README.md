@@ -18,8 +18,11 @@ hand-off views built and checked from its final database, and the target
 scripts. Its sign-off ends SIGNOFF FAIL with 20 checks passing, setup,
 clock, IR, routing and DRC misses open and listed in `signoff/pending`
 (see Status). Changes to the ECO's estimate, the power grid and the clock
-gates followed from that run and are judged at their stage, not yet in a
-built layout.
+gates followed from that run. The fixed ECO, run on the same routed
+database (run signoff-09), routes to zero and gains 19 ps of setup where
+signoff-08's lost 22 ps. The grid and clock changes are judged through
+global routing (run grt-09, clock skew within 80 ps at the estimate) and
+are not yet in a routed layout.
 
 ## Targets
 
@@ -32,7 +35,7 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, routed, extracted, SS with OCV, `func` | 0 | **-110.8 ps, 1,806 endpoints, TNS -65.6 ns**, from the ECO's long-wire buffers; -89.0 ps before the ECO; TT +131.2 ps and FF +194.1 ps | signoff-08, f589cb5 |
 | setup slack, `shift` | 0 | +92.6 ps at SS | signoff-08 |
 | hold slack, routed, extracted | 0 | **-1.3 ps at FF, 4 endpoints**; +10.0 ps at TT, +15.4 ps at SS | signoff-08 |
-| ECO on the routed database, repaired on its estimate | 0 | setup +0.1 ps, hold +5.0 ps, estimate with every changed net estimated from placement (before: 0.0 ps on an estimate that gave new nets no wire) | signoff-08 (eco fix 4205fc1) |
+| ECO on the routed database | 0 | repaired to setup +0.1 ps and hold +5.0 ps on its estimate, now with every changed net estimated from placement; routed to zero violations and extracted: **setup -70.1 ps (1,425 endpoints, TNS -29.3 ns), hold -12.3 ps at FF (3 endpoints)**, against -89.0 and -24.7 ps before the ECO and -110.8 and -1.3 ps with the ECO of signoff-08 | signoff-09, 4f5f91f |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **464.9 ps at SS, 369.3 ps at FF**; with the grid of pdn-01 and the tree of cts-06, rebuilt through global routing: 355.0 ps at SS and 256.2 ps at FF at the global-route estimate | make targets on signoff-08; grt-09 |
 | clock skew, macro pins included | at most 80 ps | **138.3 ps at SS, 115.3 ps at FF**; flops within 87.2 ps of their mean, macro pins 51.1 ps before to 35.3 ps after it (4 of 20 in the window); grt-09 estimate: 76.4 ps at SS, 55.4 ps at FF, 14 of 20 macro pins in the window | make targets on signoff-08; grt-09 |
 | clock slew at TT | at most 60 ps | **111.6 ps, 379 of 26,747 clock pins over**, behind gate copies of 32 registers; estimate with cts-06: no register, gate or tree-buffer pin over 60 ps at SS or TT, 4 trunk and port pins at TT | signoff-08; cts-06 |
@@ -100,8 +103,14 @@ stage, and the next `make signoff` builds them from the power grid on:
   the ECO added (run signoff-08). The ECO now estimates every changed net
   from placement and gives new guides only to the nets whose pins changed.
   On signoff-08's routed database it then starts from the routed figure
-  and meets both modes on its estimate (setup +0.1 ps, hold +5.0 ps).
-  Hold misses by 1.3 ps at FF on 4 scan inputs.
+  and meets both modes on its estimate (setup +0.1 ps, hold +5.0 ps). A
+  first run left the 1,274 nets that the repair created without guides,
+  and the ECO check failed it; each changed net is now made again inside
+  the global router's incremental window. Routed to zero and extracted
+  (run signoff-09), setup reads -70.1 ps on 1,425 endpoints and hold -12.3
+  ps on 3: better than before the ECO, but 70 ps below its estimate, for a
+  reason not yet traced. Hold misses by 1.3 ps at FF on 4 scan inputs in
+  signoff-08.
 - The clock misses insertion (464.9 ps at SS) and skew (138.3 ps) in the
   clock report, and slew at TT on 379 register clock pins behind gate
   copies of 32 registers. Tree structures and settings were tried in runs
