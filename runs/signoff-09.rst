@@ -78,8 +78,11 @@ The ECO now gains 19 ps of setup and 12 ps of hold over the routed database
 instead of losing 22 ps of setup, but the routed figure is still 70 ps
 below its estimate. Its first router pass covers the whole die again (6,138
 violations on a database that had none), so nets that the ECO did not
-change are routed again too. Where the remaining 70 ps come from, the
-estimate of the changed nets or the new routes of unchanged ones, is not
-yet traced.
+change are routed again too. The worst path after routing (-70.1 ps, from
+``u_splitter.beat_count_q[1]`` to ``u_rob.u_drain.g_stream[5].u_stream.ready_q``)
+has no new cell but ten cells that the repair resized, whose nets were
+estimated and then routed again, and 195 of the 300 worst endpoints pass
+through a new cell. Whether the remaining 70 ps come from the estimate of
+the changed nets or from new routes of unchanged ones is not yet traced.
 
 The second call went on to fill, GDS and the sign-off command.
