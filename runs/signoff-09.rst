@@ -85,4 +85,12 @@ estimated and then routed again, and 195 of the 300 worst endpoints pass
 through a new cell. Whether the remaining 70 ps come from the estimate of
 the changed nets or from new routes of unchanged ones is not yet traced.
 
-The second call went on to fill, GDS and the sign-off command.
+The second call went on to fill, GDS and the sign-off command, started at
+06:02. These checks had ended by 06:38: size, structure, placement, grid,
+design, bench, equiv, crossings, coverage, mutants, macros, lvs,
+electrical, parasitics, corners, power, gatesim and rtl pass; slack is open
+(setup -70.1 ps at SS over 1,424 endpoints, hold -12.3 ps at FF over 4, the
+worst from ``u_rob.g_bank[1].g_part[1].u_sram.u_port.macro_addr[5]`` into
+its macro's address pin), drc is open on the same V1.S.2 marker as
+signoff-08, and ir on the same VDD figure (3.88%), since grid and placement
+are signoff-08's. The routing and clocks checks were still running.
