@@ -357,8 +357,10 @@ Found by the testbench and by the ordering models after the RTL was written.
        0.16 um wires on M6 and M7, where 0.072 um is needed, and counted no
        violation. The detailed routing stage had kept them clear.
      - moderate
-     - Listed (17 in the routing check); the cause is not traced.
-     - run signoff-08, sign-off routing check
+     - None seen since: the fixed ECO (L13), which makes each changed net
+       again, left no such wire (routing check clean in signoff-09). The
+       cause in the first ECO is not traced.
+     - runs signoff-08 and signoff-09, sign-off routing check
    * - L15
      - A router V1 on a pin of the clock gate ICGx8DC lies 18.4 nm corner to
        corner from a V1 inside the cell, against the deck's 23 nm. The

@@ -93,4 +93,15 @@ electrical, parasitics, corners, power, gatesim and rtl pass; slack is open
 worst from ``u_rob.g_bank[1].g_part[1].u_sram.u_port.macro_addr[5]`` into
 its macro's address pin), drc is open on the same V1.S.2 marker as
 signoff-08, and ir on the same VDD figure (3.88%), since grid and placement
-are signoff-08's. The routing and clocks checks were still running.
+are signoff-08's. The last checks ended at 06:51::
+
+    SIGNOFF FAIL zander_ha (not signed off): 21 passed; failed: routing; open: ir, drc,
+    slack, clocks, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The routing check finds no violation on this layout: it fails only because
+the pending row for signoff-08's 17 spacing violations beside the clock
+trunk has nothing left under it, and the row is removed. The ECO that
+renews its changed nets did not put signal wires next to the trunk. The
+clocks check fails on slew at TT (111.9 ps on 373 pins), with the tree of
+signoff-08. The figures are recorded in ``runs/signoff.csv``. The hand-off
+views and target scripts of this call did not run.

@@ -19,8 +19,10 @@ scripts. Its sign-off ends SIGNOFF FAIL with 20 checks passing, setup,
 clock, IR, routing and DRC misses open and listed in `signoff/pending`
 (see Status). Changes to the ECO's estimate, the power grid and the clock
 gates followed from that run. The fixed ECO, run on the same routed
-database (run signoff-09), routes to zero and gains 19 ps of setup where
-signoff-08's lost 22 ps. The grid and clock changes are judged through
+database (run signoff-09), routes to zero, gains 19 ps of setup where
+signoff-08's lost 22 ps, and its layout passes the routing check; its
+sign-off ends SIGNOFF FAIL with 21 checks passing and only the routing
+row, now removed, failing. The grid and clock changes are judged through
 global routing (run grt-09, clock skew within 80 ps at the estimate) and
 are not yet in a routed layout.
 
@@ -49,11 +51,11 @@ stage's own estimate of a change that no built layout carries yet.
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-08 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-08 |
 | global-route overflow | none | 0, 1.497 m of wire; 0 and 1.515 m with the grid of pdn-01 and the tree of cts-06 (setup -35.1 ps with `scan_en` held, hold -21.4 ps, at the estimate) | grt-08 (signoff-07); grt-09 |
-| detailed routing | no violation | 0 router violations after seven passes, and 0 after the ECO's five; the sign-off's routing check finds **17 metal spacing violations** beside the clock trunk, placed by the ECO's router (none before the ECO) | signoff-07, signoff-08 |
+| detailed routing | no violation | 0 router violations after seven passes, and 0 after the ECO's five; the sign-off's routing check finds none with the fixed ECO (signoff-09), and found 17 metal spacing violations beside the clock trunk with signoff-08's ECO | signoff-07, signoff-08, signoff-09 |
 | DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2), a router V1 18.4 nm from a V1 inside a clock gate cell (131 of 651 windows read) | signoff-08 |
 | LVS | no short or open | passes | signoff-08 |
 | RTL against the final netlist | every register matched | passes (7 of 7 items) | signoff-08 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 20 checks pass; routing fails (17 spacing violations), electrical fails only on its pending row, now removed; ir, drc, slack, clocks and goals open | signoff-08 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 21 checks pass; routing fails only on its pending row, now removed; ir, drc, slack, clocks and goals open (signoff-09, setup -70.1 ps, hold -12.3 ps). signoff-08: 20 pass, routing (17 spacing violations) and electrical (its stale row) fail | signoff-09, signoff-08 |
 | standard cells | about 50,000 | 115,290 after synthesis, 128,927 in the final layout with hold buffers and repair | signoff-08 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-08 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-08 |
@@ -130,11 +132,11 @@ stage, and the next `make signoff` builds them from the power grid on:
   below the top edge. The grid now adds a pair at every row end beside a
   macro and an M6 pair and a VDD M8 strap along the top edge: 2.16% on the
   same placement, by estimate.
-- The sign-off's routing check finds 17 metal spacing violations on M6
-  and M7 between the clock trunk's 0.16 um wires and signal wires that the
-  ECO's router placed 0.032 um from them, where 0.072 um is needed. The
-  router counted none, and the routing before the ECO had none. The cause
-  is not traced.
+- The sign-off's routing check found 17 metal spacing violations on M6
+  and M7 in signoff-08, between the clock trunk's 0.16 um wires and signal
+  wires that its ECO's router placed 0.032 um from them, where 0.072 um is
+  needed. The router counted none. With the fixed ECO (signoff-09) the
+  check finds none. Why the first ECO's routing did it is not traced.
 - The DRC deck finds one V1.S.2 marker: a router V1 on a clock gate's pin
   lies 18.4 nm corner to corner from a V1 inside the cell, a rule that the
   kit's technology LEF does not carry, so the router can't see it.
