@@ -14,6 +14,11 @@ file mkdir $report
 
 set clock_layers [clock_layers]
 set_wire_rc -clock -layers $clock_layers
+
+# Signal wires are estimated on M2 and M3. On signoff-09's routed database
+# the platform's average read -5.9 ps where the extraction reads -70.1 ps,
+# and M2 and M3 read -74.1 ps over 1,412 endpoints against 1,425 (run eco-10).
+set_wire_rc -signal -layers {M2 M3}
 set_routing_capacity
 
 # Routed nets take their extracted parasitics, and every net that the
@@ -63,12 +68,16 @@ foreach net [$block getNets] {
 # (GRT-0703, no segment connects to the pin position).
 
 # Slew and capacitance, with the inputs that the constraints hold released:
-# repair_design leaves held nets alone.
+# repair_design leaves held nets alone. The flow's wire length limit is a
+# stand-in for slew before routing and is not applied here. On the extracted
+# wires of signoff-09 it buffered 254 routed nets and cost 30 ps of setup on
+# the estimate (run eco-10), so the resizer keeps its own length at which a
+# buffer lowers the delay.
 set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
+repair_design
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }

@@ -85,4 +85,5 @@ cts-06      f589cb5+  tree repair    -16.3       -0.65       -0.6      --       
 grt-09      f9e4db1   global route   -35.1       -1.40       -21.4     0         --      --          grt-09.rst
 eco-09      4f5f91f   ECO, routed    -70.1       -29.3       -12.3     --        0       --          signoff-09.rst
 signoff-09  4f5f91f   sign-off       -70.1       -29.3       -12.3     --        1       --          signoff-09.rst
+eco-10      ed6e962+  ECO repair     -28.5 est   -2.59 est   +5.0 est  --        --      --          eco-10.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

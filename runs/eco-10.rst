@@ -1,0 +1,93 @@
+eco-10: the ECO's estimate of the nets that it changes
+=======================================================
+
+The ECO of signoff-09 met both modes on its own estimate (setup +0.1 ps)
+and read -70.1 ps once its change was routed and extracted. This run finds
+where the 70 ps go, changes the ECO's estimate and its slew repair, and
+judges the change by running the ECO's repair again on signoff-09's routed
+database. The change was not routed in this run.
+
+Estimate against extraction on one netlist
+------------------------------------------
+
+We read signoff-09's final routed database (after its ECO) in OpenSTA,
+once with its extracted parasitics and then with every net estimated from
+placement, at SS with ``scan_en`` and ``scan_mode`` held low. The netlist
+is the same in each row, so the rows differ only in their wires:
+
+===========================================  ==========  =========  =========
+Parasitics                                   WNS (ps)    TNS (ns)   endpoints
+===========================================  ==========  =========  =========
+extracted (the ECO check's SPEF)             -70.1       -29.30     1,425
+placement, platform signal values            -5.9        -0.01      3
+placement, wire resistance x 1.5             -88.3       -56.51     1,734
+placement, resistance x 1.5, capacitance x 1.1  -118.7   -119.34    2,750
+placement, signal wires as M2 to M4          -17.1       -0.68      110
+placement, signal wires as M2 and M3         -74.1       -38.49     1,412
+===========================================  ==========  =========  =========
+
+The platform's signal values read the whole design 64 ps better than its
+extraction. On the worst path (``u_splitter.beat_count_q[1]`` to
+``u_rob.u_drain.g_stream[5].u_stream.ready_q``) the data part takes 888.5
+ps extracted and 800.9 ps estimated. The net loads agree (21.2 against
+17.7 fF on the longest net, and over 247 sampled nets the extracted wire
+capacitance is 1.06 times the estimate, median 1.015), so the difference
+is in the wires' delay, which is what run grt-05 found for the global
+route's estimate (1.37 times its wire delay at the same capacitance). With
+signal wires estimated as M2 and M3 the placement estimate lands within
+4 ps of the extraction at the worst endpoint and within 13 endpoints of its
+count.
+
+An ECO that moves a path's nets from their extraction to this estimate
+therefore reads them faster than they will route. On signoff-09's worst
+path the ECO had resized ten cells, and every net of a resized cell is
+estimated again.
+
+The ECO's long-wire buffers
+---------------------------
+
+The ECO's slew repair used the flow's 60 um wire length limit, which stands
+in for slew before routing. On the extracted wires it buffered 254 routed
+nets. With the M2 and M3 estimate those buffers took the ECO's own figure
+from -89.0 ps (routed) to -119.6 ps over 2,235 endpoints before any setup
+repair::
+
+    [INFO RSZ-0037] Found 253 long wires.
+    [INFO RSZ-0038] Inserted 255 buffers in 254 nets.
+       0* | ... |  -119.598 |   -59823.5 |   -82469.4 |   2235 | u_egress.g_entry\[2\].u_data_gate.u_icg/ENA
+
+Without the limit, the resizer keeps its own length at which a buffer
+lowers the delay, and the slew repair inserts 2 buffers on one net.
+
+The change and its repair
+-------------------------
+
+``flow/eco.tcl`` now estimates signal wires as M2 and M3 and runs
+``repair_design`` without the flow's length limit. Its repair ran on
+signoff-09's routed database (the same input as signoff-09's ECO), at four
+threads beside another run's detailed routing:
+
+===============================  ================  ================
+Figure, ECO's own estimate       signoff-09's ECO  this run
+===============================  ================  ================
+routed, before repair, setup     -89.0 ps          -89.0 ps
+long-wire buffers                255               2
+setup, SS, after repair          +0.1 ps           **-28.5 ps**
+endpoints over                   0                 336 (TNS -2.59 ns)
+hold, FF, after repair           +5.0 ps           +5.0 ps
+hold buffers                     54                867
+new or resized cells             1,336             1,474
+changed nets                     2,827             3,080
+stage time                       978 s             5,397 s
+===============================  ================  ================
+
+Each of the two setup calls (``func``, then ``shift``) ends with
+RSZ-0062, unable to repair every endpoint: the first from -89.0 to -38.6
+ps, the second to -28.5 ps. That estimate is honest by the table above,
+where signoff-09's +0.1 ps was not. The stage takes 90 minutes instead of
+16, since the repair now works on paths that are really slow.
+
+Not done here: the change was not routed or extracted, so how close its
+routed figure comes to -28.5 ps is not measured. The placement stages
+still estimate signal wires with the platform's values; only the global
+route stage and now the ECO carry a calibrated wire delay.
