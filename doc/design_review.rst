@@ -366,8 +366,13 @@ Found by the testbench and by the ordering models after the RTL was written.
        corner from a V1 inside the cell, against the deck's 23 nm. The
        technology LEF carries no such rule, so the router can't see it.
      - minor
-     - Listed (one marker in the windows read).
-     - run signoff-08, sign-off drc check
+     - The ECO finds every router V1 under 23 nm corner to corner from a
+       cut inside a cell (three in signoff-09's layout, among them the
+       marker, and four in signoff-10's routing, all at clock gate clock
+       pins), puts a V1 obstruction 5 nm wider than the cell cut over it
+       for its router, routes those nets again and removes the
+       obstructions. Not yet routed.
+     - runs signoff-08 and eco-10, sign-off drc check
    * - L16
      - The macro pair channels hold 4.4 um of rows and one M5 pair, so a
        clock leaf buffer sat up to 3.5 um of rail from its only via stack,

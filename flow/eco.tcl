@@ -148,6 +148,106 @@ foreach inst $moved {
   }
 }
 
+# V1 corners at cell cuts
+# The deck wants 23 nm corner to corner between V1 cuts, and the technology
+# LEF gives the router only its 18 nm edge spacing. The router met that
+# against the cuts inside clock gate cells and left V1 cuts 18.4 and 20.6 nm
+# from them (drc marker of signoff-08; three such pairs in signoff-09's
+# layout, four in signoff-10's routing). Each such cell cut gets a V1
+# obstruction 5 nm wider on every side for the ECO's router, and the net of
+# the router's cut is routed again. eco_route.tcl removes the obstructions.
+set v1 [[[ord::get_db] getTech] findLayer V1]
+set cell_cuts [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { ![dict exists $cell_cuts $name] } {
+    set cuts {}
+    foreach obs [$master getObstructions] {
+      if { [$obs getTechLayer] eq $v1 } {
+        lappend cuts [list [expr { ([$obs xMin] + [$obs xMax]) / 2 }] [expr { ([$obs yMin] + [$obs yMax]) / 2 }]]
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if { [$box getTechLayer] eq $v1 } {
+            lappend cuts [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+          }
+        }
+      }
+    }
+    dict set cell_cuts $name $cuts
+  }
+}
+
+# Cell cuts in bins of 1 um, placed
+set bin 1000
+set cut_bins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cuts [dict get $cell_cuts [$master getName]]
+  if { [llength $cuts] == 0 } {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach cut $cuts {
+    lassign $cut x y
+    if { $orient in {MY R180} } {
+      set x [expr { [$master getWidth] - $x }]
+    }
+    if { $orient in {MX R180} } {
+      set y [expr { [$master getHeight] - $y }]
+    }
+    set x [expr { [$bbox xMin] + $x }]
+    set y [expr { [$bbox yMin] + $y }]
+    dict lappend cut_bins "[expr { $x / $bin }],[expr { $y / $bin }]" [list $x $y]
+  }
+}
+
+# Router cuts (VIA12, 18 nm square) against the cell cuts nearby
+set cut_size 18
+set corner_space 23
+set corner_cuts [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] in {POWER GROUND} || $wire eq "NULL" } {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $op != $::odb::dbWireDecoder_TECH_VIA || [[$decoder getTechVia] getName] ne "VIA12" } {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr { $x / $bin + $dx }],[expr { $y / $bin + $dy }]"
+        if { ![dict exists $cut_bins $key] } {
+          continue
+        }
+        foreach cut [dict get $cut_bins $key] {
+          lassign $cut cx cy
+          set gap_x [expr { abs($x - $cx) - $cut_size }]
+          set gap_y [expr { abs($y - $cy) - $cut_size }]
+          if { $gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $corner_space } {
+            dict set corner_cuts "$cx,$cy" [list $cx $cy]
+            dict set changed [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+set half [expr { $cut_size / 2 + $corner_space - $cut_size }]
+dict for {key cut} $corner_cuts {
+  lassign $cut cx cy
+  odb::dbObstruction_create $block $v1 [expr { $cx - $half }] [expr { $cy - $half }] [expr { $cx + $half }] [expr { $cy + $half }]
+}
+puts "eco: [dict size $corner_cuts] cell V1 cuts with a router V1 under $corner_space nm corner to corner"
+
 # Guides for the changed nets
 # The incremental router gives guides only to nets created or changed while
 # it is open. A net that the repair created before that had none, and the

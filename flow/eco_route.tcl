@@ -15,6 +15,13 @@ set_thread_count [expr { min([ord::thread_count], 6) }]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
 detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
 
+# The V1 obstructions that eco.tcl put beside cell cuts served only the router.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if { [[[$obstruction getBBox] getTechLayer] getName] eq "V1" } {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 write_db $build/5_eco.odb
 
 # Slack on the routed change

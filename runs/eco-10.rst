@@ -91,3 +91,25 @@ Not done here: the change was not routed or extracted, so how close its
 routed figure comes to -28.5 ps is not measured. The placement stages
 still estimate signal wires with the platform's values; only the global
 route stage and now the ECO carry a calibrated wire delay.
+
+V1 corners at cell cuts
+-----------------------
+
+The sign-off's drc marker (V1.S.2 at 277.23, 116.27 um in signoff-08 and
+signoff-09) is a router V1 18.4 nm corner to corner from a V1 cut inside a
+clock gate cell, against the deck's 23 nm. The technology LEF gives the
+router only the 18 nm edge spacing of V1, so it cannot see the rule. The
+ECO now lists every VIA12 of a signal or clock net whose cut lies under
+23 nm corner to corner from a V1 cut of a cell (pin or obstruction), puts a
+V1 obstruction 5 nm wider than the cell cut on every side, adds the net to
+those that are routed again, and removes the obstructions after routing.
+Run on the final database of signoff-09, the search finds three such cuts,
+the marker among them; the deck had read 131 of its 651 windows::
+
+    eco: 3 cell V1 cuts with a router V1 under 23 nm corner to corner
+    changed nets: clknet_leaf_21_clknet_trunk_trunk_tap3 clknet_leaf_11_clknet_trunk_trunk_tap7 clknet_leaf_23_clknet_trunk_trunk_tap7
+    obs 277209 116239 277237 116267
+
+On signoff-10's detailed routing it finds four, each at the clock pin of a
+clock gate copy (20.6 nm). Whether the router keeps clear of the
+obstructions was not yet seen in a routed ECO.
