@@ -13,7 +13,82 @@ set report $build/reports/5_eco
 # that single pass left 8,616 violations on a database routed to none.
 set_thread_count [expr { min([ord::thread_count], 6) }]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
-detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Wires that cross a pin
+proc crossing_nets { box } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { [$net getSigType] in {POWER GROUND} || $wire eq "NULL" } {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while { [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      if { $op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT] } {
+        set previous {}
+        continue
+      }
+      if { $op ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_TECH_VIA] } {
+        continue
+      }
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $previous eq "" } {
+        set previous $point
+      }
+      lassign $box x0 y0 x1 y1
+      lassign $point x y
+      lassign $previous px py
+      if { max($x, $px) >= $x0 && min($x, $px) <= $x1 && max($y, $py) >= $y0 && min($y, $py) <= $y1 } {
+        lappend names [$net getName]
+        break
+      }
+      set previous $point
+    }
+  }
+  return $names
+}
+
+# A pin without access (DRT-1231) stops the router. It met one in signoff-10
+# on an egress data flop that the ECO did not touch, whose D pin lay under
+# M3 wires of three other nets. The pin's net and every net whose wire
+# crosses the pin lose their wires and keep their guides, and the router
+# starts again.
+set attempts 0
+while { [catch {
+  utl::teeFileBegin $report/route.log
+  detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
+} message] } {
+  utl::teeFileEnd
+  set log [open $report/route.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if { [llength $pins] == 0 || [incr attempts] > 3 } {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco route: no instance for $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    set box [$iterm getBBox]
+    set margin 60
+    set names [crossing_nets [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+                                   [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]]
+    lappend names [[$iterm getNet] getName]
+    foreach name [lsort -unique $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco route: no access to $pin, wires removed from [llength [lsort -unique $names]] nets"
+  }
+}
+utl::teeFileEnd
 
 # The V1 obstructions that eco.tcl put beside cell cuts served only the router.
 foreach obstruction [[ord::get_db_block] getObstructions] {
