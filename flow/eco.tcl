@@ -82,10 +82,12 @@ dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
 
+# Pin swaps are left out: one crashed the resizer in the global router's
+# dirty-net callback on signoff-10's routed database (signal 11, run eco-10).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
