@@ -337,9 +337,11 @@ Found by the testbench and by the ordering models after the RTL was written.
        failing database.
      - moderate
      - None in the design: equiv proves every stage's netlist equal to the
-       synthesized one. The check passes on the final database of the
-       clean rebuild, so the sign-off no longer lists it.
-     - runs rtl-01, rtl-02, rtl-03 and signoff-08
+       synthesized one. The check passed on signoff-08's final database and
+       fails again on signoff-10's routed database, so the sign-off lists
+       it under a ``tool:`` row, with equiv and the check on the synthesized
+       netlist standing in.
+     - runs rtl-01, rtl-02, rtl-03, signoff-08 and signoff-10
    * - L13
      - The ECO timed every net that its repair created or changed with no
        wire, because it read the routed nets' extraction and estimated
@@ -371,8 +373,9 @@ Found by the testbench and by the ordering models after the RTL was written.
        marker, and four in signoff-10's routing, all at clock gate clock
        pins), puts a V1 obstruction 5 nm wider than the cell cut over it
        for its router, routes those nets again and removes the
-       obstructions. Not yet routed.
-     - runs signoff-08 and eco-10, sign-off drc check
+       obstructions. Not yet routed. signoff-10's routing has two markers,
+       both among the four cuts that the search finds there.
+     - runs signoff-08, eco-10 and signoff-10, sign-off drc check
    * - L16
      - The macro pair channels hold 4.4 um of rows and one M5 pair, so a
        clock leaf buffer sat up to 3.5 um of rail from its only via stack,
@@ -381,8 +384,9 @@ Found by the testbench and by the ordering models after the RTL was written.
      - moderate
      - A VDD and VSS pair at every row end beside a macro, and an M6 pair and
        a VDD M8 strap along the top edge: 2.16% on the same placement, by
-       estimate. Not yet in a built layout.
-     - run pdn-01; sign-off ir check
+       estimate; 2.19% (VDD) and 2.02% (VSS) on signoff-10's routed
+       layout.
+     - runs pdn-01 and signoff-10; sign-off ir check
    * - L17
      - A clock gate copy drove up to 32 registers at any span, about 45 fF,
        which no gate of the kit drives within 60 ps at SS, and the tree
@@ -392,6 +396,27 @@ Found by the testbench and by the ordering models after the RTL was written.
      - Copies of at most 16 registers within 30 um, and a slew repair of the
        tree's buffers to 50 ps at SS after the gates are lifted. On the
        placement estimate no register, gate or buffer pin is over 60 ps and
-       the skew falls from 115.7 to 75.8 ps at SS. Not yet routed.
-     - run cts-06; sign-off clocks check
-
+       the skew falls from 115.7 to 75.8 ps at SS. On signoff-10's routed
+       layout no clock pin is over (41.5 ps at TT).
+     - runs cts-06 and signoff-10; sign-off clocks check
+   * - L18
+     - The ECO's router stopped at 90% of its first pass on a pin without
+       access (DRT-1231), the D pin of an egress flop that the ECO did not
+       touch, under the M3 wires of three other nets.
+     - moderate
+     - The ECO's routing starts again with the wires of that pin's net and
+       of every net that crosses the pin removed, their guides kept. Tried
+       with a stand-in for the router's call only.
+     - run signoff-10
+   * - L19
+     - Nets that the ECO changes are estimated from placement with the
+       platform's signal values, which read this design 64 ps faster than
+       its extraction (signoff-09's netlist: -5.9 against -70.1 ps), so the
+       ECO met setup on its estimate and missed by 70 ps once routed.
+     - serious
+     - The ECO estimates signal wires as M2 and M3, which reads -74.1 ps
+       on the same netlist. Its repair then reads -28.5 ps on signoff-09's
+       routed database. On signoff-10's it stopped in the resizer (signal
+       11 in the global router's callbacks) whenever the slew repair
+       changed nothing before the setup repair. Not yet routed.
+     - run eco-10

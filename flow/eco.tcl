@@ -68,22 +68,22 @@ foreach net [$block getNets] {
 # (GRT-0703, no segment connects to the pin position).
 
 # Slew and capacitance, with the inputs that the constraints hold released:
-# repair_design leaves held nets alone. The flow's wire length limit is a
-# stand-in for slew before routing and is not applied here. On the extracted
-# wires of signoff-09 it buffered 254 routed nets and cost 30 ps of setup on
-# the estimate (run eco-10), so the resizer keeps its own length at which a
-# buffer lowers the delay.
+# repair_design leaves held nets alone. The flow's wire length limit stays,
+# although its buffers on routed nets cost 30 ps of setup on signoff-09's
+# estimate: without them, on signoff-10's routed database, the setup repair
+# crashed at its first move in each of five runs (signal 11 in the global
+# router's callbacks), and with them it ran (run eco-10).
 set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
 
 # Pin swaps are left out: one crashed the resizer in the global router's
-# dirty-net callback on signoff-10's routed database (signal 11, run eco-10).
+# dirty-net callback (signal 11, run eco-10).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100
 set_case_analysis 1 [get_ports {scan_en scan_mode}]

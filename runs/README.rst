@@ -27,6 +27,12 @@ signoff-08 on the same routed database, routed to zero; its DRC column is
 the router's count, and the sign-off's routing check found 17. eco-09 is
 the fixed ECO on that database in signoff-09, its DRC column the router's
 count.
+route-10 is the detailed routing of signoff-10 on grt-09's database, its
+figures the extraction before the ECO. eco-11 is that chain's ECO, whose
+router stopped on DRT-1231; its figures are the repair's estimate. signoff-10
+is the sign-off command and make targets on route-10's database with fill and
+GDS and no ECO. eco-10 is the ECO's repair on signoff-09's routed database
+with the estimate of its record, not routed.
 pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
 cts-06 is the tree stage and its repair on signoff-07's placement, timed
@@ -86,4 +92,7 @@ grt-09      f9e4db1   global route   -35.1       -1.40       -21.4     0        
 eco-09      4f5f91f   ECO, routed    -70.1       -29.3       -12.3     --        0       --          signoff-09.rst
 signoff-09  4f5f91f   sign-off       -70.1       -29.3       -12.3     --        1       --          signoff-09.rst
 eco-10      ed6e962+  ECO repair     -28.5 est   -2.59 est   +5.0 est  --        --      --          eco-10.rst
+route-10    ed6e962   routed         -63.3       -17.3       -15.4     --        0       --          signoff-10.rst
+eco-11      ed6e962   ECO, stopped   -1.4 est    0 est       +5.0 est  --        --      --          signoff-10.rst
+signoff-10  6051c5a   sign-off       -63.3       -17.32      -15.4     --        2       20,834      signoff-10.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

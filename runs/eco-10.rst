@@ -113,3 +113,45 @@ the marker among them; the deck had read 131 of its 651 windows::
 On signoff-10's detailed routing it finds four, each at the clock pin of a
 clock gate copy (20.6 nm). Whether the router keeps clear of the
 obstructions was not yet seen in a routed ECO.
+
+The repair on signoff-10's routed database
+------------------------------------------
+
+The same repair was then run on signoff-10's routed database (commit
+6051c5a and later, six threads). It stopped at its first move in the
+resizer, in the global router's callbacks, each time the slew repair had
+changed nothing before the setup repair::
+
+    0* | ... |  -63.291 |   -56091.5 |   -17296.6 |   1107 | u_rob.u_drain.g_stream\[6\]...
+    Signal 11 received
+     2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+     3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+
+==========================================  =================================
+Variant                                     Result
+==========================================  =================================
+as committed in 6051c5a                     signal 11 in a pin swap (addDirtyNet)
+without pin swaps, six threads              signal 11 in a buffer move
+the same, four threads                      signal 11 in a buffer move
+routing capacity set after the repair       signal 11 in a buffer move
+without buffer moves                        signal 11 in a resize (swapMaster, addDirtyNet)
+parasitics source set back to placement     signal 11 in a buffer move
+with the flow's 60 um wire length limit     the slew repair buffers 299 nets, and
+                                            the setup repair runs on from -107.6 ps
+==========================================  =================================
+
+On signoff-09's database the slew repair without the limit had buffered
+one net, and the repair ran to its end. The ECO therefore keeps the length
+limit and leaves pin swaps out. The cause inside the resizer is not traced.
+
+Why M2 and M3
+-------------
+
+The routing check of signoff-10 counts the routed length per layer: M2
+125 mm, M3 204 mm, M4 284 mm, M5 108 mm, M6 349 mm and M7 205 mm, with
+1.85 million vias. Most signal length is on M4 to M7, whose resistance is
+below the platform's average, so M2 and M3 are not where the wires run.
+They stand in for the via stacks that every upper-layer route climbs at
+each pin, which a per-micron estimate leaves out. The choice is a
+calibration against this design's extraction, checked on one netlist, and
+not a model of the routes.

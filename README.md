@@ -7,24 +7,22 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal metals M2 to M7, run signoff-08](runs/routed.png)
+![Routed layout, signal metals M2 to M7, run signoff-10](runs/routed.png)
 
 The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design
-is **not signed off**. The latest complete layout is run signoff-08:
-`make signoff` from an empty folder (run signoff-07, continued in the same
-folder after a fix to the ECO), 5 h 49 min of stage time, with detailed
-routing and the ECO's routing both run to zero router violations, the
-hand-off views built and checked from its final database, and the target
-scripts. Its sign-off ends SIGNOFF FAIL with 20 checks passing, setup,
-clock, IR, routing and DRC misses open and listed in `signoff/pending`
-(see Status). Changes to the ECO's estimate, the power grid and the clock
-gates followed from that run. The fixed ECO, run on the same routed
-database (run signoff-09), routes to zero, gains 19 ps of setup where
-signoff-08's lost 22 ps, and its layout passes the routing check; its
-sign-off ends SIGNOFF FAIL with 21 checks passing and only the routing
-row, now removed, failing. The grid and clock changes are judged through
-global routing (run grt-09, clock skew within 80 ps at the estimate) and
-are not yet in a routed layout.
+is **not signed off**. The latest routed layout is run signoff-10: `make
+signoff` went on from the global routing of grt-09 (the power grid of
+pdn-01 and the clock tree of cts-06) and routed it to zero violations, and
+its ECO's router stopped on a pin without access (DRT-1231). The routed
+database without the ECO was then taken to fill, GDS, the sign-off command
+and the target scripts. On it the IR drop (2.19%) and the clock slew at TT
+(41.5 ps) pass for the first time, the routing check is clean, and the sign-off
+ends SIGNOFF FAIL with 21 checks passing; setup (-63.3 ps), hold (-15.4
+ps), two DRC markers, the request rate and the clock report at SS
+(insertion 404.5 ps, skew 86.7 ps) are open, and the rtl check fails as a
+fault of the check (see Status). The ECO has since been changed for the
+router's stop, its estimate and the DRC markers (run eco-10) and has not
+yet been routed.
 
 ## Targets
 
@@ -34,37 +32,37 @@ stage's own estimate of a change that no built layout carries yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-110.8 ps, 1,806 endpoints, TNS -65.6 ns**, from the ECO's long-wire buffers; -89.0 ps before the ECO; TT +131.2 ps and FF +194.1 ps | signoff-08, f589cb5 |
-| setup slack, `shift` | 0 | +92.6 ps at SS | signoff-08 |
-| hold slack, routed, extracted | 0 | **-1.3 ps at FF, 4 endpoints**; +10.0 ps at TT, +15.4 ps at SS | signoff-08 |
-| ECO on the routed database | 0 | repaired to setup +0.1 ps and hold +5.0 ps on its estimate, now with every changed net estimated from placement; routed to zero violations and extracted: **setup -70.1 ps (1,425 endpoints, TNS -29.3 ns), hold -12.3 ps at FF (3 endpoints)**, against -89.0 and -24.7 ps before the ECO and -110.8 and -1.3 ps with the ECO of signoff-08 | signoff-09, 4f5f91f |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **464.9 ps at SS, 369.3 ps at FF**; with the grid of pdn-01 and the tree of cts-06, rebuilt through global routing: 355.0 ps at SS and 256.2 ps at FF at the global-route estimate | make targets on signoff-08; grt-09 |
-| clock skew, macro pins included | at most 80 ps | **138.3 ps at SS, 115.3 ps at FF**; flops within 87.2 ps of their mean, macro pins 51.1 ps before to 35.3 ps after it (4 of 20 in the window); grt-09 estimate: 76.4 ps at SS, 55.4 ps at FF, 14 of 20 macro pins in the window | make targets on signoff-08; grt-09 |
-| clock slew at TT | at most 60 ps | **111.6 ps, 379 of 26,747 clock pins over**, behind gate copies of 32 registers; estimate with cts-06: no register, gate or tree-buffer pin over 60 ps at SS or TT, 4 trunk and port pins at TT | signoff-08; cts-06 |
-| port register skew, `clk` | at most 47 ps | 42.8 ps at SS | signoff-08 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 87.4 ps and 4.5 ps at SS | make targets on signoff-08 |
-| hold buffers | under 10% of standard-cell area | 2.46% (6,939 buffers, 505.9 um2) | make targets on signoff-08 |
-| SLVT share of cells | at most 25% | 10.4% of 128,927 cells | make targets on signoff-08 |
-| static IR drop | at most 3% per rail | **VDD 3.88% (27.2 mV)** at a clock leaf buffer in a macro pair channel, VSS 2.88% (20.1 mV), feed points every 30 um on M9; estimate with the grid of pdn-01 on the same placement: VDD 2.16%, VSS 1.99% | signoff-08; pdn-01 |
-| power at TT, bench workload | none set | 177.0 mW | signoff-08 |
-| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.2% of the core at the end | make targets and sign-off on signoff-08 |
-| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-08 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-08 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-63.3 ps, 1,108 endpoints, TNS -17.3 ns**, before any ECO (-89.0 ps on signoff-07's routing); TT +122.4 ps, FF +189.9 ps | signoff-10 |
+| setup slack, `shift` | 0 | +81.7 ps at SS | signoff-10 |
+| hold slack, routed, extracted | 0 | **-15.4 ps at FF, 123 endpoints** at the reorder macros' write-data inputs, before any ECO; +2.8 ps at TT, +14.0 ps at SS | signoff-10 |
+| ECO on the routed database | 0 | signoff-09's ECO met +0.1 ps on its estimate and read **-70.1 ps** routed (its placement estimate reads the design 64 ps fast); estimating signal wires as M2 and M3 reads within 4 ps of the extraction, and the ECO's repair then reaches **-28.5 ps** (336 endpoints) and hold +5.0 ps on signoff-09's routed database, by estimate, not routed; on signoff-10's routed database the ECO's router stopped (DRT-1231) | eco-10; signoff-09, signoff-10 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **404.5 ps at SS**, 311.0 ps at FF (464.9 and 369.3 ps in signoff-08) | make targets on signoff-10 |
+| clock skew, macro pins included | at most 80 ps | **86.7 ps at SS**, 60.0 ps at FF; flops within 58.1 ps of their mean, macro pins 35.1 ps before to 2.3 ps after it (10 of 20 in the window) at SS (138.3 and 115.3 ps in signoff-08) | make targets on signoff-10 |
+| clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
+| port register skew, `clk` | at most 47 ps | 28.3 ps at SS | signoff-10 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 88.6 ps and 5.2 ps at SS | make targets on signoff-10 |
+| hold buffers | under 10% of standard-cell area | 1.69% (4,830 buffers, 352.1 um2), before any ECO | make targets on signoff-10 |
+| SLVT share of cells | at most 25% | 10.8% of 127,423 cells | make targets on signoff-10 |
+| static IR drop | at most 3% per rail | VDD 2.19% (15.3 mV) at a clock leaf buffer on the south edge, VSS 2.02% (14.1 mV), feed points every 30 um on M9 (3.88% and 2.88% in signoff-08) | signoff-10 |
+| power at TT, bench workload | none set | 181.8 mW | signoff-10 |
+| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.2% of the core at the end | make targets and sign-off on signoff-10 |
+| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-10 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-10 |
 | global-route overflow | none | 0, 1.497 m of wire; 0 and 1.515 m with the grid of pdn-01 and the tree of cts-06 (setup -35.1 ps with `scan_en` held, hold -21.4 ps, at the estimate) | grt-08 (signoff-07); grt-09 |
-| detailed routing | no violation | 0 router violations after seven passes, and 0 after the ECO's five; the sign-off's routing check finds none with the fixed ECO (signoff-09), and found 17 metal spacing violations beside the clock trunk with signoff-08's ECO | signoff-07, signoff-08, signoff-09 |
-| DRC in rules that stock blocks keep clean | none | **1 marker** (V1.S.2), a router V1 18.4 nm from a V1 inside a clock gate cell (131 of 651 windows read) | signoff-08 |
-| LVS | no short or open | passes | signoff-08 |
-| RTL against the final netlist | every register matched | passes (7 of 7 items) | signoff-08 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 21 checks pass; routing fails only on its pending row, now removed; ir, drc, slack, clocks and goals open (signoff-09, setup -70.1 ps, hold -12.3 ps). signoff-08: 20 pass, routing (17 spacing violations) and electrical (its stale row) fail | signoff-09, signoff-08 |
-| standard cells | about 50,000 | 115,290 after synthesis, 128,927 in the final layout with hold buffers and repair | signoff-08 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-08 |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-08 |
-| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, signoff-08 |
-| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, signoff-08 |
-| testbench | every run passes | 12 of 12 runs, and on the final netlist (gatesim, 24 of 24 items) | signoff-08 |
-| coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-08 |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-08 |
-| hand-off views | each checked against the final database | every item of the view check passes, models within 0.002 ps of the flat timing | make handoff on signoff-08 |
+| detailed routing | no violation | 0 router violations after seven passes; the sign-off's routing check finds no violation and no open net (1.276 m of wire) | signoff-10 |
+| DRC in rules that stock blocks keep clean | none | **2 markers** (V1.S.2), router V1 cuts 20.6 nm corner to corner from V1 cuts inside clock gate cells (131 of 651 windows read); the ECO now moves them, not yet routed | signoff-10; eco-10 |
+| LVS | no short or open | passes | signoff-10 |
+| RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 641 registers on the merged registers, as in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-10 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: 21 checks pass; slack, drc and goals open; rtl fails (`tool:` row); ir and clocks fail only on their old pending rows, now removed | signoff-10 |
+| standard cells | about 50,000 | 115,290 after synthesis, 127,423 in the routed layout with hold buffers and repair | signoff-10 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-10 |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-10 |
+| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, signoff-10 |
+| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, signoff-10 |
+| testbench | every run passes | 16 of 16 items, and on the final netlist (gatesim, 24 of 24 items) | signoff-10 |
+| coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-10 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-10 |
+| hand-off views | each checked against the final database | every item of the view check passes, models within 0.002 ps of the flat timing, on signoff-08's layout; not built from signoff-10's | make handoff on signoff-08 |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
@@ -85,64 +83,53 @@ Closed: the specification with the ports and registers and the design review
 table; two Murphi models; the RTL of every unit at full size; the testbench
 with its reference model (every run passes, coverage and every drawn mutant
 caught); the constraints of both modes; scan chains stitched by location and
-reordered by clock leaf; the flow through global routing without overflow,
-detailed routing to zero router violations and an ECO that routes its change
-to zero; the project's own target scripts; the hand-off views from the final
-database, each checked against it; CI. In signoff-08 these checks pass:
-size, structure, placement, grid, design, bench, equiv, crossings,
-coverage, mutants, lvs, macros, power, parasitics, corners, gatesim, rtl,
-exceptions, constrained and sdc.
+reordered by clock leaf; the power grid (IR drop within 3% on both rails);
+the clock tree's slew; the flow through global routing without overflow and
+detailed routing to zero router violations with a clean routing check; the
+project's own target scripts; the hand-off views, built and checked on
+signoff-08's layout; CI. In signoff-10 these checks pass: size, structure,
+placement, grid, design, bench, crossings, equiv, coverage, lvs,
+electrical, parasitics, corners, power, macros, gatesim, mutants,
+exceptions, constrained, sdc and routing.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
-the run records. Three changes below are in the flow and judged at their
-stage, and the next `make signoff` builds them from the power grid on:
+the run records:
 
-- Setup at SS misses by 110.8 ps on 1,806 endpoints after the ECO (-89.0
-  ps before it). The ECO had timed every net that it created or changed
-  with no wire, because it estimated nothing beyond the routed nets'
-  extraction, so its long-wire BUFx2 buffers read as met and cost up to 70
-  ps once routed; all of the 300 worst endpoints pass through cells that
-  the ECO added (run signoff-08). The ECO now estimates every changed net
-  from placement and gives new guides only to the nets whose pins changed.
-  On signoff-08's routed database it then starts from the routed figure
-  and meets both modes on its estimate (setup +0.1 ps, hold +5.0 ps). A
-  first run left the 1,274 nets that the repair created without guides,
-  and the ECO check failed it; each changed net is now made again inside
-  the global router's incremental window. Routed to zero and extracted
-  (run signoff-09), setup reads -70.1 ps on 1,425 endpoints and hold -12.3
-  ps on 3: better than before the ECO, but 70 ps below its estimate, for a
-  reason not yet traced. Hold misses by 1.3 ps at FF on 4 scan inputs in
-  signoff-08.
-- The clock misses insertion (464.9 ps at SS) and skew (138.3 ps) in the
-  clock report, and slew at TT on 379 register clock pins behind gate
-  copies of 32 registers. Tree structures and settings were tried in runs
-  cts-01 to cts-05. Run cts-06 found that a copy of 32 registers spans up
-  to 184 um, which no gate of the kit drives within 60 ps at SS, and that
-  the tree builder's buffers had no slew bound. Copies of at most 16
-  registers within 30 um and a slew repair of the tree's buffers give, on
-  signoff-07's placement, no clock pin over 60 ps but the trunk and ports,
-  skew 75.8 ps at SS and 49.2 ps at FF, and insertion 417.6 ps at SS and
-  317.7 ps at FF. Rebuilt from the power grid through global routing with
-  the grid of pdn-01 (run grt-09), the clock report at the global-route
-  estimate reads 355.0 ps and 76.4 ps at SS and 256.2 and 55.4 ps at FF;
-  in signoff-07 the routed insertion came out 29 ps above that estimate.
-- Static IR drop on VDD reads 3.88% against 3% at a clock leaf buffer in
-  a macro pair channel. Run pdn-01 traced it to channels that hold one M5
-  pair for 4.4 um of rows and to VDD's last row of feed points, 28.7 um
-  below the top edge. The grid now adds a pair at every row end beside a
-  macro and an M6 pair and a VDD M8 strap along the top edge: 2.16% on the
-  same placement, by estimate.
-- The sign-off's routing check found 17 metal spacing violations on M6
-  and M7 in signoff-08, between the clock trunk's 0.16 um wires and signal
-  wires that its ECO's router placed 0.032 um from them, where 0.072 um is
-  needed. The router counted none. With the fixed ECO (signoff-09) the
-  check finds none. Why the first ECO's routing did it is not traced.
-- The DRC deck finds one V1.S.2 marker: a router V1 on a clock gate's pin
-  lies 18.4 nm corner to corner from a V1 inside the cell, a rule that the
-  kit's technology LEF does not carry, so the router can't see it.
-- The sign-off's rtl check passes on signoff-08's final database, and its
-  `tool:` row is removed. It still fails on the scan, stitched and placed
-  databases (runs rtl-02 and rtl-03), which the sign-off does not judge.
+- Setup at SS misses by 63.3 ps on 1,108 endpoints and hold at FF by 15.4
+  ps on 123 macro write-data inputs on signoff-10's routed database, which
+  no ECO has repaired: the chain's ECO met its estimate (-1.4 ps), but its
+  router stopped at 90% of its first pass on an untouched flop's pin under
+  three other nets' wires (DRT-1231). The ECO now starts its router again
+  with that pin's crossing nets cleared (tried with a stand-in for the
+  router only). Run eco-10 found why signoff-09's ECO read -70.1 ps after
+  routing against +0.1 ps on its estimate: the placement estimate with the
+  platform's signal values reads this design 64 ps faster than its
+  extraction on the same netlist, and signal wires estimated as M2 and M3
+  read within 4 ps of it. With that estimate the ECO's repair reaches -28.5
+  ps on signoff-09's routed database. On signoff-10's routed database the
+  same repair stopped in the resizer (signal 11 in the global router's
+  callbacks) in each run whose slew repair changed nothing, and the flow's
+  wire length limit stays in the slew repair for that reason (run eco-10).
+  The placement stages still estimate with the platform's values.
+- The clock report at SS misses: insertion 404.5 ps against 350 and skew
+  86.7 ps against 80 (311.0 and 60.0 ps at FF pass). The pin is 250 um from
+  the sinks' centre, and five tree structures and their settings were
+  tried (runs cts-01 to cts-06). The routed tree of signoff-10 (trunk in
+  red, gates in green, clock nets in blue):
+
+  ![Clock tree of signoff-10](runs/clock_tree_routed.png)
+- The DRC deck finds two V1.S.2 markers, router V1 cuts 20.6 nm corner to
+  corner from V1 cuts inside clock gate cells, a rule that the kit's
+  technology LEF does not carry. The ECO now finds such cuts by query
+  (four on signoff-10's routing, both markers among them) and routes those
+  nets again around an obstruction; not yet routed.
+- The sign-off's rtl check fails on signoff-10's routed database as it did
+  on the scan and routed databases in run rtl-02, on registers that
+  synthesis merged, while it passed on signoff-08's final database. It
+  stands in `signoff/pending` as a `tool:` row. In its place stand equiv,
+  which proves the final netlist equal to the synthesized one, and the rtl
+  check on the synthesized netlist, which passes (run rtl-01); the project
+  writes no check of its own for it.
 - The request rate is 2.021 cycles per line against 2.0 (design review L2,
   three attempts).
 
