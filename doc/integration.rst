@@ -402,6 +402,15 @@ pending file. The views describe the layout as it is, misses included.
 * The sustained request rate is 2.021 cycles per line against 2.0, on the
   abstract SRAM models.
 
+The next layout, run signoff-10 (routed, without an ECO, no views built
+from it), changes these figures: IR drop 2.19% on VDD and 2.02% on VSS,
+clock slew at TT 41.5 ps with no pin over, no routing violation, two V1
+corner markers, ``clk`` insertion 404.5 ps at SS and 311.0 ps at FF with
+skew 86.7 and 60.0 ps, setup -63.3 ps and hold -15.4 ps (at the macros'
+write-data inputs) before its ECO. A parent planned on the views above
+should take its clock budget from the next views built, not from these
+figures alone.
+
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
 corner. Their figures are estimates.
