@@ -165,7 +165,7 @@ placement most of the rest). Other targets:
 | `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views and the target scripts; fails where one fails |
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
-inputs changes. Detailed routing peaked at 38.9 GB at eight threads (run
+inputs changes. Detailed routing peaked at 38.9 GB at six threads (run
 signoff-10), the ECO's routing at 40.0 GB at six (run signoff-08), on the
 build machine's 48 GB; a 32 GB swap file was present, and at most 1 MB of
 it was in use during either. `make signoff` from an empty folder took
