@@ -11,7 +11,7 @@ Detailed routing
 ----------------
 
 The router reached zero violations in seven passes (49,160, 5,452, 3,051,
-46, 2, 2, 0) in 6,885 s, peaking at 38.9 GB at eight threads with no swap.
+46, 2, 2, 0) in 6,885 s, peaking at 38.9 GB at six threads (the stage caps it) with no swap.
 Pin access took 8 minutes, the first pass 36 and the second 41. The routed
 database, extracted by the ECO's first session, reads::
 
