@@ -140,6 +140,13 @@ with the flow's 60 um wire length limit     the slew repair buffers 299 nets, an
                                             the setup repair runs on from -107.6 ps
 ==========================================  =================================
 
+With the limit, the first setup call (``func``) took about an hour and ended
+at -40.7 ps over 699 endpoints, with no crash (65 buffers removed, 1,114
+cells resized, of which 765 Vt swaps, 144 buffers inserted, 22 clones)::
+
+    final |      65 |    1114 |      144 |     22 |     0 |    +0.1% |  -40.742 | ... |    699 | u_rob.u_drain.g_stream\[8\]...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
 On signoff-09's database the slew repair without the limit had buffered
 one net, and the repair ran to its end. The ECO therefore keeps the length
 limit and leaves pin swaps out. The cause inside the resizer is not traced.
