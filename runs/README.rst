@@ -32,7 +32,8 @@ figures the extraction before the ECO. eco-11 is that chain's ECO, whose
 router stopped on DRT-1231; its figures are the repair's estimate. signoff-10
 is the sign-off command and make targets on route-10's database with fill and
 GDS and no ECO. eco-10 is the ECO's repair on signoff-09's routed database
-with the estimate of its record, not routed.
+with the estimate of its record, and eco-12 the committed ECO's repair on
+route-10's database; neither was routed.
 pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
 cts-06 is the tree stage and its repair on signoff-07's placement, timed
@@ -95,4 +96,5 @@ eco-10      ed6e962+  ECO repair     -28.5 est   -2.59 est   +5.0 est  --       
 route-10    ed6e962   routed         -63.3       -17.3       -15.4     --        0       --          signoff-10.rst
 eco-11      ed6e962   ECO, stopped   -1.4 est    0 est       +5.0 est  --        --      --          signoff-10.rst
 signoff-10  6051c5a   sign-off       -63.3       -17.32      -15.4     --        2       20,834      signoff-10.rst
+eco-12      1d4bd0b   ECO repair     -22.7 est   -1.56 est   +5.0 est  --        --      --          eco-10.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -147,6 +147,24 @@ cells resized, of which 765 Vt swaps, 144 buffers inserted, 22 clones)::
     final |      65 |    1114 |      144 |     22 |     0 |    +0.1% |  -40.742 | ... |    699 | u_rob.u_drain.g_stream\[8\]...
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
+The repair session (``flow/eco.tcl``, run eco-12 in the runs table) ran
+to its end in 82 minutes at six threads, as committed (the script of this
+run and main's differ only in comments)::
+
+    repaired, routed nets extracted, new nets estimated
+      func  max   slow slack    -22.7 ps  tns     -1.56 ns  endpoints 248
+      func  min   fast slack      5.0 ps  tns      0.00 ns  endpoints 0
+      shift max   slow slack    -22.7 ps  tns     -1.54 ns  endpoints 241
+      shift min   fast slack      5.1 ps  tns      0.00 ns  endpoints 0
+    eco: 4 cell V1 cuts with a router V1 under 23 nm corner to corner
+    eco: 1485 new or resized cells, 962 swapped in place, 2978 changed nets (1681 with wires removed), 2887 nets without wires
+
+The second setup call (``shift``) took the figure from -40.7 to -22.7 ps,
+and hold repair inserted 163 buffers for the 681 hold misses (-15.4 ps at
+the macros' write-data inputs). This placed database was not routed in
+this session, so its routed figure, the router's restart on DRT-1231 and
+the V1 obstructions remain untried.
+
 On signoff-09's database the slew repair without the limit had buffered
 one net, and the repair ran to its end. The ECO therefore keeps the length
 limit and leaves pin swaps out. The cause inside the resizer is not traced.

@@ -35,7 +35,7 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, routed, extracted, SS with OCV, `func` | 0 | **-63.3 ps, 1,108 endpoints, TNS -17.3 ns**, before any ECO (-89.0 ps on signoff-07's routing); TT +122.4 ps, FF +189.9 ps | signoff-10 |
 | setup slack, `shift` | 0 | +81.7 ps at SS | signoff-10 |
 | hold slack, routed, extracted | 0 | **-15.4 ps at FF, 123 endpoints** at the reorder macros' write-data inputs, before any ECO; +2.8 ps at TT, +14.0 ps at SS | signoff-10 |
-| ECO on the routed database | 0 | signoff-09's ECO met +0.1 ps on its estimate and read **-70.1 ps** routed (its placement estimate reads the design 64 ps fast); estimating signal wires as M2 and M3 reads within 4 ps of the extraction, and the ECO's repair then reaches **-28.5 ps** (336 endpoints) and hold +5.0 ps on signoff-09's routed database, by estimate, not routed; on signoff-10's routed database the ECO's router stopped (DRT-1231) | eco-10; signoff-09, signoff-10 |
+| ECO on the routed database | 0 | signoff-09's ECO met +0.1 ps on its estimate and read **-70.1 ps** routed (its placement estimate reads the design 64 ps fast); estimating signal wires as M2 and M3 reads within 4 ps of the extraction, and the ECO's repair then reaches **-28.5 ps** (336 endpoints) and hold +5.0 ps on signoff-09's routed database, and -22.7 ps (248 endpoints) and +5.0 ps on signoff-10's, by estimate, not routed; on signoff-10's routed database the chain's ECO router stopped (DRT-1231) | eco-10; signoff-09, signoff-10 |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **404.5 ps at SS**, 311.0 ps at FF (464.9 and 369.3 ps in signoff-08) | make targets on signoff-10 |
 | clock skew, macro pins included | at most 80 ps | **86.7 ps at SS**, 60.0 ps at FF; flops within 58.1 ps of their mean, macro pins 35.1 ps before to 2.3 ps after it (10 of 20 in the window) at SS (138.3 and 115.3 ps in signoff-08) | make targets on signoff-10 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
@@ -110,7 +110,10 @@ the run records:
   same repair stopped in the resizer (signal 11 in the global router's
   callbacks) in each run whose slew repair changed nothing, and the flow's
   wire length limit stays in the slew repair for that reason (run eco-10).
-  The placement stages still estimate with the platform's values.
+  As committed, the ECO's repair on signoff-10's routed database reaches
+  -22.7 ps over 248 endpoints and hold +5.0 ps on that estimate; it has
+  not been routed. The placement stages still estimate with the platform's
+  values.
 - The clock report at SS misses: insertion 404.5 ps against 350 and skew
   86.7 ps against 80 (311.0 and 60.0 ps at FF pass). The pin is 250 um from
   the sinks' centre, and five tree structures and their settings were
