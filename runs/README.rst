@@ -97,4 +97,5 @@ route-10    ed6e962   routed         -63.3       -17.3       -15.4     --       
 eco-11      ed6e962   ECO, stopped   -1.4 est    0 est       +5.0 est  --        --      --          signoff-10.rst
 signoff-10  6051c5a   sign-off       -63.3       -17.32      -15.4     --        2       20,834      signoff-10.rst
 eco-12      1d4bd0b   ECO repair     -22.7 est   -1.56 est   +5.0 est  --        --      --          eco-10.rst
+rtl-04      6051c5a   final          --          --          --        --        --      --          rtl-03.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

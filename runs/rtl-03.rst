@@ -33,3 +33,22 @@ The row stays a 'tool:' row. The stand-in is unchanged: the check on the
 synthesized netlist and on the power grid database, joined by equiv in
 every sign-off run. The check was not run on the final database of
 signoff-07, which did not exist yet.
+
+Again on signoff-10's final database
+------------------------------------
+
+The check ran once more with ``signoff run --only rtl`` (signoff 1.6d) on
+the final database of signoff-10 (the probe at commit 6051c5a, routed
+database without ECO), 880 s. The verdict is item for item that of the
+full sign-off run on the same database::
+
+    FAIL  rtl          4 of 6 items passed, 880 s
+            fail outputs: 4 of 652 outputs differ from the RTL: fab_rsp_hdr[27], fab_rsp_hdr[28], fab_rsp_hdr[29], fab_rsp_hdr[31]
+            fail registers: 641 of 26920 registers' next states differ from the RTL: u_rob.entry_slot, u_ctrl.u_port.csr_ack, ...
+            note: 57 registers of the RTL have no partner: u_rob.g_tracker[0].u_sram.rd_data[19], ..., u_rob.u_drain.g_stream[15].u_stream.looking_q[0] and 52 more
+            note: 6 registers of the final netlist have no partner: _198092_, _198093_, u_rob.u_drain.g_stream[15].u_stream.looking_q[0], ...
+
+A register of the same name (``u_rob.u_drain.g_stream[15].u_stream.looking_q[0]``)
+is listed without partner on both sides, so the pairing by name does not
+see registers that both netlists hold. The row stays a 'tool:' row with
+the same stand-ins.
