@@ -208,15 +208,23 @@ include mk/verify.mk
 include mk/handoff.mk
 include mk/targets.mk
 
-# Sign-off from a clean checkout: the flow to GDS, the command in both modes
-# at every corner, then the hand-off views and the project's own target
-# scripts. Every part runs, and the target fails where one failed.
+# Sign-off from a clean checkout: the flow to GDS, then the command in both
+# modes at every corner, the hand-off views and the project's own target
+# scripts. The three only read the final database, so they run side by side,
+# each into its own log, which is printed when all have ended. Every part
+# runs, and the target fails where one failed.
 SIGNOFF_OUT ?= build/signoff
+HANDOFF_JOBS ?= 3
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
+	@mkdir -p $(BUILD)/logs; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff > $(BUILD)/logs/handoff.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory targets > $(BUILD)/logs/targets.log 2>&1 & checks=$$!; \
+	status=0; \
+	wait $$run || status=1; \
+	wait $$views || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/logs/signoff_run.log $(BUILD)/logs/handoff.log $(BUILD)/logs/targets.log; \
 	$(MAKE) --no-print-directory flow-times; \
 	exit $$status

@@ -165,7 +165,7 @@ placement most of the rest). Other targets:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | from the final database: GDS, LEF abstract with a pin-order file per edge, early and late Liberty for each mode at SS, TT and FF, SPEF per corner, netlists with and without supplies and physical cells, SDC per mode and corner against the clock pin, under `build/flow/views/`, each checked against the database (about 55 minutes) |
-| `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views and the target scripts; fails where one fails |
+| `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views (three at a time) and the target scripts side by side, each into its own log under `build/flow/logs/`; fails where one fails |
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
 inputs changes. Detailed routing peaked at 38.9 GB at six threads (run
