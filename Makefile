@@ -163,10 +163,24 @@ routed-picture: $(BUILD)/6_final.gds
 # Timing ECO on the routed database, with extracted parasitics
 # The extraction runs in a session of its own, since it rewrites the wires,
 # and so does the routing of the change, which needs no timing.
+# A pin that the router can't reach stops the routing session, which names
+# the pin in no_access.txt, and the next session starts again from the placed
+# database without the wires near that pin (flow/eco_route.tcl).
+ECO_ROUTE_ATTEMPTS ?= 4
 $(BUILD)/5_eco.odb: $(BUILD)/digest/eco
+	@rm -f $(BUILD)/reports/5_eco/no_access.txt
 	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
-	$(call run_stage,eco_route)
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(BUILD)/logs/eco_route_$$attempt; \
+	  env FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) PYTHON_EXE=$(PYTHON_EXE) SDC_FILES="$(abspath $(SDC_FILES))" \
+	    /usr/bin/time -f "eco_route $$attempt %e s, %M kB" -o $$log.time \
+	    $(OPENROAD) flow/eco_route.tcl > $$log.log 2>&1 && { cat $$log.time; exit 0; }; \
+	  cat $$log.time; \
+	  grep -q "^eco route: no access to" $$log.log || { tail -n 30 $$log.log; exit 1; }; \
+	  grep "^eco route: no access to" $$log.log; \
+	done; \
+	echo "eco route: pins without access after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 	$(call run_stage,eco_check)
 
 # GDS from the final DEF and the kit's cell layouts, cells kept as instances.

@@ -53,40 +53,56 @@ proc crossing_nets { box } {
 # A pin without access (DRT-1231) stops the router. It met one in signoff-10
 # on an egress data flop that the ECO did not touch, whose D pin lay under
 # M3 wires of three other nets. The pin's net and every net whose wire
-# crosses the pin lose their wires and keep their guides, and the router
-# starts again.
-set attempts 0
-while { [catch {
-  utl::teeFileBegin $report/route.log
-  detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1
-} message] } {
+# crosses the pin lose their wires and keep their guides. Starting the router
+# again in the same session passed the pin in signoff-11, but its count then
+# stayed at the first attempt's 8,116 violations through 64 passes, and the
+# extracted setup fell from -63.3 to -102.3 ps. So the session records the
+# pin and stops, and the next attempt starts from the placed database with
+# those wires removed before the router runs.
+set no_access_file $report/no_access.txt
+set no_access {}
+if { [file exists $no_access_file] } {
+  set file [open $no_access_file]
+  set no_access [split [string trim [read $file]] \n]
+  close $file
+}
+foreach pin $no_access {
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "eco route: no instance for $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+  set box [$iterm getBBox]
+  set margin 60
+  set names [crossing_nets [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+                                 [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]]
+  lappend names [[$iterm getNet] getName]
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco route: $pin had no access before, wires removed from [llength [lsort -unique $names]] nets"
+}
+
+utl::teeFileBegin $report/route.log
+if { [catch { detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1 } message] } {
   utl::teeFileEnd
   set log [open $report/route.log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
   close $log
-  if { [llength $pins] == 0 || [incr attempts] > 3 } {
+  if { [llength $pins] == 0 } {
     error $message
   }
+  set file [open $no_access_file a]
   foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "eco route: no instance for $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
-    set box [$iterm getBBox]
-    set margin 60
-    set names [crossing_nets [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
-                                   [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]]
-    lappend names [[$iterm getNet] getName]
-    foreach name [lsort -unique $names] {
-      set net [[ord::get_db_block] findNet $name]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco route: no access to $pin, wires removed from [llength [lsort -unique $names]] nets"
+    puts $file $pin
+    puts "eco route: no access to $pin, the next attempt starts without the wires near it"
   }
+  close $file
+  exit 2
 }
 utl::teeFileEnd
 
