@@ -373,9 +373,10 @@ Found by the testbench and by the ordering models after the RTL was written.
        marker, and four in signoff-10's routing, all at clock gate clock
        pins), puts a V1 obstruction 5 nm wider than the cell cut over it
        for its router, routes those nets again and removes the
-       obstructions. Not yet routed. signoff-10's routing has two markers,
-       both among the four cuts that the search finds there.
-     - runs signoff-08, eco-10 and signoff-10, sign-off drc check
+       obstructions. signoff-10's routing has two markers, both among the
+       four cuts that the search finds there; with the ECO routed in
+       signoff-11 the deck finds none.
+     - runs signoff-08, eco-10, signoff-10 and signoff-11, sign-off drc check
    * - L16
      - The macro pair channels hold 4.4 um of rows and one M5 pair, so a
        clock leaf buffer sat up to 3.5 um of rail from its only via stack,
@@ -405,9 +406,12 @@ Found by the testbench and by the ordering models after the RTL was written.
        touch, under the M3 wires of three other nets.
      - moderate
      - The ECO's routing starts again with the wires of that pin's net and
-       of every net that crosses the pin removed, their guides kept. Tried
-       with a stand-in for the router's call only.
-     - run signoff-10
+       of every net that crosses the pin removed, their guides kept. In the
+       same session that kept the first attempt's 8,116 violations through
+       64 passes, so each attempt is now a new session from the placed
+       database with the listed pins' wires removed first. That routed
+       through the pin to zero in twelve passes.
+     - runs signoff-10, signoff-11
    * - L19
      - Nets that the ECO changes are estimated from placement with the
        platform's signal values, which read this design 64 ps faster than
@@ -418,5 +422,24 @@ Found by the testbench and by the ordering models after the RTL was written.
        on the same netlist. Its repair then reads -28.5 ps on signoff-09's
        routed database. On signoff-10's it stopped in the resizer (signal
        11 in the global router's callbacks) whenever the slew repair
-       changed nothing before the setup repair. Not yet routed.
-     - run eco-10
+       changed nothing before the setup repair. Routed in signoff-11,
+       the repair that read -22.7 ps on this estimate reads -103.2 ps
+       extracted, 40 ps worse than the database it started from. Open, cause
+       not traced.
+     - runs eco-10, signoff-11
+   * - L20
+     - The ECO's router cut a clock trunk net that the ECO had not touched
+       (``clknet_trunk_trunk_h1_v0``, trunk_tap2 no longer reaches
+       trunk_tap3), and the ECO's check, which counts only nets without
+       wires, passed it. LVS and the parasitics check found it.
+     - serious
+     - Open. The trunk nets must be held from the ECO's router, and the
+       ECO's check must trace each net's connection to its pins.
+     - run signoff-11
+   * - L21
+     - The ECO's slew repair with the wire length limit leaves its own
+       long-wire buffer and the enables of egress clock gate copies over the
+       320 ps slew limit once routed (8 pins, up to 357 ps).
+     - moderate
+     - Open.
+     - run signoff-11

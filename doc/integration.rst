@@ -411,6 +411,15 @@ write-data inputs) before its ECO. A parent planned on the views above
 should take its clock budget from the next views built, not from these
 figures alone.
 
+Run signoff-11 put the ECO on that routed database and built every view
+from it, and each item of the view check passes (46 items, the timing
+models within 0.002 ps of the flat timing). That layout is not one to plan
+on either: its ECO left setup at -103.2 ps, eight pins over the 320 ps slew
+limit and one clock trunk net open (``clknet_trunk_trunk_h1_v0``), while
+hold improved to -6.1 ps and the DRC deck finds no marker. Its clock
+figures are those of signoff-10 within a picosecond (``clk`` insertion
+404.0 ps at SS and 311.8 ps at FF, skew 86.2 and 60.7 ps).
+
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
 corner. Their figures are estimates.

@@ -38,6 +38,10 @@ pdn-01 rebuilt the stages from the power grid through placement at four
 threads. Its static IR figures are an estimate, given in the record.
 cts-06 is the tree stage and its repair on signoff-07's placement, timed
 in the functional mode with the placement estimate.
+eco-13 is the ECO of signoff-11 routed with the router started again in the same
+session: its DRC column is the router's count, which the ECO's check failed.
+signoff-11's row is the ECO routed again in a new session, its DRC column the
+deck's markers.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -98,4 +102,6 @@ eco-11      ed6e962   ECO, stopped   -1.4 est    0 est       +5.0 est  --       
 signoff-10  6051c5a   sign-off       -63.3       -17.32      -15.4     --        2       20,834      signoff-10.rst
 eco-12      1d4bd0b   ECO repair     -22.7 est   -1.56 est   +5.0 est  --        --      --          eco-10.rst
 rtl-04      6051c5a   final          --          --          --        --        --      --          rtl-03.rst
+eco-13      8fcdf20   ECO, failed    -102.3      -45.58      -5.9      --        8,116   --          signoff-11.rst
+signoff-11  1d3e2a1   sign-off       -103.2      -44.58      -6.1      --        0       20,973      signoff-11.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
