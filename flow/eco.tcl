@@ -21,6 +21,25 @@ set_wire_rc -clock -layers $clock_layers
 set_wire_rc -signal -layers {M2 M3}
 set_routing_capacity
 
+# Only the nets that the repair changes are estimated here, and they route
+# worse than the rest. In signoff-11 the changed and new nets over 5 fF
+# extracted at 1.18 times the R*C of this estimate, the unchanged ones at
+# 0.87 (run eco-14), so their R and C per micron are raised by 10%.
+set tech [[ord::get_db] getTech]
+foreach name {M2 M3} {
+  set layer [$tech findLayer $name]
+  lassign [est::dblayer_wire_rc $layer] resistance capacitance
+  set resistance [expr { $resistance * 1.1 }]
+  set capacitance [expr { $capacitance * 1.1 }]
+  foreach scene [sta::scenes] {
+    if { [$layer getDirection] eq "HORIZONTAL" } {
+      est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    } else {
+      est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+    }
+  }
+}
+
 # Routed nets take their extracted parasitics, and every net that the
 # repair creates or changes is estimated from placement again. Without the
 # estimate the new nets fell back to wire-load models, which give no wire at
@@ -62,32 +81,38 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The global router's incremental mode stays closed during the repair. With
-# it open, the resizer estimated the changed nets from the global routes of
-# this detailed-routed database and stopped at the first one
-# (GRT-0703, no segment connects to the pin position).
+# The repair changes cells only where they stand: faster Vt and larger
+# sizes, no buffer taken out or put in, no gate cloned. In signoff-11 the
+# routed change read 80 ps worse than its estimate, because the repair had
+# removed 108 buffers and added 300 on long wires, and those nets came out
+# longer than their straight estimate (on the worst path a 54 um net of a
+# removed buffer doubled its RC through a detour). Vt swaps keep every wire
+# as it is (run eco-14).
+#
+# The global router's incremental mode is open during the repair. Closed,
+# its callbacks crashed the first Vt swap (signal 11 in addDirtyNet). Open,
+# the resizer builds buffer trees from global routes, which the stored
+# guides of a detailed-routed database do not form (RSZ-0074), so buffering
+# stays off in the setup repair.
+global_route -start_incremental
 
 # Slew and capacitance, with the inputs that the constraints hold released:
-# repair_design leaves held nets alone. The flow's wire length limit stays,
-# although its buffers on routed nets cost 30 ps of setup on signoff-09's
-# estimate: without them, on signoff-10's routed database, the setup repair
-# crashed at its first move in each of five runs (signal 11 in the global
-# router's callbacks), and with them it ran (run eco-10).
+# repair_design leaves held nets alone. On signoff-10's routed database it
+# finds nothing to repair.
 set held [held_inputs]
 dict for {port value} $held {
   unset_case_analysis [get_ports $port]
 }
-repair_design -max_wire_length [setting MAX_WIRE_LENGTH]
+repair_design
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
 
-# Pin swaps are left out: one crashed the resizer in the global router's
-# dirty-net callback (signal 11, run eco-10).
+set moves {-skip_last_gasp -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning}
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100
+repair_timing -setup {*}$moves -repair_tns 100
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100
+repair_timing -setup {*}$moves -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -252,9 +277,9 @@ puts "eco: [dict size $corner_cuts] cell V1 cuts with a router V1 under $corner_
 
 # Guides for the changed nets
 # The incremental router gives guides only to nets created or changed while
-# it is open. A net that the repair created before that had none, and the
-# detailed router left all 1,274 of them unrouted (run signoff-09). So every
-# changed net is made again inside the window under its own name, with its
+# it is open, and a net without guides was left unrouted (1,274 of them in
+# run signoff-09). Legalisation and the V1 check change nets after the
+# resizer, so every changed net is made again under its own name, with its
 # pins moved over, and loses its old wires and guides with the old net.
 proc renew_net { net } {
   set block [$net getBlock]
@@ -278,7 +303,6 @@ proc renew_net { net } {
   return $renewed
 }
 
-global_route -start_incremental
 set rerouted 0
 dict for {name net} $changed {
   if { [$net getWire] ne "NULL" } {

@@ -87,6 +87,22 @@ foreach pin $no_access {
   puts "eco route: $pin had no access before, wires removed from [llength [lsort -unique $names]] nets"
 }
 
+# Nets with a non-default rule
+# The router's first pass goes over the whole die and reworks routed nets in
+# place. In signoff-11 it took the M6 segment between trunk_tap2 and the
+# trunk driver out of clknet_trunk_trunk_h1_v0 and left an M6 stub, an open
+# that it did not count. Every net that it routed from its guides alone, the
+# 2,978 changed nets among them, came out whole. So the trunk and the other
+# nets with a non-default rule lose their wires here and keep their guides.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco route: wires removed from $cleared nets with a non-default rule"
+
 utl::teeFileBegin $report/route.log
 if { [catch { detailed_route -output_drc $report/drc.rpt -drc_report_iter_step 5 -verbose 1 } message] } {
   utl::teeFileEnd
