@@ -141,6 +141,7 @@ congestion: $(BUILD)/5_grt.odb
 	@tail -n 1 $(BUILD)/logs/congestion.log
 
 $(BUILD)/5_route.odb: $(BUILD)/digest/route
+	@rm -f $(BUILD)/reports/5_eco/no_access.txt
 	$(call run_stage,detail_route)
 
 $(BUILD)/6_final.odb: $(BUILD)/digest/final
@@ -165,10 +166,11 @@ routed-picture: $(BUILD)/6_final.gds
 # and so does the routing of the change, which needs no timing.
 # A pin that the router can't reach stops the routing session, which names
 # the pin in no_access.txt, and the next session starts again from the placed
-# database without the wires near that pin (flow/eco_route.tcl).
+# database without the wires near that pin (flow/eco_route.tcl). The list
+# holds for every later ECO on the same routed database: the same pin stopped
+# the first session in signoff-10, signoff-11 and signoff-12.
 ECO_ROUTE_ATTEMPTS ?= 4
 $(BUILD)/5_eco.odb: $(BUILD)/digest/eco
-	@rm -f $(BUILD)/reports/5_eco/no_access.txt
 	$(call run_stage,eco_extract)
 	$(call run_stage,eco)
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \

@@ -419,27 +419,46 @@ Found by the testbench and by the ordering models after the RTL was written.
        ECO met setup on its estimate and missed by 70 ps once routed.
      - serious
      - The ECO estimates signal wires as M2 and M3, which reads -74.1 ps
-       on the same netlist. Its repair then reads -28.5 ps on signoff-09's
-       routed database. On signoff-10's it stopped in the resizer (signal
-       11 in the global router's callbacks) whenever the slew repair
-       changed nothing before the setup repair. Routed in signoff-11,
-       the repair that read -22.7 ps on this estimate reads -103.2 ps
-       extracted, 40 ps worse than the database it started from. Open, cause
-       not traced.
-     - runs eco-10, signoff-11
+       on the same netlist. Routed in signoff-11, the repair that read
+       -22.7 ps on this estimate read -103.2 ps extracted. The loss sat in
+       nets that the repair made long: it had taken out 108 buffers and put
+       in 300 on long wires, and those routes came out with 1.18 times the
+       estimated R*C, against 0.87 for the nets around them (run eco-14).
+       The repair now swaps Vt and upsizes in place, adds only hold
+       buffers, and estimates changed nets 10% higher: -40.3 ps and hold
+       -9.7 ps extracted in signoff-12, against -8.0 and +5.0 ps by its
+       estimate (see L22).
+     - runs eco-10, signoff-11, eco-14, signoff-12
    * - L20
      - The ECO's router cut a clock trunk net that the ECO had not touched
        (``clknet_trunk_trunk_h1_v0``, trunk_tap2 no longer reaches
        trunk_tap3), and the ECO's check, which counts only nets without
        wires, passed it. LVS and the parasitics check found it.
      - serious
-     - Open. The trunk nets must be held from the ECO's router, and the
-       ECO's check must trace each net's connection to its pins.
-     - run signoff-11
+     - The router's first pass reworks routed nets in place and took the M6
+       segment out of that net. The 43 nets with a non-default rule (trunk
+       and upper tree) now lose their wires before the ECO's routing and
+       are routed from their guides, as every changed net is: LVS and the
+       parasitics check pass in signoff-12. The trunk then reads 8 ps more
+       insertion at SS. The ECO's check still does not trace connections,
+       which the sign-off's lvs does.
+     - runs signoff-11, signoff-12
    * - L21
      - The ECO's slew repair with the wire length limit leaves its own
        long-wire buffer and the enables of egress clock gate copies over the
        320 ps slew limit once routed (8 pins, up to 357 ps).
      - moderate
-     - Open.
-     - run signoff-11
+     - The ECO adds no long-wire buffers (L19): no pin is over in
+       signoff-12.
+     - runs signoff-11, signoff-12
+   * - L22
+     - With the global router's incremental mode open, the ECO's repair
+       takes the wires off every net of a swapped or upsized cell, and the
+       router gives those nets new paths although their pins did not
+       change. In signoff-12, 44 such nets over 8 fF came back on M2 and M3
+       with 1.5 to 2.8 times their resistance, three on the worst path
+       (+50 ps), and the routed change read -40.3 ps against -8.0 ps.
+     - serious
+     - Open. The nets of a swapped or upsized cell must keep their routed
+       wires, or at least their guides, through the repair.
+     - run signoff-12

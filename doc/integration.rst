@@ -420,6 +420,17 @@ hold improved to -6.1 ps and the DRC deck finds no marker. Its clock
 figures are those of signoff-10 within a picosecond (``clk`` insertion
 404.0 ps at SS and 311.8 ps at FF, skew 86.2 and 60.7 ps).
 
+Run signoff-12 put a different ECO on the same routed database (Vt swaps,
+upsizing and hold buffers in place) and built every view from it again.
+Each item of the view check passes (46 items, the timing models within
+0.002 ps of the flat timing). It is the layout to plan on until one is
+signed off: setup at SS misses by 40.3 ps on 716 internal paths and hold at
+FF by 9.7 ps on four macro write-data inputs, the DRC deck finds no marker,
+the layout trace no short or open and the routing check no violation, and
+IR drop is 2.19% on VDD and 2.02% on VSS. Its ``clk`` insertion is 412.5 ps
+at SS and 319.3 ps at FF, with skew 89.2 and 62.6 ps, a few picoseconds
+above signoff-10's because the ECO routed the trunk again.
+
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
 corner. Their figures are estimates.

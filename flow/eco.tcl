@@ -86,14 +86,16 @@ foreach net [$block getNets] {
 # routed change read 80 ps worse than its estimate, because the repair had
 # removed 108 buffers and added 300 on long wires, and those nets came out
 # longer than their straight estimate (on the worst path a 54 um net of a
-# removed buffer doubled its RC through a detour). Vt swaps keep every wire
-# as it is (run eco-14).
+# removed buffer doubled its RC through a detour). A swap or a larger size
+# changes no net's pins, so each net keeps its place (run eco-14).
 #
 # The global router's incremental mode is open during the repair. Closed,
 # its callbacks crashed the first Vt swap (signal 11 in addDirtyNet). Open,
 # the resizer builds buffer trees from global routes, which the stored
 # guides of a detailed-routed database do not form (RSZ-0074), so buffering
-# stays off in the setup repair.
+# stays off in the setup repair. The router also takes the wires off every
+# net of a changed cell and gives it new guides, so those nets are routed
+# again (2,077 in run signoff-12).
 global_route -start_incremental
 
 # Slew and capacitance, with the inputs that the constraints hold released:

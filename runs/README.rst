@@ -42,6 +42,10 @@ eco-13 is the ECO of signoff-11 routed with the router started again in the same
 session: its DRC column is the router's count, which the ECO's check failed.
 signoff-11's row is the ECO routed again in a new session, its DRC column the
 deck's markers.
+eco-14 is the in-place repair (Vt swaps and upsizing with the incremental
+global router open, then hold) probed on route-10's database, with the
+estimate of its record. signoff-12's row is that repair routed on the same
+database, its DRC column the deck's markers.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -104,4 +108,6 @@ eco-12      1d4bd0b   ECO repair     -22.7 est   -1.56 est   +5.0 est  --       
 rtl-04      6051c5a   final          --          --          --        --        --      --          rtl-03.rst
 eco-13      8fcdf20   ECO, failed    -102.3      -45.58      -5.9      --        8,116   --          signoff-11.rst
 signoff-11  1d3e2a1   sign-off       -103.2      -44.58      -6.1      --        0       20,973      signoff-11.rst
+eco-14      6dd5517+  ECO repair     -8.1 est    -0.03 est   +5.0 est  --        --      --          eco-14.rst
+signoff-12  1490ba0   sign-off       -40.3       -6.76       -9.7      --        0       20,890      signoff-12.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -7,26 +7,19 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal metals M2 to M7, run signoff-10](runs/routed.png)
+![Routed layout, signal metals M2 to M7, run signoff-12](runs/routed.png)
 
 The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design
-is **not signed off**. The latest routed layout is run signoff-10: `make
-signoff` went on from the global routing of grt-09 (the power grid of
-pdn-01 and the clock tree of cts-06) and routed it to zero violations, and
-its ECO's router stopped on a pin without access (DRT-1231). The routed
-database without the ECO was then taken to fill, GDS, the sign-off command
-and the target scripts. On it the IR drop (2.19%) and the clock slew at TT
-(41.5 ps) pass for the first time, the routing check is clean, and the sign-off
-ends SIGNOFF FAIL with 21 checks passing; setup (-63.3 ps), hold (-15.4
-ps), two DRC markers, the request rate and the clock report at SS
-(insertion 404.5 ps, skew 86.7 ps) are open, and the rtl check fails as a
-fault of the check (see Status). Run signoff-11 then routed the ECO on
-that database to zero violations, past the pin without access, and built
-every hand-off view from it: the DRC deck finds no marker and hold reads
--6.1 ps, but setup fell to -103.2 ps against the ECO's own estimate of
--22.7 ps, eight pins break the slew limit, and the router cut a clock trunk
-net (LVS, routing and parasitics fail on it). signoff-10's routed database
-stays the best layout.
+is **not signed off**. The best layout is run signoff-12: signoff-10's
+routed database (the global routing of grt-09, with the power grid of
+pdn-01 and the clock tree of cts-06, routed to zero violations) with the
+ECO of run eco-14 routed on it, then fill, GDS, the sign-off command, the
+hand-off views and the target scripts. The ECO swaps Vt and upsizes cells
+in place and adds hold buffers. Setup improved from -63.3 to -40.3 ps and
+hold reads -9.7 ps at FF on four endpoints. DRC, LVS, routing, parasitics,
+slew and IR drop pass. Still open are setup and hold, the clock report at SS
+(insertion 412.5 ps, skew 89.2 ps), the request rate, and the rtl check as a
+fault of the check (see Status).
 
 ## Targets
 
@@ -36,29 +29,29 @@ stage's own estimate of a change that no built layout carries yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-63.3 ps, 1,108 endpoints, TNS -17.3 ns**, before any ECO (-89.0 ps on signoff-07's routing); TT +122.4 ps, FF +189.9 ps | signoff-10 |
-| setup slack, `shift` | 0 | +81.7 ps at SS | signoff-10 |
-| hold slack, routed, extracted | 0 | **-15.4 ps at FF, 123 endpoints** at the reorder macros' write-data inputs, before any ECO; +2.8 ps at TT, +14.0 ps at SS | signoff-10 |
-| ECO on the routed database | 0 | on signoff-10's routed database (-63.3 ps) the ECO's repair reads -22.7 ps (248 endpoints) and hold +5.0 ps by its estimate (signal wires as M2 and M3); routed to zero in a new session past the pin without access, it reads **-103.2 ps** (2,296 endpoints) and hold -6.1 ps extracted, 40 ps worse than before it; cause not traced | signoff-11; eco-10 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **404.5 ps at SS**, 311.0 ps at FF (464.9 and 369.3 ps in signoff-08) | make targets on signoff-10 |
-| clock skew, macro pins included | at most 80 ps | **86.7 ps at SS**, 60.0 ps at FF; flops within 58.1 ps of their mean, macro pins 35.1 ps before to 2.3 ps after it (10 of 20 in the window) at SS (138.3 and 115.3 ps in signoff-08) | make targets on signoff-10 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-40.3 ps, 716 endpoints, TNS -6.76 ns**, with the ECO (-63.3 ps and 1,108 endpoints on the same routing before it, signoff-10); TT +126.4 ps, FF +188.7 ps | signoff-12 |
+| setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
+| hold slack, routed, extracted | 0 | **-9.7 ps at FF, 4 endpoints** at the reorder macros' write-data inputs, with the ECO (-15.4 ps and 123 endpoints before it, signoff-10); +11.5 ps at TT, +24.6 ps at SS | signoff-12 |
+| ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets with unchanged pins that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **412.5 ps at SS**, 319.3 ps at FF, with the trunk routed again by the ECO; 404.5 and 311.0 ps on signoff-10's routing (464.9 and 369.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
+| clock skew, macro pins included | at most 80 ps | **89.2 ps at SS**, 62.6 ps at FF; flops within 59.7 ps of their mean, macro pins 36.2 ps before to 3.4 ps after it (11 of 20 in the window) at SS; 86.7 and 60.0 ps on signoff-10's routing (138.3 and 115.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
 | port register skew, `clk` | at most 47 ps | 28.3 ps at SS | signoff-10 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 88.6 ps and 5.2 ps at SS | make targets on signoff-10 |
-| hold buffers | under 10% of standard-cell area | 1.69% (4,830 buffers, 352.1 um2), before any ECO; 1.92% (5,522 buffers) with the ECO | make targets on signoff-10; signoff-11 |
-| SLVT share of cells | at most 25% | 10.8% of 127,423 cells; 11.6% of 128,529 with the ECO | make targets on signoff-10; signoff-11 |
-| static IR drop | at most 3% per rail | VDD 2.19% (15.3 mV) at a clock leaf buffer on the south edge, VSS 2.02% (14.1 mV), feed points every 30 um on M9 (3.88% and 2.88% in signoff-08) | signoff-10 |
-| power at TT, bench workload | none set | 181.8 mW | signoff-10 |
-| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.2% of the core at the end | make targets and sign-off on signoff-10 |
+| hold buffers | under 10% of standard-cell area | 1.93% (5,518 buffers, 402.3 um2) with the ECO; 1.71% (4,830) after the tree | make targets on signoff-12 |
+| SLVT share of cells | at most 25% | 10.9% of 128,111 cells | make targets on signoff-12 |
+| static IR drop | at most 3% per rail | VDD 2.19% (15.3 mV), VSS 2.02% (14.1 mV), feed points every 30 um on M9 (3.88% and 2.88% in signoff-08) | signoff-12 |
+| power at TT, bench workload | none set | 181.9 mW | signoff-12 |
+| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.3% of the core at the end | make targets on signoff-12 |
 | outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-10 |
 | pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-10 |
 | global-route overflow | none | 0, 1.497 m of wire; 0 and 1.515 m with the grid of pdn-01 and the tree of cts-06 (setup -35.1 ps with `scan_en` held, hold -21.4 ps, at the estimate) | grt-08 (signoff-07); grt-09 |
-| detailed routing | no violation | 0 router violations after seven passes; the sign-off's routing check finds no violation and no open net (1.276 m of wire) | signoff-10 |
-| DRC in rules that stock blocks keep clean | none | 0 markers with the ECO routed, whose V1 obstructions move the router V1 cuts that lay 20.6 nm corner to corner from cuts inside clock gate cells; 2 markers (V1.S.2) on signoff-10's routing without it | signoff-11; signoff-10 |
-| LVS | no short or open | passes on signoff-10's routed database; **1 open net** with the ECO routed, a clock trunk net that the ECO's router cut | signoff-10; signoff-11 |
+| detailed routing | no violation | 0 router violations (seven passes in signoff-10, five for the ECO); the sign-off's routing check finds no violation and no open net (1.277 m of wire) | signoff-12 |
+| DRC in rules that stock blocks keep clean | none | 0 markers with the ECO routed, whose V1 obstructions move the router V1 cuts that lay 20.6 nm corner to corner from cuts inside clock gate cells; 2 markers (V1.S.2) on signoff-10's routing without it | signoff-12; signoff-11; signoff-10 |
+| LVS | no short or open | passes with the ECO routed (the trunk routed again from its guides); 1 open trunk net in signoff-11's ECO routing | signoff-12; signoff-11 |
 | RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 641 registers on the merged registers, as in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-10 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-10's routed database 21 checks pass, slack, drc and goals open, rtl fails (`tool:` row); on signoff-11's layout with the ECO 19 pass, routing, lvs, parasitics and electrical fail on the ECO's routing, slack, rtl and goals open, and drc fails only on its old pending row, now removed | signoff-10; signoff-11 |
-| standard cells | about 50,000 | 115,290 after synthesis, 127,423 in the routed layout with hold buffers and repair | signoff-10 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since) | signoff-12 |
+| standard cells | about 50,000 | 115,290 after synthesis, 128,111 in the routed layout with hold buffers and repair | signoff-12 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-10 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-10 |
 | `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, signoff-10 |
@@ -66,7 +59,7 @@ stage's own estimate of a change that no built layout carries yet.
 | testbench | every run passes | 16 of 16 items, and on the final netlist (gatesim, 24 of 24 items) | signoff-10 |
 | coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-10 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-10 |
-| hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-11's layout (1,014 s, three views at a time) | make handoff on signoff-11 |
+| hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-12's layout, built beside the sign-off run | make handoff in signoff-12 |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
@@ -91,39 +84,37 @@ reordered by clock leaf; the power grid (IR drop within 3% on both rails);
 the clock tree's slew; the flow through global routing without overflow and
 detailed routing to zero router violations with a clean routing check; the
 project's own target scripts; the hand-off views, built and checked on
-signoff-11's layout; the DRC deck's V1 corner markers, which the ECO's
-routing removes (signoff-11); CI. In signoff-10 these checks pass: size, structure,
-placement, grid, design, bench, crossings, equiv, coverage, lvs,
-electrical, parasitics, corners, power, macros, gatesim, mutants,
-exceptions, constrained, sdc and routing.
+signoff-12's layout; the DRC deck's V1 corner markers, which the ECO's
+routing removes; the clock trunk, which the ECO's router now routes from its
+guides (design review L20); CI. In signoff-12 these checks pass: size,
+structure, placement, design, grid, bench, equiv, crossings, coverage,
+macros, corners, power, gatesim, drc, mutants, ir, exceptions, constrained,
+clocks and sdc, and routing, lvs, parasitics and electrical find nothing
+but their stale pending rows, which are removed.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- Setup at SS misses by 63.3 ps on 1,108 endpoints and hold at FF by 15.4
-  ps on 123 macro write-data inputs on signoff-10's routed database, the
-  best layout so far. The ECO, which estimates changed nets as M2 and M3
-  wires because the platform's values read this design 64 ps fast (run
-  eco-10), repaired that database to -22.7 ps and +5.0 ps by its estimate.
-  Routed in signoff-11, in a new router session past the pin without
-  access (DRT-1231), it reads -103.2 ps over 2,298 endpoints and hold -6.1
-  ps. Why the routed change lost 80 ps against its estimate is not traced.
-  Its router also cut a clock trunk net that the ECO had not touched, which
-  the ECO's own check does not see (LVS, routing and parasitics fail on
-  it), and eight pins break the 320 ps slew limit. The resizer crashes on
-  this routed database (signal 11 in the global router's callbacks)
-  unless the slew repair first adds long-wire buffers, even for Vt swaps
-  alone. The placement stages still estimate with the platform's values.
+- Setup at SS misses by 40.3 ps on 716 endpoints and hold at FF by 9.7 ps
+  on four macro write-data inputs on signoff-12's layout, the best so far.
+  Its ECO swaps Vt and upsizes cells in place and adds hold buffers, with
+  the global router's incremental mode open (closed, its callbacks crash
+  the resizer; run eco-14). It read -8.0 ps by its own estimate. The router
+  routed again 1,698 nets whose pins had not changed, and 44 long ones came
+  back on M2 and M3 with up to 2.8 times their resistance, three of them on
+  the worst path (design review L22). The earlier ECO, which took buffers
+  out and put long-wire buffers in, read -103.2 ps routed (signoff-11).
+  The placement stages still estimate with the platform's values.
 - The clock report at SS misses: insertion 404.5 ps against 350 and skew
-  86.7 ps against 80 (311.0 and 60.0 ps at FF pass). The pin is 250 um from
-  the sinks' centre, and five tree structures and their settings were
-  tried (runs cts-01 to cts-06); signoff-11 reads 404.0 and 86.2 ps. The
-  routed tree of signoff-10 (trunk in
-  red, gates in green, clock nets in blue):
+  86.7 ps against 80 on signoff-10's routing (311.0 and 60.0 ps at FF pass).
+  The pin is 250 um from the sinks' centre, and five tree structures and
+  their settings were tried (runs cts-01 to cts-06). signoff-12, whose ECO
+  routed the trunk again, reads 412.5 and 89.2 ps. Its routed tree (trunk
+  in red, gates in green, clock nets in blue):
 
-  ![Clock tree of signoff-10](runs/clock_tree_routed.png)
+  ![Clock tree of signoff-12](runs/clock_tree_routed.png)
 - The sign-off's rtl check fails on signoff-10's routed database and on
-  signoff-11's, also when run alone with signoff 1.6d (run rtl-04), as it
+  signoff-11's and signoff-12's layouts, also when run alone with signoff 1.6d (run rtl-04), as it
   did on the scan and routed databases in run rtl-02, on registers that
   synthesis merged, while it passed on signoff-08's final database. It
   stands in `signoff/pending` as a `tool:` row. In its place stand equiv,
@@ -158,7 +149,7 @@ placement most of the rest). Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
 | `make congestion` | the router's congestion picture |
-| `make eco` | timing ECO on the routed database, in four sessions: extraction, repair of setup in both modes, hold and slew with new and resized cells (every changed net estimated from placement) and new guides for the nets whose pins changed, routing of the change to zero violations with its extracted slack (a new session from the placed database for each pin that the router can't reach, at most four), and a check against the routed database; part of `make signoff`, see runs eco-06, signoff-07 and signoff-08 |
+| `make eco` | timing ECO on the routed database, in four sessions: extraction; repair of slew, of setup in both modes by Vt swaps and upsizing in place, and of hold with buffers (changed nets estimated from placement), with new guides for the nets whose pins changed; routing of the change to zero violations, the nets with a non-default rule routed again from their guides, with its extracted slack (a new session from the placed database for each pin that the router can't reach, at most four); and a check against the routed database. Part of `make signoff`, see runs eco-06, signoff-08 and eco-14 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | from the final database: GDS, LEF abstract with a pin-order file per edge, early and late Liberty for each mode at SS, TT and FF, SPEF per corner, netlists with and without supplies and physical cells, SDC per mode and corner against the clock pin, under `build/flow/views/`, each checked against the database (about 55 minutes one view at a time, 17 minutes at three) |
@@ -166,10 +157,15 @@ placement most of the rest). Other targets:
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
 inputs changes. Detailed routing peaked at 38.9 GB at six threads (run
-signoff-10), the ECO's routing at 40.0 GB at six (run signoff-08), on the
+signoff-10), the ECO's routing at 40.6 GB at six (run signoff-12), on the
 build machine's 48 GB; a 32 GB swap file was present, and at most 1 MB of
 it was in use during either. `make signoff` from an empty folder took
-5 h 49 min of stage time (runs signoff-07 and signoff-08).
+5 h 49 min of stage time (runs signoff-07 and signoff-08). From the ECO on,
+signoff-12 took 2 h 43 min, 29 minutes of it a router session that stopped
+on a pin without access. With the stage times of signoff-10 and signoff-12
+a clean chain takes about 5 h 20 min, or 5 h 50 min if the ECO's router
+stops once on such a pin; detailed routing (1 h 55 min), the sign-off run
+(57 min) and the ECO's routing (1 h) are the longest stages.
 
 ## Tools
 
