@@ -454,11 +454,14 @@ Found by the testbench and by the ordering models after the RTL was written.
    * - L22
      - With the global router's incremental mode open, the ECO's repair
        takes the wires off every net of a swapped or upsized cell, and the
-       router gives those nets new paths although their pins did not
-       change. In signoff-12, 44 such nets over 8 fF came back on M2 and M3
-       with 1.5 to 2.8 times their resistance, three on the worst path
-       (+50 ps), and the routed change read -40.3 ps against -8.0 ps.
+       detailed router gives those nets new paths although their pins did
+       not change. In signoff-12, 44 such nets over 8 fF came back on M2
+       and M3 with 1.5 to 2.8 times their resistance, three on the worst
+       path (+50 ps), and the routed change read -40.3 ps against -8.0 ps.
      - serious
-     - Open. The nets of a swapped or upsized cell must keep their routed
-       wires, or at least their guides, through the repair.
-     - run signoff-12
+     - Open. Giving 456 of those nets their old guides back changed no
+       wire (run eco-15, the same extraction to the last resistor), so the
+       guides are not the cause: with the rest of the die routed, the upper
+       tracks inside the guides are taken. Those nets must keep their
+       routed wires through the repair.
+     - runs signoff-12, eco-15

@@ -94,24 +94,8 @@ foreach net [$block getNets] {
 # the resizer builds buffer trees from global routes, which the stored
 # guides of a detailed-routed database do not form (RSZ-0074), so buffering
 # stays off in the setup repair. The router also takes the wires off every
-# net of a changed cell and gives it new guides, so those nets are routed
-# again (2,077 in run signoff-12). Most of them keep their pins and cells,
-# and from the router's new guides 44 long ones came back on M2 and M3 with
-# up to 2.8 times their resistance, so those nets get their old guides back
-# after the repair (design review L22).
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  dict set saved_guides [$net getName] $guides
-}
+# net of a changed cell, so the detailed router routes those nets again
+# (2,077 in run signoff-12, see design review L22).
 global_route -start_incremental
 
 # Slew and capacitance, with the inputs that the constraints hold released:
@@ -329,26 +313,6 @@ dict for {name net} $changed {
   dict set changed $name [renew_net $net]
 }
 global_route -end_incremental -congestion_report_file $report/congestion.rpt
-
-# Old guides for the nets that only lost their wires
-set restored 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getWire] ne "NULL" || [dict exists $changed $name] || ![dict exists $saved_guides $name] } {
-    continue
-  }
-  $net clearGuides
-  foreach guide [dict get $saved_guides $name] {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $created setIsConnectedToTerm $to_term
-    $created setIsJumper $jumper
-  }
-  incr restored
-}
-puts "eco: $restored nets with unchanged pins and cells routed again on their old guides"
 
 set unrouted 0
 foreach net [$block getNets] {

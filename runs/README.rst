@@ -46,6 +46,8 @@ eco-14 is the in-place repair (Vt swaps and upsizing with the incremental
 global router open, then hold) probed on route-10's database, with the
 estimate of its record. signoff-12's row is that repair routed on the same
 database, its DRC column the deck's markers.
+eco-15 is the same ECO with the old guides given back, routed but not signed
+off; its DRC column is the router's count.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -110,4 +112,5 @@ eco-13      8fcdf20   ECO, failed    -102.3      -45.58      -5.9      --       
 signoff-11  1d3e2a1   sign-off       -103.2      -44.58      -6.1      --        0       20,973      signoff-11.rst
 eco-14      6dd5517+  ECO repair     -8.1 est    -0.03 est   +5.0 est  --        --      --          eco-14.rst
 signoff-12  1490ba0   sign-off       -40.3       -6.76       -9.7      --        0       20,890      signoff-12.rst
+eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --        0       --          eco-15.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -75,7 +75,7 @@ incremental router open, Vt swaps alone                     -63.3 to -45.3 ps, T
                                                             882 swaps
 incremental router open, Vt swaps and upsizing, then hold   -63.3 to -8.1 ps (10 endpoints, TNS
                                                             -0.03 ns), 239 swaps and 121 upsized;
-                                                            hold -15.4 to +5.0 ps with 164 buffers;
+                                                            hold -15.4 to +5.0 ps (164 buffers by the resizer's count);
                                                             678 s for the repair
 ==========================================================  ============================================
 

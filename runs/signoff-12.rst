@@ -20,8 +20,11 @@ before) took 940 s at eight threads::
       func  min   fast slack      5.0 ps  tns      0.00 ns  endpoints 0
     eco: 792 new or resized cells, 175 swapped in place, 1715 changed nets (4 with wires removed), 2077 nets without wires
 
-The global router's incremental mode took the wires off every net of a
-changed cell as the repair went, so 2,077 nets were routed again, not only
+The resizer's summary counts 164 hold buffers, but the database holds 688
+new ones (all named ``hold*``, against signoff-10's routed database), and
+104 cells changed width; the hold-buffer share below is counted from the
+database. The global router's incremental mode took the wires off every net
+of a changed cell as the repair went, so 2,077 nets were routed again, not only
 the nets whose pins changed. The legalisation moved cells by at most
 11.1 um.
 
@@ -107,8 +110,8 @@ Of the 1,698 nets with unchanged pins that were routed again, R*C stays
 within 1% in sum, but 44 nets over 8 fF came back with 1.5 to 2.8 times
 their resistance and less capacitance: long nets that had run on the upper
 layers now run on M2 and M3. The nets of a swapped or upsized cell need no
-new path, and the next step is to keep their wires, or at least their
-guides, through the repair.
+new path. Giving them their old guides back changed nothing (run eco-15),
+so their wires must be kept through the repair.
 
 The clock report reads 412.5 ps of insertion and 89.2 ps of skew at SS,
 8 ps more than signoff-10, since the trunk nets were routed again; at FF
