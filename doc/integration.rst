@@ -6,11 +6,12 @@ chiplet carries four of them, and each is one flat ASAP7 block with its own
 clock tree, power grid and scan chains. The chiplet sees it through the
 views that ``make handoff`` builds from the final layout.
 
-Every figure here comes from the layout of run signoff-08 and from the
-hand-off views built on it, and will change with the next layout. That layout
-is not signed off (see `Open items`_). The ports, their protocols and the
-registers are specified in the Zander-HA ports and registers document, and
-the clocks, floorplan and budgets in the Zander-HA specification.
+Every figure here comes from the layout of run signoff-12 and from the
+hand-off views built on it. That layout is not signed off (see `Open
+items`_). The figures differ from those of earlier layouts, whose records
+are in ``runs/``. The ports, their protocols and the registers are specified
+in the Zander-HA ports and registers document, and the clocks, floorplan and
+budgets in the Zander-HA specification.
 
 Outline and orientation
 -----------------------
@@ -28,8 +29,8 @@ in another corner.
 
 The block uses M1 to M7 for cells and signals and M8 and M9 for its supply
 straps. The abstract blocks each of M1 to M7 over the extent of the block's
-own shapes on that layer, which is the whole block less a margin of up to
-0.4 um on M1 to M7 and the 2.16 um core margin on M1. The block's wires
+own shapes on that layer, which is the whole block less a margin of at most
+0.6 um on M2 to M7 and the 2.16 um core margin on M1. The block's wires
 cover most of those layers in fragments, and a parent wire in the gaps would
 couple to nets that the block's parasitics and timing models do not include,
 so the parent routes nothing over the block below M8. M8 and M9 carry only
@@ -118,31 +119,32 @@ the clock edge.
 The parent sees the clock at the block's pin, not at its registers. The
 boundary constraints (``zander_ha_MODE_CORNER.sdc``) therefore state every
 budget against the clock edge at the block's clock pin, with the clock
-arrival of the register nearest the mean added. That arrival is the early
-one for minimum delays and the late one for maximum delays. For ``clk`` in
-mode ``func`` (hand-off views on the signoff-08 layout, times in ps after
-the clock edge at the pin):
+arrival of the register nearest the mean added. That register is chosen at
+each corner, and its arrival is the early one for minimum delays and the
+late one for maximum delays. For ``clk`` in mode ``func`` (hand-off views on
+the signoff-12 layout, times in ps after the clock edge at the pin):
 
 ======  =======  =======  ===========  ===========  ===========  ===========
 Corner  Arrival  Arrival  Fabric       Adapter      Fabric       Adapter
         early    late     inputs by    inputs by    outputs by   outputs by
 ======  =======  =======  ===========  ===========  ===========  ===========
-SS      263.1    336.3    716.3        806.3        897.3        807.3
-TT      227.8    287.9    667.9        757.9        848.9        758.9
-FF      210.3    270.2    650.2        740.2        831.2        741.2
+SS      265.7    343.3    723.3        813.3        904.3        814.3
+TT      230.1    296.5    676.5        766.5        857.5        767.5
+FF      213.4    278.8    658.8        748.8        839.8        749.8
 ======  =======  =======  ===========  ===========  ===========  ===========
 
 Outputs are due in the next cycle, so "outputs by" counts from the launching
 edge and includes the 941 ps period. No input may change, and no output
 changes, earlier than the early arrival after the edge. For example, at SS a
-fabric input must reach the block's pin between 263.1 and 716.3 ps after the
+fabric input must reach the block's pin between 265.7 and 723.3 ps after the
 clock edge at ``clk``. A neighbour whose registers are clocked about as late
 as the block's own sees the plain 380 ps. A neighbour clocked at the block's
-pin would have to hold its outputs for 263 ps, so the chiplet's tree should
-give the neighbours on both edges the block's insertion delay (see
-`Clocks`_). The register port is treated alike with ``csr_clk``, whose
-reference register sees the clock 45.1 to 53.2 ps after the pin at SS. In
-mode ``shift`` the reference register differs (261.4 and 330.7 ps at SS).
+pin would have to hold its outputs for 266 ps at SS and 213 ps at FF, so the
+chiplet's tree should give the neighbours on both edges the block's
+insertion delay (see `Clocks`_). The register port is treated alike with
+``csr_clk``, whose reference register sees the clock 45.3 to 53.5 ps after
+the pin at SS. In mode ``shift`` the ``clk`` reference register differs
+(267.6 and 338.4 ps at SS).
 
 The boundary constraints also keep the block's clocks, uncertainties, case
 analysis, the bounds on the reset pins and the 4 fF load on every output.
@@ -166,14 +168,16 @@ no clock uncertainty, which the parent adds for its own clocks, and no input
 driver. Each model was written in a session with only its own corner loaded.
 
 ``write_timing_model`` sets the derates aside while it writes, so its own
-arcs carry no variation. At SS in ``func`` they were up to 40 ps optimistic
-in setup and up to 30 ps in hold, and their clock-to-output delays were up
-to 35 ps too early for a setup check at the parent and up to 72 ps too late
-for a hold check. We therefore measure every port in the flat timing and
+arcs carry no variation. At SS in ``func`` they are up to 32.6 ps
+optimistic in setup (``fab_rsp_ready``) and up to 28.6 ps in hold, and their
+clock-to-output delays are up to 32.8 ps too early for a setup check at the
+parent (``adp_ready``) and up to 92.1 ps too late for a hold check
+(``scan_out[14]``). We therefore measure every port in the flat timing and
 move each arc of the written model by the difference, rise and fall
 together. The check in `Views and checks`_ compares the result with the flat
-timing again. Read with the slow corner's model in place of the fast one,
-the same check fails by up to 297 ps (``adp_ready``).
+timing again. Read with the slow corner's models in place of the fast ones,
+the same check fails by up to 230.8 ps (the latest clock-to-output delay of
+``adp_ready``).
 
 The reset inputs keep the setup arcs that ``write_timing_model`` gives them,
 and their real bound is in the constraints (see `Reset`_). Ports held by case
@@ -193,20 +197,21 @@ clocks with no generated or divided clock inside the block.
 The insertion delay that the parent must budget is in the models'
 clock-tree arcs: the latest and the earliest arrival at any register's
 clock pin, with the 5% derates, counted from a sharp edge at the block's
-pin (hand-off views on the signoff-08 layout, mode ``func``):
+pin (hand-off views on the signoff-12 layout, mode ``func``):
 
 ======  =====================  =====================  ======================
 Corner  ``clk`` latest (ps)    ``clk`` earliest (ps)  ``csr_clk`` latest (ps)
 ======  =====================  =====================  ======================
-SS      410.1                  222.1                  51.8
-TT      350.5                  192.1                  44.1
-FF      329.0                  178.6                  40.1
+SS      370.7                  218.4                  56.4
+TT      318.7                  191.1                  46.6
+FF      298.2                  179.5                  41.8
 ======  =====================  =====================  ======================
 
-The clock report of signoff-08, which drives the pin through the ``BUFx2``
-cell of the block's constraints, gives 464.9 ps at SS and 369.3 ps at FF
-for ``clk``. Both are above the specification's 350 ps (see `Open
-items`_).
+The clock report of signoff-12, which drives the pin through the ``BUFx2``
+cell of the block's constraints, gives a ``clk`` insertion of 412.5 ps at SS
+and 319.3 ps at FF, with a skew of 89.2 and 62.6 ps over flops and macro
+clock pins. At SS both are above the specification's 350 and 80 ps (see
+`Open items`_).
 
 ``csr_clk`` (4 ns) is asynchronous to ``clk``. The register port crosses
 between them inside the block by a four-phase handshake with a two-flop
@@ -256,7 +261,7 @@ Chain      Clock        Length (flops)             Ports
 16         ``csr_clk``  88                         ``scan_in[16]``, ``scan_out[16]``
 =========  ===========  =========================  =============
 
-That is 26,741 flops in all (signoff-08). The scan flops (``SDFH``) have only
+That is 26,741 flops in all (signoff-12). The scan flops (``SDFH``) have only
 an inverted output, so the data inverts at every stage of a chain.
 
 ==============  ==========  ======  ===============================================
@@ -278,27 +283,29 @@ Supply
 
 VDD and VSS are the M8 and M9 straps. Each rail has 1.6 um straps every
 30 um in both directions, VDD at 22.16 um plus a multiple of 30 um in x on M9
-and in y on M8, VSS at 7.16 um plus a multiple of 30 um. The chiplet's bumps
-feed each rail at one point every 30 um in each direction, where its M9 and
-M8 straps cross:
+and in y on M8, VSS at 7.16 um plus a multiple of 30 um. VDD has one more M8
+strap along the top of the core (centre at y = 199.18 um), because its last
+regular strap lies 28.7 um below the core edge, under the north macro row.
+That strap carries no feed point. The chiplet's bumps feed each rail at one
+point every 30 um in each direction, where its regular M9 and M8 straps
+cross:
 
 ======  ==================================  ==========  ================
 Rail    Feed points (um)                    Count       Static drop
 ======  ==================================  ==========  ================
-VDD     x, y = 22.16 + 30 n                 60          3.88% (27.2 mV)
-VSS     x, y = 7.16 + 30 n                  70          2.88% (20.1 mV)
+VDD     x, y = 22.16 + 30 n                 60          2.19% (15.3 mV)
+VSS     x, y = 7.16 + 30 n                  70          2.02% (14.1 mV)
 ======  ==================================  ==========  ================
 
 The drop is the block's own at TT (0.70 V), from ideal sources at those feed
-points, with 177.0 mW in the testbench's workload and 3 mW for each SRAM
-at full rate (signoff-08). That is 0.25 A on each rail. The specification
-allows 3% per rail in all, and the two levels' drops add. On this layout
-VDD is over the 3% on its own (see `Open items`_), and VSS leaves the
-chiplet's grid and bumps 0.12% (0.8 mV) at the feed points. The grid of
-the next layout is estimated at 2.16% on VDD and 1.99% on VSS, which would
-leave 0.84% (5.9 mV) and 1.01% (7.1 mV). The supply pins in the abstract are the straps
-themselves, and the check below confirms that every feed point lands on both
-an M9 and an M8 strap of its rail.
+points, with 181.9 mW in the testbench's workload and 3 mW for each SRAM
+at full rate (signoff-12). That is 0.26 A on each rail. The specification
+allows 3% per rail in all, and the two levels' drops add, so the chiplet's
+grid and bumps may drop 0.81% (5.7 mV) on VDD and 0.98% (6.9 mV) on VSS at
+the feed points. The SRAM power is an assumption, so these drops are
+estimates. The supply pins in the abstract are the straps themselves, and
+the check below confirms that every feed point lands on both an M9 and an
+M8 strap of its rail.
 
 Views and checks
 ----------------
@@ -307,14 +314,15 @@ Views and checks
 (``build/flow/6_final.odb``) into ``build/flow/views/`` and then runs
 ``flow/handoff_check.tcl``, which holds each view against the database and
 the others and fails on any difference. The scripts are in ``flow/``. The
-results below are from the signoff-08 layout, where every check passes.
+results below are from the signoff-12 layout, where all 46 items of the
+check pass.
 
 =============================  ===============================  ==============================================
 View                           Made by                          Checked against the database and the others
 =============================  ===============================  ==============================================
 ``zander_ha.gds``              the flow's GDS rule (klayout     Top cell and extent equal the die, and the
-                               streams the final DEF with the   337,336 cell instances of 203 masters match
-                               platform's layer map and merges  the database, 199,925 of them fill and decaps.
+                               streams the final DEF with the   334,165 cell instances of 199 masters match
+                               platform's layer map and merges  the database, 197,570 of them fill and decaps.
                                the kit's cell layouts, cells    Only the SRAM macros are empty, and no shape
                                kept as instances, without the   lies outside the layer map
                                floorplan's soft blockages)
@@ -325,10 +333,10 @@ View                           Made by                          Checked against 
                                                                 extent of the layout's shapes on M1 to M7
 ``zander_ha_EDGE.pins``        ``handoff_physical.tcl``         Every pin once, in order along its edge, with
                                                                 the abstract's layer and centre
-``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 128,947 cells
-                                                                without taps and fill, 337,336 with them and
+``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 128,131 cells
+                                                                without taps and fill, 334,165 with them and
                                                                 with the supply ports
-``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    130,638 nets, every routed net, and the three
+``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    129,801 nets, every routed net, and the three
                                                                 files identical
 ``zander_ha_MODE_CORNER.sdc``  ``handoff_timing.tcl``           Read on the database without a warning, with
                                                                 no object inside the block; slacks under it
@@ -340,7 +348,8 @@ View                           Made by                          Checked against 
 =============================  ===============================  ==============================================
 
 The kit has a single set of extraction rules, so the SPEF files of SS, TT and
-FF are the same file. Only the cells change between corners.
+FF are the same file, copied three times. Only the cells change between
+corners.
 
 The timing models are checked in a session of their own for each mode and
 corner (``flow/handoff_model_check.tcl``). The block is read as the two
@@ -353,12 +362,12 @@ tolerance is 5 ps.
 ================  ================  =============================================
 Mode and corner   Figures compared  Worst difference (ps)
 ================  ================  =============================================
-func SS           2,852             0.001 (``csr_ack`` setup slack)
-func TT           2,852             -0.002 (``fab_rsp_data[0]`` hold slack)
-func FF           2,852             -0.002 (``csr_rdata[0]`` setup slack)
-shift SS          2,798             0.002 (``adp_crd_pw[4]`` setup slack)
-shift TT          2,798             0.002 (``csr_addr[11]`` setup slack)
-shift FF          2,798             -0.002 (``adp_req_die[2]`` setup slack)
+func SS           2,852             -0.001 (``csr_rdata[0]`` setup slack)
+func TT           2,852             0.001 (``scan_in[16]`` setup slack)
+func FF           2,852             -0.002 (``adp_req_valid`` hold slack)
+shift SS          2,796             0.002 (``fab_wdat_data[255]`` setup slack)
+shift TT          2,796             0.002 (``adp_cpl_hdr[0]`` setup slack)
+shift FF          2,796             0.002 (``adp_crd_req[0]`` setup slack)
 ================  ================  =============================================
 
 Every port on all four edges is compared except the clocks, the held test
@@ -368,10 +377,13 @@ each arc was moved onto the same flat figures. What the check adds is the
 slacks, which also test the boundary constraints and the uncertainty, and
 the early and late libraries read together as a parent reads them.
 
-The check was seen to fail on a late model whose tables were all moved down
-by 20 ps (``tests/cases/handoff_model_shifted.py``, 1,426 figures), and on
-the raw output of ``write_timing_model`` (2,786 of 2,852 figures, worst 71.5
-ps). The view check was seen to fail on damaged copies of the views
+On the signoff-12 views the check fails on a late model of ``func`` at SS
+whose tables were all moved down by 20 ps
+(``tests/cases/handoff_model_shifted.py``, 1,426 of 2,852 figures), on the
+raw output of ``write_timing_model`` (2,810 of 2,852 figures, worst 92.1 ps)
+and on the SS models given as those of FF (2,850 of 2,852 figures, worst
+230.8 ps). The view
+check was seen to fail on damaged copies of the views
 (``tests/cases/handoff_views_damaged.sh``).
 
 Each model is written in a session with one corner loaded, from the mode's
@@ -383,53 +395,31 @@ every arc.
 Open items
 ----------
 
-The signoff-08 layout misses these targets, as listed in the sign-off's
+The signoff-12 layout misses these targets, as listed in the sign-off's
 pending file. The views describe the layout as it is, misses included.
 
-* Setup at SS in ``func`` misses by 110.8 ps on 1,806 internal paths,
-  through buffers that the ECO added, and hold misses by 1.3 ps at FF on
-  four scan inputs. Every port in the model check's sample meets its
+* Setup at SS in ``func`` misses by 40.3 ps on 716 endpoints, all on paths
+  inside the block (TNS -6.76 ns), and hold at FF misses by 9.7 ps on four
+  write-data inputs of the reorder macros. Every port in the model check's sample meets its
   budget at every corner in both modes.
-* The ``clk`` insertion delay is 464.9 ps at SS and its skew 138.3 ps,
+* The ``clk`` insertion delay is 412.5 ps at SS and its skew 89.2 ps,
   against 350 and 80 ps. The pin lies about 250 um from the centre of the
   registers. The parent must budget the measured insertion above, not
   350 ps.
-* Clock slew at TT is 111.6 ps on 379 register clock pins, against 60 ps.
-* Static IR drop on VDD is 3.88% against 3% (see `Supply`_).
-* The sign-off's routing check finds 17 metal spacing violations on M6 and
-  M7 beside the clock trunk, and the DRC deck one V1 corner marker. The
-  layout trace finds no short or open.
 * The sustained request rate is 2.021 cycles per line against 2.0, on the
   abstract SRAM models.
+* The sign-off's rtl check fails on this layout (4 of 652 outputs and 641
+  of 26,920 registers unlike the RTL, at registers that synthesis merged).
+  It stands in the pending file as a fault of the check (a ``tool:`` row).
+  Equivalence checking proves the final netlist equal to the synthesized
+  one, and the rtl check passes on the synthesized netlist.
 
-The next layout, run signoff-10 (routed, without an ECO, no views built
-from it), changes these figures: IR drop 2.19% on VDD and 2.02% on VSS,
-clock slew at TT 41.5 ps with no pin over, no routing violation, two V1
-corner markers, ``clk`` insertion 404.5 ps at SS and 311.0 ps at FF with
-skew 86.7 and 60.0 ps, setup -63.3 ps and hold -15.4 ps (at the macros'
-write-data inputs) before its ECO. A parent planned on the views above
-should take its clock budget from the next views built, not from these
-figures alone.
-
-Run signoff-11 put the ECO on that routed database and built every view
-from it, and each item of the view check passes (46 items, the timing
-models within 0.002 ps of the flat timing). That layout is not one to plan
-on either: its ECO left setup at -103.2 ps, eight pins over the 320 ps slew
-limit and one clock trunk net open (``clknet_trunk_trunk_h1_v0``), while
-hold improved to -6.1 ps and the DRC deck finds no marker. Its clock
-figures are those of signoff-10 within a picosecond (``clk`` insertion
-404.0 ps at SS and 311.8 ps at FF, skew 86.2 and 60.7 ps).
-
-Run signoff-12 put a different ECO on the same routed database (Vt swaps,
-upsizing and hold buffers in place) and built every view from it again.
-Each item of the view check passes (46 items, the timing models within
-0.002 ps of the flat timing). It is the layout to plan on until one is
-signed off: setup at SS misses by 40.3 ps on 716 internal paths and hold at
-FF by 9.7 ps on four macro write-data inputs, the DRC deck finds no marker,
-the layout trace no short or open and the routing check no violation, and
-IR drop is 2.19% on VDD and 2.02% on VSS. Its ``clk`` insertion is 412.5 ps
-at SS and 319.3 ps at FF, with skew 89.2 and 62.6 ps, a few picoseconds
-above signoff-10's because the ECO routed the trunk again.
+On this layout the DRC deck finds no marker, the layout trace no short or
+open and the routing check no violation, and the clock slew (41.5 ps at TT,
+against 60 ps) and static IR drop are within their limits. The routing,
+layout trace, parasitics and electrical checks of the sign-off run failed
+only on pending rows that had nothing left under them, and those rows have
+been removed.
 
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every
