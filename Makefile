@@ -12,7 +12,7 @@ RTL_FILES := $(call json,d["files"])
 RTL_INC   := $(call json,d.get("inc") or [])
 SDC_FILES ?= $(call json,d["flow"]["sdc"])
 
-.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco final gds routed-picture tree-picture flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
+.PHONY: synth floorplan pdn scan global-place stitch place tree cts global-route congestion route eco vt final gds routed-picture tree-picture flow-checks check-floorplan signoff-early ci-flow flow-times clean-flow
 
 # Flow through placement
 # Each stage depends on the digest of its inputs, which is rewritten only when
@@ -29,6 +29,7 @@ cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/5_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+vt: $(BUILD)/5_vt.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -45,7 +46,8 @@ INPUTS_tree      = flow/cts.tcl flow/clock_trunk.tcl flow/clock_gates.tcl flow/c
 INPUTS_cts       = flow/cts_repair.tcl flow/corners.tcl flow/scan_reorder.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_1_tree.odb
 INPUTS_grt       = flow/global_route.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_cts.odb
 INPUTS_route     = flow/detail_route.tcl $(STAGE_SCRIPTS) $(BUILD)/5_grt.odb
-INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_eco.odb
+INPUTS_vt        = flow/eco_vt.tcl flow/vt_check.tcl flow/eco_modes.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_eco.odb
+INPUTS_final     = flow/final.tcl $(STAGE_SCRIPTS) $(BUILD)/5_vt.odb
 INPUTS_eco       = flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_modes.tcl flow/eco_check.tcl flow/corners.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS) $(BUILD)/5_route.odb
 
 # A stage that fails part way leaves no target behind, so it runs again.
@@ -184,6 +186,11 @@ $(BUILD)/5_eco.odb: $(BUILD)/digest/eco
 	done; \
 	echo "eco route: pins without access after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 	$(call run_stage,eco_check)
+
+# Vt swaps on the routed ECO, timed on its extraction, with no new wire
+$(BUILD)/5_vt.odb: $(BUILD)/digest/vt
+	$(call run_stage,eco_vt)
+	$(call run_stage,vt_check)
 
 # GDS from the final DEF and the kit's cell layouts, cells kept as instances.
 # The fakeram macros have no layout in the kit, so they stay empty cells.

@@ -462,6 +462,27 @@ Found by the testbench and by the ordering models after the RTL was written.
      - Open. Giving 456 of those nets their old guides back changed no
        wire (run eco-15, the same extraction to the last resistor), so the
        guides are not the cause: with the rest of the die routed, the upper
-       tracks inside the guides are taken. Those nets must keep their
-       routed wires through the repair.
-     - runs signoff-12, eco-15
+       tracks inside the guides are taken. The three nets on the worst path
+       (net22386, net31731, net40513) each reach a buffer that the repair
+       upsized (BUFx2 to BUFx3, BUFx3 to BUFx4f and to BUFx12f), which the
+       legaliser then moved, so they had to be routed again; keeping the
+       wires of the nets that only lost them would not have saved those.
+       The Vt stage (L23) changes no wire and takes the rest of the way.
+     - runs signoff-12, eco-15, eco-16
+   * - L23
+     - After the routed ECO, setup still misses by 40.3 ps and hold by 9.7
+       ps, and every further sizing move would route nets again and lose
+       part of its gain to new wires (L22). The flow's list of cells that
+       may not be used bars every scan flop, so no repair could give a
+       scan flop a faster Vt, and the worst paths start and end on LVT
+       scan flops.
+     - serious
+     - A stage after the ECO (``make vt``) swaps Vt only, with every wire
+       detached from its net during the swaps and attached again after,
+       and lifts the bar on scan flops for its own swaps. Hold misses take
+       a slower Vt on the cell nearest their endpoint. On signoff-12's
+       routed ECO it reads -13.0 ps (26 endpoints) and hold +0.3 ps on the
+       ECO's extraction, with 91 swaps and no wire changed (vt_check).
+       Not yet timed by the sign-off; 13 ps stay open on paths that are
+       all SLVT.
+     - run eco-16

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build/5_eco.odb
+read_db $build/5_vt.odb
 set fillers {}
 foreach vt [setting ASAP7_USE_VT] {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

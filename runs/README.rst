@@ -48,6 +48,9 @@ estimate of its record. signoff-12's row is that repair routed on the same
 database, its DRC column the deck's markers.
 eco-15 is the same ECO with the old guides given back, routed but not signed
 off; its DRC column is the router's count.
+eco-16 is the Vt stage on signoff-12's routed ECO, timed on that ECO's
+extraction (the wires are unchanged); it needs no routing and was not
+signed off.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -113,4 +116,5 @@ signoff-11  1d3e2a1   sign-off       -103.2      -44.58      -6.1      --       
 eco-14      6dd5517+  ECO repair     -8.1 est    -0.03 est   +5.0 est  --        --      --          eco-14.rst
 signoff-12  1490ba0   sign-off       -40.3       -6.76       -9.7      --        0       20,890      signoff-12.rst
 eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --        0       --          eco-15.rst
+eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --        --      --          eco-16.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

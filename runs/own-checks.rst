@@ -44,12 +44,15 @@ Check                      Bad input                                       Resul
 ``handoff_model_check``    a late model of ``func`` at SS with every       FAIL on 1,426 of 2,852 figures,
 (``.tcl``)                 delay and constraint 20 ps lower                worst 20.0 ps, exit 1
                            (``tests/cases/handoff_model_shifted.py``)
-``handoff_model_check``    the models of ``func`` at SS given as those     FAIL on 2,760 of 2,852 figures,
-(``.tcl``)                 at FF                                           worst 297.0 ps (``adp_ready``
+``handoff_model_check``    the models of ``func`` at SS given as those     FAIL on 2,850 of 2,852 figures,
+(``.tcl``)                 at FF                                           worst 230.8 ps (``adp_ready``
                                                                            latest clock-to-output), exit 1
-``handoff_model_check``    the model that ``write_timing_model`` writes    FAIL on 2,786 of 2,852 figures,
-(``.tcl``)                 for ``func`` at SS, before its arcs are moved   worst 71.5 ps (``scan_out[15]``
+``handoff_model_check``    the model that ``write_timing_model`` writes    FAIL on 2,810 of 2,852 figures,
+(``.tcl``)                 for ``func`` at SS, before its arcs are moved   worst 92.1 ps (``scan_out[14]``
                            onto the flat timing                            earliest clock-to-output), exit 1
+``vt_check.tcl``           signoff-12's routed ECO held against            ``FAIL vt: 1463 differences in
+                           signoff-10's routed database (upsized, moved    all``, exit 1
+                           and new cells, rerouted nets)
 ``model/run.sh``           the staging write counted in the compare        ``FAIL pipeline_reorder``, exit 1
                            cycle (the rule before the specification
                            change)

@@ -32,7 +32,8 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, routed, extracted, SS with OCV, `func` | 0 | **-40.3 ps, 716 endpoints, TNS -6.76 ns**, with the ECO (-63.3 ps and 1,108 endpoints on the same routing before it, signoff-10); TT +126.4 ps, FF +188.7 ps | signoff-12 |
 | setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
 | hold slack, routed, extracted | 0 | **-9.7 ps at FF, 4 endpoints** at the reorder macros' write-data inputs, with the ECO (-15.4 ps and 123 endpoints before it, signoff-10); +11.5 ps at TT, +24.6 ps at SS | signoff-12 |
-| ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets with unchanged pins that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
+| ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
+| Vt stage after the routed ECO | 0 | **-13.0 ps over 26 endpoints, hold +0.3 ps at FF**, by 91 Vt swaps with every wire kept, timed on signoff-12's extraction; not yet timed by the sign-off (design review L23) | eco-16 (commit after a62079d) |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **412.5 ps at SS**, 319.3 ps at FF, with the trunk routed again by the ECO; 404.5 and 311.0 ps on signoff-10's routing (464.9 and 369.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock skew, macro pins included | at most 80 ps | **89.2 ps at SS**, 62.6 ps at FF; flops within 59.7 ps of their mean, macro pins 36.2 ps before to 3.4 ps after it (11 of 20 in the window) at SS; 86.7 and 60.0 ps on signoff-10's routing (138.3 and 115.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
@@ -105,6 +106,10 @@ the run records:
   the worst path (design review L22). The earlier ECO, which took buffers
   out and put long-wire buffers in, read -103.2 ps routed (signoff-11).
   The placement stages still estimate with the platform's values.
+  A new stage after the ECO (`make vt`, run eco-16) swaps Vt only and keeps
+  every wire: on signoff-12's routed ECO it reads -13.0 ps on 26 endpoints
+  and hold +0.3 ps, on the same extraction. No sign-off has timed a layout
+  with it yet.
 - The clock report at SS misses: insertion 404.5 ps against 350 and skew
   86.7 ps against 80 on signoff-10's routing (311.0 and 60.0 ps at FF pass).
   The pin is 250 um from the sinks' centre, and five tree structures and
@@ -149,6 +154,7 @@ placement most of the rest). Other targets:
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
 | `make congestion` | the router's congestion picture |
+| `make vt` | Vt swaps on the routed ECO for setup (scan flops included) and hold, with every wire kept, timed on the ECO's extraction, then `flow/vt_check.tcl` against the ECO's database (same cells, sizes, places and wires); see run eco-16 |
 | `make eco` | timing ECO on the routed database, in four sessions: extraction; repair of slew, of setup in both modes by Vt swaps and upsizing in place, and of hold with buffers (changed nets estimated from placement), with new guides for the nets whose pins changed; routing of the change to zero violations, the nets with a non-default rule routed again from their guides, with its extracted slack (a new session from the placed database for each pin that the router can't reach, at most four); and a check against the routed database. Part of `make signoff`, see runs eco-06, signoff-08 and eco-14 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
