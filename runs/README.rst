@@ -117,4 +117,5 @@ eco-14      6dd5517+  ECO repair     -8.1 est    -0.03 est   +5.0 est  --       
 signoff-12  1490ba0   sign-off       -40.3       -6.76       -9.7      --        0       20,890      signoff-12.rst
 eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --        0       --          eco-15.rst
 eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --        --      --          eco-16.rst
+rtl-05      2e31e60   final          --          --          --        --        --      --          rtl-03.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -52,3 +52,18 @@ A register of the same name (``u_rob.u_drain.g_stream[15].u_stream.looking_q[0]`
 is listed without partner on both sides, so the pairing by name does not
 see registers that both netlists hold. The row stays a 'tool:' row with
 the same stand-ins.
+
+Again with signoff 1.6d on signoff-12's final database
+------------------------------------------------------
+
+Run rtl-05 ran ``signoff run --only rtl`` once more on signoff-12's final
+database (861 s at four jobs). The verdict is item for item that of rtl-04
+and of signoff-12's full run::
+
+    OPEN  rtl          4 of 6 items passed, 861 s
+            fail outputs: 4 of 652 outputs differ from the RTL: fab_rsp_hdr[27], fab_rsp_hdr[28], fab_rsp_hdr[29], fab_rsp_hdr[31]
+            fail registers: 641 of 26920 registers' next states differ from the RTL: u_rob.entry_slot, u_ctrl.u_port.csr_ack, ...
+
+Its list of points has 714 lines: the four outputs, six registers of the
+address map left undecided, and the rest unmatched. The row stays a
+'tool:' row with the same stand-ins.

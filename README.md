@@ -33,7 +33,7 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
 | hold slack, routed, extracted | 0 | **-9.7 ps at FF, 4 endpoints** at the reorder macros' write-data inputs, with the ECO (-15.4 ps and 123 endpoints before it, signoff-10); +11.5 ps at TT, +24.6 ps at SS | signoff-12 |
 | ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
-| Vt stage after the routed ECO | 0 | **-13.0 ps over 26 endpoints, hold +0.3 ps at FF**, by 91 Vt swaps with every wire kept, timed on signoff-12's extraction; not yet timed by the sign-off (design review L23) | eco-16 (commit after a62079d) |
+| Vt stage after the routed ECO | 0 | **-13.0 ps over 26 endpoints, hold +0.3 ps at FF**, by 91 Vt swaps with every wire kept, timed on signoff-12's extraction; not yet timed by the sign-off (design review L23) | eco-16 (e12bfd9) |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **412.5 ps at SS**, 319.3 ps at FF, with the trunk routed again by the ECO; 404.5 and 311.0 ps on signoff-10's routing (464.9 and 369.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock skew, macro pins included | at most 80 ps | **89.2 ps at SS**, 62.6 ps at FF; flops within 59.7 ps of their mean, macro pins 36.2 ps before to 3.4 ps after it (11 of 20 in the window) at SS; 86.7 and 60.0 ps on signoff-10's routing (138.3 and 115.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
