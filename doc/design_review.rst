@@ -481,8 +481,9 @@ Found by the testbench and by the ordering models after the RTL was written.
        detached from its net during the swaps and attached again after,
        and lifts the bar on scan flops for its own swaps. Hold misses take
        a slower Vt on the cell nearest their endpoint. On signoff-12's
-       routed ECO it reads -13.0 ps (26 endpoints) and hold +0.3 ps on the
-       ECO's extraction, with 91 swaps and no wire changed (vt_check).
-       Not yet timed by the sign-off; 13 ps stay open on paths that are
-       all SLVT.
+       routed ECO it read -13.0 ps (26 endpoints) and hold +0.3 ps on the
+       ECO's extraction, with 91 swaps and no wire changed (vt_check). With
+       faster capture flops and slower leaf clock buffers added, setup
+       read +0.1 ps, while a too wide hold guard left hold at -9.7 ps; the
+       guard is narrowed and not yet run. Not yet timed by the sign-off.
      - run eco-16

@@ -67,6 +67,7 @@ foreach round {1 2 3} {
   set_case_analysis 0 [get_ports scan_mode]
 
   # The resizer estimates the nets of a swapped cell, whose extraction holds.
+  # Every report below reads the extraction again for the same reason.
   read_extraction
   set worst 1.0
   foreach {scan_en scan_mode} {0 0 1 1} {
@@ -83,36 +84,37 @@ foreach round {1 2 3} {
   set previous $worst
 }
 
-utl::teeFileAppendBegin $report/vt.txt
-report_modes "setup swaps, extracted"
-utl::teeFileEnd
-
-# Hold
-# The resizer mends hold only with buffers, which would need new wires.
-# On each path that misses hold at FF, the cell nearest the endpoint that
-# has a slower Vt takes it. A swap that leaves less than 5 ps of setup slack
-# at the cell's outputs in either mode is taken back, and the next cell of
-# the path is tried in the next round.
-proc slower_master { master } {
+# Capture flops
+# The resizer swaps the cells that drive a path, not the flop that ends it.
+# A faster flop needs less setup time. It also launches its own paths
+# sooner, so a swap that leaves less than 5 ps of hold slack at the flop's
+# outputs in either mode is taken back.
+proc faster_master { master } {
   set name [$master getName]
-  if { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] } {
-    return [[ord::get_db] findMaster $slower]
+  if { [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster] } {
+    return [[ord::get_db] findMaster $faster]
   }
   return NULL
 }
 
-proc output_setup_slacks { insts } {
+# Worst slack at a cell's outputs over both modes, and at a flop's D pin,
+# whose setup and hold times change with its Vt too. A flop's other inputs
+# are left out: one of them read -880 ps of setup on the flops of the hold
+# misses in run eco-16, which the sign-off's timing does not show.
+proc output_slacks { insts property } {
   set worst [dict create]
   foreach {scan_en scan_mode} {0 0 1 1} {
     set_case_analysis $scan_en [get_ports scan_en]
     set_case_analysis $scan_mode [get_ports scan_mode]
     foreach inst $insts {
       set name [$inst getName]
+      set sequential [[$inst getMaster] isSequential]
       foreach iterm [$inst getITerms] {
-        if { ![$iterm isOutputSignal] } {
+        set pin [[$iterm getMTerm] getName]
+        if { [$iterm getSigType] in {POWER GROUND} || (![$iterm isOutputSignal] && !($sequential && $pin eq "D")) } {
           continue
         }
-        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+        set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] $property]
         if { $slack eq "" || $slack eq "INF" } {
           continue
         }
@@ -127,6 +129,171 @@ proc output_setup_slacks { insts } {
   return $worst
 }
 
+set capture_swaps 0
+set rejected_flops [dict create]
+foreach round {1 2 3} {
+  set flops [dict create]
+  foreach {scan_en scan_mode} {0 0 1 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $scan_mode [get_ports scan_mode]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if { $iterm eq "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^S?DF} [[$inst getMaster] getName]] && [faster_master [$inst getMaster]] ne "NULL"
+           && ![dict exists $rejected_flops [$inst getName]] } {
+        dict set flops [$inst getName] [list $inst [$inst getMaster] [get_property $path slack]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  if { [dict size $flops] == 0 } {
+    break
+  }
+
+  set insts {}
+  dict for {name item} $flops {
+    set inst [lindex $item 0]
+    $inst swapMaster [faster_master [$inst getMaster]]
+    lappend insts $inst
+  }
+  set holds [output_slacks $insts slack_min]
+  set kept 0
+  dict for {name item} $flops {
+    lassign $item inst before setup_slack
+    if { [dict exists $holds $name] && [dict get $holds $name] < 5.0 } {
+      $inst swapMaster $before
+      dict set rejected_flops $name 1
+      puts [format "vt: setup %.1f ps, capture %s kept (hold %.1f ps)" $setup_slack $name [dict get $holds $name]]
+    } else {
+      incr kept
+      puts [format "vt: setup %.1f ps, capture %s %s to %s" $setup_slack $name [$before getName] [[$inst getMaster] getName]]
+    }
+  }
+  incr capture_swaps $kept
+  if { $kept == 0 } {
+    break
+  }
+}
+
+# Capture clocks
+# An endpoint whose flop is at the fastest Vt can still gain from a later
+# clock, so its leaf clock buffer takes a slower Vt. Every flop on that leaf
+# moves with it, and the swap is taken back if any of them is left with less
+# than 5 ps of setup slack at its output or of hold slack at its inputs.
+proc slower_master { master } {
+  set name [$master getName]
+  if { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] } {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return NULL
+}
+
+proc clock_sinks { buffer } {
+  set sinks {}
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach sink [[$iterm getNet] getITerms] {
+        if { [$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential] } {
+          lappend sinks [$sink getInst]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Least setup slack at the outputs and least hold slack at the inputs of a
+# group of flops, over both modes
+proc flop_margin { flops } {
+  set margin 1e6
+  foreach {scan_en scan_mode} {0 0 1 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $scan_mode [get_ports scan_mode]
+    foreach flop $flops {
+      foreach iterm [$flop getITerms] {
+        if { [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "CLK" } {
+          continue
+        }
+        set property [expr { [$iterm isOutputSignal] ? "slack_max" : "slack_min" }]
+        set slack [get_property [get_pins [$flop getName]/[[$iterm getMTerm] getName]] $property]
+        if { $slack ne "" && $slack ne "INF" && $slack < $margin } {
+          set margin $slack
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $margin
+}
+
+set leaf_swaps 0
+set rejected_leaves [dict create]
+foreach round {1 2 3} {
+  set leaves [dict create]
+  foreach {scan_en scan_mode} {0 0 1 1} {
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $scan_mode [get_ports scan_mode]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
+      set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+      if { $iterm eq "NULL" || ![regexp {^S?DF} [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set clock [[$iterm getInst] findITerm CLK]
+      if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+        continue
+      }
+      foreach driver [[$clock getNet] getITerms] {
+        set buffer [$driver getInst]
+        if { [$driver isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]
+             && [slower_master [$buffer getMaster]] ne "NULL" && ![dict exists $rejected_leaves [$buffer getName]] } {
+          dict set leaves [$buffer getName] [list $buffer [get_property $path slack]]
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  if { [dict size $leaves] == 0 } {
+    break
+  }
+
+  set kept 0
+  dict for {name item} $leaves {
+    lassign $item buffer setup_slack
+    set before [$buffer getMaster]
+    $buffer swapMaster [slower_master $before]
+    set margin [flop_margin [clock_sinks $buffer]]
+    if { $margin < 5.0 } {
+      $buffer swapMaster $before
+      dict set rejected_leaves $name 1
+      puts [format "vt: setup %.1f ps, leaf %s kept (%.1f ps left on its flops)" $setup_slack $name $margin]
+    } else {
+      incr kept
+      puts [format "vt: setup %.1f ps, leaf %s %s to %s" $setup_slack $name [$before getName] [[$buffer getMaster] getName]]
+    }
+  }
+  incr leaf_swaps $kept
+  if { $kept == 0 } {
+    break
+  }
+}
+
+read_extraction
+utl::teeFileAppendBegin $report/vt.txt
+report_modes "setup swaps, extracted"
+utl::teeFileEnd
+
+# Hold
+# The resizer mends hold only with buffers, which would need new wires.
+# On each path that misses hold at FF, the cell nearest the endpoint that
+# has a slower Vt takes it. A swap that leaves less than 5 ps of setup slack
+# at the cell's outputs in either mode is taken back, and the next cell of
+# the path is tried in the next round.
 set hold_swaps 0
 set rejected [dict create]
 foreach round {1 2 3 4 5 6 7 8} {
@@ -181,7 +348,7 @@ foreach round {1 2 3 4 5 6 7 8} {
   dict for {name item} $swapped {
     lappend insts [lindex $item 0]
   }
-  set setups [output_setup_slacks $insts]
+  set setups [output_slacks $insts slack_max]
   dict for {name item} $swapped {
     lassign $item inst before hold_slack
     set setup [expr { [dict exists $setups $name] ? [dict get $setups $name] : "INF" }]
@@ -196,6 +363,7 @@ foreach round {1 2 3 4 5 6 7 8} {
   }
 }
 
+read_extraction
 utl::teeFileAppendBegin $report/vt.txt
 report_modes "hold swaps, extracted"
 utl::teeFileEnd
@@ -221,6 +389,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::teeFileAppendBegin $report/vt.txt
-puts "vt: $swaps cells swapped ($hold_swaps for hold), [dict size $kept_wires] wires kept, [llength $lost] lost"
+puts "vt: $swaps cells swapped ($capture_swaps capture flops, $leaf_swaps leaf clock buffers, $hold_swaps for hold), [dict size $kept_wires] wires kept, [llength $lost] lost"
 utl::teeFileEnd
 write_db $build/5_vt.odb

@@ -90,3 +90,49 @@ means new wires.
 The check was seen to fail once: held against signoff-10's routed database,
 signoff-12's ECO fails it with 1,463 differences (upsized and moved cells,
 688 new cells, nets that lost or changed their wires).
+
+Capture flops and leaf clocks
+-----------------------------
+
+With every driving cell of the worst paths at SLVT, two more Vt moves
+remained that keep the wires. The flop that ends a failing path takes a
+faster Vt, since an SLVT scan flop needs less setup time; the swap is taken
+back if the flop is left with less than 5 ps of hold slack at any pin. Then
+the leaf clock buffer of a failing endpoint takes a slower Vt, which clocks
+its flops a little later; the swap is taken back if any flop on that leaf
+is left with less than 5 ps of setup slack at its output or of hold slack
+at its inputs. The worst path's capture leaf was 58 ps ahead of its launch
+leaf::
+
+    387.6  clock network delay (launch, u_splitter.beat_count_q[1])
+    289.5  clock network delay (capture, ...g_stream[5].u_stream.ready_q)
+     40.2  clock reconvergence pessimism
+
+The whole stage ran again on the release's routed ECO (run signoff-13, the
+same database as signoff-12's), at low priority beside its sign-off::
+
+    setup swaps, extracted
+      func  max   slow slack      0.1 ps  tns      0.00 ns  endpoints 0
+      func  min   fast slack     -9.7 ps  tns     -0.01 ns  endpoints 6
+      shift max   slow slack      0.1 ps  tns      0.00 ns  endpoints 0
+    vt: hold -9.7 ps, u_rob.g_bank\[0\].g_part\[3\].u_sram.u_port.macro_wdata\[39\]$_DFF_P_ back to SDFHx1_ASAP7_75t_L (setup -879.8 ps)
+    hold swaps, extracted
+      func  max   slow slack      0.1 ps  tns      0.00 ns  endpoints 0
+      func  min   fast slack     -9.7 ps  tns     -0.01 ns  endpoints 2
+      shift max   slow slack      0.1 ps  tns      0.00 ns  endpoints 0
+      shift min   fast slack      3.2 ps  tns      0.00 ns  endpoints 0
+    vt: 121 cells swapped (26 capture flops, 7 leaf clock buffers, 4 for hold), 129801 wires kept, 0 lost
+    eco_vt 3685.33 s, 11532116 kB
+    PASS vt: only Vt changed
+
+Setup now passes at SS in both modes, on the ECO's extraction: the setup
+rounds reached -13.0 ps as before, the 26 capture flops -7.3 ps (a probe
+of that step alone read the same), and six leaf clock buffers (one of them
+twice, SLVT to LVT to RVT) the rest. Hold lost what the first run had
+gained. The hold step's guard then looked at every pin of a flop, and one
+of the inputs of the two flops at the macro's write-data inputs read
+-880 ps of setup, a figure that the sign-off's timing does not show, so
+both swaps were taken back and hold stayed at -9.7 ps on two endpoints.
+The committed stage looks only at a flop's outputs and its D pin, as the
+first run's guard did at the outputs, where the same two swaps gave
++0.3 ps. That version has not run yet.
