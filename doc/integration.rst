@@ -7,8 +7,9 @@ clock tree, power grid and scan chains. The chiplet sees it through the
 views that ``make handoff`` builds from the final layout.
 
 Every figure here comes from the layout of run signoff-12 and from the
-hand-off views built on it. That layout is not signed off (see `Open
-items`_). The figures differ from those of earlier layouts, whose records
+hand-off views built on it. Release 1.0 (run signoff-13) built that layout
+again from an empty folder, byte for byte (the final database has the same SHA-256), with its views. That layout is not
+signed off (see `Open items`_). The figures differ from those of earlier layouts, whose records
 are in ``runs/``. The ports, their protocols and the registers are specified
 in the Zander-HA ports and registers document, and the clocks, floorplan and
 budgets in the Zander-HA specification.

@@ -48,6 +48,8 @@ estimate of its record. signoff-12's row is that repair routed on the same
 database, its DRC column the deck's markers.
 eco-15 is the same ECO with the old guides given back, routed but not signed
 off; its DRC column is the router's count.
+signoff-13 is release 1.0, built from an empty folder; its final database
+is signoff-12's, byte for byte, and its sign-off ran with the release bars.
 eco-16 is the Vt stage on signoff-12's routed ECO, timed on that ECO's
 extraction (the wires are unchanged); it needs no routing and was not
 signed off.
@@ -118,4 +120,5 @@ signoff-12  1490ba0   sign-off       -40.3       -6.76       -9.7      --       
 eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --        0       --          eco-15.rst
 eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --        --      --          eco-16.rst
 rtl-05      2e31e60   final          --          --          --        --        --      --          rtl-03.rst
+signoff-13  67a5bbc   release        -40.3       -6.76       -9.7      --        0       20,890      signoff-13.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -10,16 +10,29 @@ flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 ![Routed layout, signal metals M2 to M7, run signoff-12](runs/routed.png)
 
 The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design
-is **not signed off**. The best layout is run signoff-12: signoff-10's
-routed database (the global routing of grt-09, with the power grid of
-pdn-01 and the clock tree of cts-06, routed to zero violations) with the
-ECO of run eco-14 routed on it, then fill, GDS, the sign-off command, the
-hand-off views and the target scripts. The ECO swaps Vt and upsizes cells
-in place and adds hold buffers. Setup improved from -63.3 to -40.3 ps and
-hold reads -9.7 ps at FF on four endpoints. DRC, LVS, routing, parasitics,
-slew and IR drop pass. Still open are setup and hold, the clock report at SS
-(insertion 412.5 ps, skew 89.2 ps), the request rate, and the rtl check as a
-fault of the check (see Status).
+is **not signed off**.
+
+**Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
+signoff` from a fresh clone into an empty build folder (5 h 53 min to the
+GDS, with the hand-off views and the target scripts after it). The
+sign-off command with the release bars, started by hand on that database
+because the target's own call asked for `--record` and `--release` at once,
+which the command refuses, ends SIGNOFF FAIL: 25 checks pass, and rtl, slack and goals, open on their pending rows, fail under the release bars (4,343 s). Its layout is
+that of run signoff-12, byte for byte (the final database has the same SHA-256): signoff-10's routing (the global
+routing of grt-09, the power grid of pdn-01 and the clock tree of cts-06)
+with the ECO of run eco-14 routed on it. Setup misses by 40.3 ps at SS and
+hold by 9.7 ps at FF on four endpoints; DRC, LVS, routing, parasitics,
+slew and IR drop pass. Also open are the clock report at SS (insertion
+412.5 ps, skew 89.2 ps), the request rate, and the rtl check as a fault of
+the check. The release notes (`doc/release-notes.rst`) list what 1.0
+holds, and the hand-off views are built under `build/flow/views/`.
+
+Since the release, a stage after the ECO swaps Vt only and keeps every wire
+(`make vt`, run eco-16): on signoff-12's routed ECO it reads +0.1 ps of setup at SS in
+both modes, on the same extraction, with hold at -9.7 ps on two endpoints
+(+0.3 ps in its first run, whose hold guard the committed stage follows;
+that version has not run yet). No sign-off has timed a layout with
+it yet.
 
 ## Targets
 
@@ -33,7 +46,7 @@ stage's own estimate of a change that no built layout carries yet.
 | setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
 | hold slack, routed, extracted | 0 | **-9.7 ps at FF, 4 endpoints** at the reorder macros' write-data inputs, with the ECO (-15.4 ps and 123 endpoints before it, signoff-10); +11.5 ps at TT, +24.6 ps at SS | signoff-12 |
 | ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
-| Vt stage after the routed ECO | 0 | **-13.0 ps over 26 endpoints, hold +0.3 ps at FF**, by 91 Vt swaps with every wire kept, timed on signoff-12's extraction; not yet timed by the sign-off (design review L23) | eco-16 (e12bfd9) |
+| Vt stage after the routed ECO | 0 | setup **+0.1 ps at SS** in both modes, hold -9.7 ps on two endpoints, by 121 Vt swaps (26 capture flops, 7 leaf clock buffer steps) with every wire kept, on the extraction of the release's routed ECO; the first run (no capture or leaf steps) read -13.0 ps and hold +0.3 ps; the committed stage has not run, and no sign-off has timed it (design review L23) | eco-16 |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **412.5 ps at SS**, 319.3 ps at FF, with the trunk routed again by the ECO; 404.5 and 311.0 ps on signoff-10's routing (464.9 and 369.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock skew, macro pins included | at most 80 ps | **89.2 ps at SS**, 62.6 ps at FF; flops within 59.7 ps of their mean, macro pins 36.2 ps before to 3.4 ps after it (11 of 20 in the window) at SS; 86.7 and 60.0 ps on signoff-10's routing (138.3 and 115.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
@@ -51,7 +64,7 @@ stage's own estimate of a change that no built layout carries yet.
 | DRC in rules that stock blocks keep clean | none | 0 markers with the ECO routed, whose V1 obstructions move the router V1 cuts that lay 20.6 nm corner to corner from cuts inside clock gate cells; 2 markers (V1.S.2) on signoff-10's routing without it | signoff-12; signoff-11; signoff-10 |
 | LVS | no short or open | passes with the ECO routed (the trunk routed again from its guides); 1 open trunk net in signoff-11's ECO routing | signoff-12; signoff-11 |
 | RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 641 registers on the merged registers, as in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-10 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since) | signoff-12 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since); release 1.0 on the same database under the release bars: SIGNOFF FAIL, 25 checks pass, rtl, slack and goals fail | signoff-12; signoff-13 |
 | standard cells | about 50,000 | 115,290 after synthesis, 128,111 in the routed layout with hold buffers and repair | signoff-12 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-10 |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-10 |
@@ -107,9 +120,7 @@ the run records:
   out and put long-wire buffers in, read -103.2 ps routed (signoff-11).
   The placement stages still estimate with the platform's values.
   A new stage after the ECO (`make vt`, run eco-16) swaps Vt only and keeps
-  every wire: on signoff-12's routed ECO it reads -13.0 ps on 26 endpoints
-  and hold +0.3 ps, on the same extraction. No sign-off has timed a layout
-  with it yet.
+  every wire; see the top of this page.
 - The clock report at SS misses: insertion 404.5 ps against 350 and skew
   86.7 ps against 80 on signoff-10's routing (311.0 and 60.0 ps at FF pass).
   The pin is 250 um from the sinks' centre, and five tree structures and
@@ -162,16 +173,19 @@ placement most of the rest). Other targets:
 | `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views (three at a time) and the target scripts side by side, each into its own log under `build/flow/logs/`; fails where one fails |
 
 `build/` is a scratch folder; a stage is rebuilt when the content of its
-inputs changes. Detailed routing peaked at 38.9 GB at six threads (run
-signoff-10), the ECO's routing at 40.6 GB at six (run signoff-12), on the
-build machine's 48 GB; a 32 GB swap file was present, and at most 1 MB of
-it was in use during either. `make signoff` from an empty folder took
-5 h 49 min of stage time (runs signoff-07 and signoff-08). From the ECO on,
-signoff-12 took 2 h 43 min, 29 minutes of it a router session that stopped
-on a pin without access. With the stage times of signoff-10 and signoff-12
-a clean chain takes about 5 h 20 min, or 5 h 50 min if the ECO's router
-stops once on such a pin; detailed routing (1 h 55 min), the sign-off run
-(57 min) and the ECO's routing (1 h) are the longest stages.
+inputs changes. Run signoff-13 (release 1.0) built the chain from an empty
+folder in one `make signoff`: 5 h 53 min to the GDS, then the sign-off, the
+hand-off views and the target scripts side by side (25 min; the sign-off
+command ran nothing there, see below). Detailed
+routing took 2 h 7 min at 39.8 GB, global routing with its repair 46 min,
+and the ECO's routing 1 h 23 min at 40.9 GB after a first session of
+40 min that stopped on a pin without access, as it does on this routed
+database every time (runs signoff-10 to signoff-13). The routers run at
+six threads, and the machine's 47 GB held the chain with no swap in use
+(at most 40.7 GB in use). Probes and a CI run that shared the cores made
+the routing about 40 minutes slower than in signoff-10 and signoff-12.
+`make signoff` takes `SIGNOFF_FLAGS` for the sign-off command, which will
+not take `--record` and `--release` in one run.
 
 ## Tools
 
