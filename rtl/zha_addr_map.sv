@@ -1,8 +1,10 @@
 // Address map: first-match region lookup and interleave fold, one lookup per 4 KB page
 //
-// The page compare against every region's base and limit ends in a one-hot
-// register (cycle 2), and the granule fold and home-table select end in the look
-// register (cycle 3). A request that crosses a page boundary is looked up twice
+// The page compare against every region's base and limit selects the first
+// matching region, whose granule and home table are registered with the hit
+// (cycle 2), so that every lookup takes its match, granule and table from one
+// setting however long it waits; the granule fold and home-table index end in
+// the look register (cycle 3). A request that crosses a page boundary is looked up twice
 // in consecutive cycles, lower page first. The lower page's result is handed
 // over with the header, and the upper page's die and mapped flag follow on
 // look_die[5:3] and look_mapped[1] in the cycle after the handshake, which is
@@ -50,7 +52,9 @@ module zha_addr_map #(
 
     logic                   s2_valid_q;
     logic                   s2_upper_q;
-    logic [NUM_REGIONS-1:0] s2_first_q;
+    logic                   s2_hit_q;
+    logic [4:0]             s2_granule_q;
+    logic [23:0]            s2_table_q;
     logic [39:0]            s2_page_q;
     logic [5:0]             s2_low_q;
     logic [5:0]             s2_lines_q;
@@ -64,7 +68,6 @@ module zha_addr_map #(
     logic [23:0]            table_sel;
     logic [2:0]             fold;
     logic [2:0]             home;
-    logic                   hit;
 
     logic                   look_valid_q;
     logic [39:0]            look_page_q;
@@ -126,7 +129,9 @@ module zha_addr_map #(
 
     always_ff @(posedge clk) begin
         if (s1_go) begin
-            s2_first_q <= first;
+            s2_hit_q <= |first;
+            s2_granule_q <= granule_sel;
+            s2_table_q <= table_sel;
         end
         if (s1_go & ~second_q) begin
             s2_page_q <= req_page;
@@ -139,18 +144,17 @@ module zha_addr_map #(
         end
     end
 
-    // Region fields of the match
+    // Region fields of the match, from the same setting as the compare
     always_comb begin
         granule_sel = '0;
         table_sel = '0;
         for (int r = 0; r < NUM_REGIONS; r++) begin
-            granule_sel = granule_sel | (cfg_granule[r*5 +: 5] & {5{s2_first_q[r]}});
-            table_sel = table_sel | (cfg_table[r*24 +: 24] & {24{s2_first_q[r]}});
+            granule_sel = granule_sel | (cfg_granule[r*5 +: 5] & {5{first[r]}});
+            table_sel = table_sel | (cfg_table[r*24 +: 24] & {24{first[r]}});
         end
     end
 
-    assign granule = (granule_sel > GRANULE_MAX) ? GRANULE_MAX : granule_sel;
-    assign hit = |s2_first_q;
+    assign granule = (s2_granule_q > GRANULE_MAX) ? GRANULE_MAX : s2_granule_q;
 
     // Interleave fold
     // Bit j of the fold of (page >> g) is the XOR of page bits g+j, g+j+3, ...
@@ -171,7 +175,7 @@ module zha_addr_map #(
     assign fold[0] = fold_bits[granule];
     assign fold[1] = fold_bits[granule + 5'd1];
     assign fold[2] = fold_bits[granule + 5'd2];
-    assign home = table_sel[3*fold +: 3];
+    assign home = s2_table_q[3*fold +: 3];
 
     // Look register and upper-page result
     always_ff @(posedge clk) begin
@@ -191,11 +195,11 @@ module zha_addr_map #(
             look_lines_q <= s2_lines_q;
             look_info_q <= s2_info_q;
             look_die_q <= home;
-            look_mapped_q <= hit;
+            look_mapped_q <= s2_hit_q;
         end
         if (s2_leave & s2_upper_q) begin
             upper_die_q <= home;
-            upper_mapped_q <= hit;
+            upper_mapped_q <= s2_hit_q;
         end
     end
 

@@ -271,8 +271,12 @@ module zha_ctrl #(
     logic        err_any;
     logic        err_log;
 
+    logic [3:0]  err_status_kept;
+
+    // A clear in the same cycle as a new error acts first
+    assign err_status_kept = err_status_q & ~({4{err_clear}} & wdata_q[3:0]);
     assign err_any = err_unmap_valid | err_die_valid | err_pw_valid | err_last_valid;
-    assign err_log = err_any & (err_status_q[2:0] == 3'd0);
+    assign err_log = err_any & (err_status_kept[2:0] == 3'd0);
 
     always_ff @(posedge clk) begin
         if (rst_main) begin
@@ -280,7 +284,7 @@ module zha_ctrl #(
             err_info_q <= '0;
             err_page_q <= '0;
         end else begin
-            err_status_q <= (err_status_q & ~({4{err_clear}} & wdata_q[3:0]))
+            err_status_q <= err_status_kept
                           | {err_any & ~err_log, err_last_valid, err_die_valid | err_pw_valid, err_unmap_valid};
             if (err_log) begin
                 if (err_unmap_valid) begin
