@@ -270,13 +270,18 @@ module zha_ctrl #(
     logic [39:0] err_page_q;
     logic        err_any;
     logic        err_log;
-
     logic [3:0]  err_status_kept;
+    logic        err_several;
 
     // A clear in the same cycle as a new error acts first
     assign err_status_kept = err_status_q & ~({4{err_clear}} & wdata_q[3:0]);
     assign err_any = err_unmap_valid | err_die_valid | err_pw_valid | err_last_valid;
     assign err_log = err_any & (err_status_kept[2:0] == 3'd0);
+
+    // Errors of one cycle count as if one after the other
+    assign err_several = (err_unmap_valid & (err_die_valid | err_pw_valid | err_last_valid))
+                       | (err_die_valid & (err_pw_valid | err_last_valid))
+                       | (err_pw_valid & err_last_valid);
 
     always_ff @(posedge clk) begin
         if (rst_main) begin
@@ -285,7 +290,7 @@ module zha_ctrl #(
             err_page_q <= '0;
         end else begin
             err_status_q <= err_status_kept
-                          | {err_any & ~err_log, err_last_valid, err_die_valid | err_pw_valid, err_unmap_valid};
+                          | {err_any & (~err_log | err_several), err_last_valid, err_die_valid | err_pw_valid, err_unmap_valid};
             if (err_log) begin
                 if (err_unmap_valid) begin
                     err_info_q <= err_unmap_info[17:0];

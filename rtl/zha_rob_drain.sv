@@ -242,9 +242,10 @@ module zha_rob_drain (
     // (it has just started, or no head was ready), the lowest ready head is
     // taken instead, so a head that becomes ready while no other waits starts
     // without the extra cycle. A head whose first bank is taken by a beat that
-    // meets full staging waits one cycle. While a passed-over head goes ahead
-    // of fresh heads, it also keeps off the bank that an arriving beat 0 may
-    // need to complete a head, whether or not the beat completes one.
+    // meets full staging waits until no arriving beat takes that bank. While a
+    // passed-over head goes ahead of fresh heads, it also keeps off the bank
+    // that an arriving beat 0 may need to complete a head, whether or not the
+    // beat completes one.
     logic [15:0] after_q;
     logic [1:0]  passed_q;
     logic        override_q;
