@@ -23,7 +23,8 @@ Port           Dir   Description
 
 Both resets may be asserted at any time, in any phase of either clock. Each
 must be held low for at least 20 ns (five ``csr_clk`` periods). Their effects
-are described under `Resets`_.
+are described under `Resets`_. ``csr_clk`` may stop while no access is in
+progress and neither reset is asserted.
 
 Fabric request header
 ---------------------
@@ -57,8 +58,9 @@ Bits       Field     Meaning
 127:77     reserved  Ignored
 =========  ========  ==========================================================
 
-A request of up to 4 KB touches one or two 4 KB pages. The line offset of a
-line is its index within its request (0 for the first line).
+A request of up to 4 KB touches one or two 4 KB pages. A request that runs
+past the top of the address space wraps to page 0. The line offset of a line
+is its index within its request (0 for the first line).
 
 Fabric write data
 -----------------
@@ -74,10 +76,11 @@ Port                Dir   Width   Description
 ==================  ====  ======  ==============================================
 
 Write data follows the write headers (opcodes 1 and 3) in header order, two
-beats per line. Beats may arrive before or after their header. The block
-counts beats by the header's ``lines`` field. A ``fab_wdat_last`` that does
-not match that count sets the ``last_mismatch`` error bit (see ERR_STATUS) and
-is otherwise ignored.
+beats per line. Beats may arrive before or after their header. The block takes
+at most five beats ahead of their header, so the fabric must not hold a header
+back until its data has been taken. The block counts beats by the header's
+``lines`` field. A ``fab_wdat_last`` that does not match that count sets the
+``last_mismatch`` error bit (see ERR_STATUS) and is otherwise ignored.
 
 Fabric response
 ---------------
@@ -114,21 +117,25 @@ What each request returns:
 =================  ============================================================
 Request            Responses
 =================  ============================================================
-read               Two beats per line, beat 0 then beat 1 back to back, lines
-                   in order. An unmapped line returns two beats with status 1
-                   and zero data. A line whose die reported an error in either
-                   beat returns both beats with status 2.
-write              One header-only completion once every line has completed.
-                   Its status is 1 if any line was unmapped, else 2 if any die
-                   reported an error, else 0.
+read               Two beats per line, beat 0 then beat 1, lines in order. An
+                   unmapped line returns two beats with status 1 and zero
+                   data. A line whose die reported an error in either beat
+                   returns both beats with status 2 and the die's data.
+write              One header-only completion once every mapped line has
+                   completed at its die. Unmapped lines count as completed
+                   from the write's first line, so the completion can leave
+                   before the block has taken their data. Its status is 1 if
+                   any line was unmapped, else 2 if any die reported an
+                   error, else 0.
 posted write       Nothing. Unmapped lines are dropped and logged.
 =================  ============================================================
 
 Responses of one stream leave in request order, a line's two beats in beat
 order. Responses of different streams interleave only between lines: no beat
-of another line leaves between the two beats of a line. The two beats normally
-leave in consecutive cycles, and one cycle apart when a bank's write staging is
-full (see `Where requests meet`_).
+of another line leaves between the two beats of a line. While
+``fab_rsp_ready`` is high, the two beats leave in consecutive cycles unless the
+bank of the second beat is taken by arriving beats (see `Where requests
+meet`_).
 
 Link status
 -----------
@@ -139,8 +146,8 @@ Port            Dir   Description
 ``adp_ready``   out   From a flop. High once the main-domain logic is out of
                       reset and the credit counters, read-data and completion
                       inputs are ready. Low from at most three cycles after
-                      ``rst_n`` falls until three or four cycles after it
-                      rises.
+                      ``rst_n`` falls until the third or fourth rising edge
+                      of ``clk`` after it rises.
 ==============  ====  ==========================================================
 
 The adapter must send no credit pulse, read beat or completion while
@@ -194,8 +201,10 @@ or non-posted write line takes one ``req`` and one ``rsp`` credit, a posted
 write line one ``pw`` credit. A pulse in cycle n is counted at the end of
 cycle n and can let a line be picked in cycle n+1, which puts it on
 ``adp_req`` in cycle n+3. A pulse in the same cycle as a credit is taken from the
-same counter is counted as well. The adapter may hold at most 63 credits
-outstanding per die and class.
+same counter is counted as well. A die's counter of each class may hold at
+most 63 credits, pulsed and not yet taken by a line. Within that limit the
+adapter chooses when to return a credit, for a posted line before or after its
+completion.
 
 Adapter read data and completions
 ---------------------------------
@@ -262,11 +271,12 @@ An access is a four-phase handshake on ``csr_clk``. The requester raises
 them until it sees ``csr_ack`` high. The block raises ``csr_ack`` with
 ``csr_rdata`` and ``csr_err`` valid, the requester lowers ``csr_req``, and the
 block lowers ``csr_ack``. A new access may start in the cycle after
-``csr_ack`` is seen low. An access takes about three ``csr_clk`` cycles plus
-three ``clk`` cycles each way.
+``csr_ack`` is seen low. ``csr_ack`` rises at most six ``csr_clk`` cycles
+after ``csr_req``, two for an access answered without reaching the main
+domain.
 
-``csr_err`` is set for an address that is not in the map (the write is
-dropped, read data is zero) and for every access while the main domain is in
+``csr_err`` is set, and read data is zero, for an address that is not in the
+map (the write is dropped) and for every access while the main domain is in
 reset. Such an access is acknowledged without reaching the main domain.
 Writes to read-only registers are ignored without error.
 
@@ -289,14 +299,15 @@ Address            Name         Type  Contents
                                       of the logged error
 0x010              ERR_PAGE_LO  RO    Page number bits 31:0 (address bits 43:12)
 0x014              ERR_PAGE_HI  RO    [7:0] page number bits 39:32
-0x020              CNT_REQ      RW    Requests accepted
+0x020              CNT_REQ      RW    Requests taken by the address map
 0x024              CNT_RD       RW    Read lines sent to the adapter
 0x028              CNT_WR       RW    Write lines sent to the adapter
 0x02C              CNT_RSP      RW    Beats and completions sent on ``fab_rsp``
 0x030              CNT_UNMAP    RW    Unmapped lines
 0x034              PO_OLDEST    RO    Oldest posted line not yet completed:
                                       [11:0] tag, [15:12] stream, [21:16] line
-                                      offset, [26:24] die, [31] valid
+                                      offset, [26:24] die, [31] valid. The
+                                      fields read zero while bit 31 is clear.
 0x100 + 0x20 r     BASE_LO      RW    Region r first page, bits 31:0
 0x104 + 0x20 r     BASE_HI      RW    [7:0] first page, bits 39:32
 0x108 + 0x20 r     LIMIT_LO     RW    Region r last page, bits 31:0
@@ -308,15 +319,29 @@ Address            Name         Type  Contents
 Regions exist for r from 0 to NUM_REGIONS-1. Addresses 0x018, 0x01C, 0x038 to
 0x0FC, the unused words 0x114 to 0x11C of each region, and regions at or above
 NUM_REGIONS are not in the map. Counters are 32 bits, wrap, reset to zero, and
-a write of any value clears them. ERR_STATUS bits are cleared by writing 1.
+a write of any value clears them. CNT_REQ counts a request when the address
+map takes it from the fabric link, CNT_UNMAP an unmapped line when its walker
+splits it (a write line together with its two beats). ERR_STATUS bits are
+cleared by writing 1.
 
 Error log. The first error after ERR_STATUS bits 2:0 are all zero is logged in
 ERR_INFO and ERR_PAGE with its status bit set. Later errors set only their
-status bit, and set ``overflow`` as well. An unmapped line is logged by its
-request's tag, stream, opcode and page. A die error is logged with the tag
-and stream of the line, its opcode, and page zero; for a posted line the die
-number stands in the tag field and stream is zero. A last mismatch is logged
-with the tag, stream and opcode of the write.
+status bit, and set ``overflow`` as well. A clear of ERR_STATUS bits in the
+same cycle as a new error acts first, so the new error is logged as the first
+error when the clear leaves bits 2:0 zero. Each line counts once: two error
+beats of one read line, or a mismatched ``fab_wdat_last`` on both beats of one
+write line, are one error. An unmapped line is logged with its request's tag,
+stream and page. A die error is logged with the tag and stream of the line and
+page zero, except that for a posted line the die number stands in the tag
+field and the stream is zero. A last mismatch is logged with the tag and
+stream of the write, and page zero. The opcode is the header's for an unmapped
+line and a last mismatch (2 for the reserved opcode), 0 for a die error of a
+read, 1 for one of a non-posted write and 3 for one of a posted line. An error
+counts when the block processes it: an unmapped line or a last mismatch when
+its line is split, a posted die error when its completion arrives, and any
+other die error when the drain sends its line's response or the write's
+completion to ``fab_rsp``. ERR_INFO can therefore name an error that reached
+the ports after another one.
 
 Posted-write order. The order queue holds 512 posted lines from split until
 they retire. With 512 lines outstanding, the next posted line waits at the
@@ -379,20 +404,38 @@ and the drain is free. The drain is not free (a conflict) when another line's
 beats are on ``fab_rsp`` in the bound's cycles, when another head completed in
 the previous cycle or the one before (the earlier completion goes first), when
 a bank's write staging is full, when the completing beat itself goes to
-staging because the drain reads its bank in its write cycle, when the line's
-other beat is in staging in the cycle the completing beat reaches the east
-register (also when it is written out of staging in exactly that cycle), or
-within three cycles after the same stream drained a write completion or an
-unmapped line. These are the bank conflicts of the specification's latency
-rule. A ready head that lost four line starts
-in a row to newly completed heads takes the next start, which delays the new
-heads.
+staging because the drain reads its bank in its write cycle, or when the
+line's other beat is in staging in the cycle the completing beat reaches the
+east register (also when it is written out of staging in exactly that cycle).
+These are the bank conflicts of the specification's latency rule. A ready head
+that lost four line starts in a row to newly completed heads takes the next
+start, which delays the new heads.
 
-The block sustains one line every two cycles each way at once: a write line
-on ``adp_wdat`` and a read line on ``fab_rsp`` every two cycles, also when all
-reads belong to one stream, given enough credits and die bandwidth. The
-completions of non-posted writes share ``fab_rsp`` with read data, one
-header-only response per write request.
+The bound is also missed within three cycles after the same stream drained a
+write completion or an unmapped line. Such a line takes one drain cycle, so
+the stream's next head can wait up to two cycles for its tracker entry (see
+the Zander-HA specification, section Drain). No bank is contended, and the
+completing beat can leave up to two cycles after the bound, at most 9 cycles
+after it reached ``adp_rsp``. This misses the specification's 7-cycle target
+and is open. For example, one stream sends a one-line non-posted write and
+then two one-line reads, all mapped, with no other traffic. The dies return
+both beats of the first read and beat 0 of the second early, then the write's
+completion, then beat 1 of the second read. That beat completes the stream's
+oldest slot and can leave 8 cycles after it reached ``adp_rsp``.
+
+Each direction alone sustains one line every two cycles (a write line on
+``adp_wdat``, or a read line on ``fab_rsp``, also when all reads belong to one
+stream), given enough credits and die bandwidth and lines returned about in
+the order sent. A line that returns late holds its stream, and with
+``adp_rsp`` and ``fab_rsp`` at one beat per cycle the drain cycles lost
+meanwhile are not made up. One-line requests also run at one line every two
+cycles. Reads and writes at full rate together run slower. Reads and posted
+writes then need every cycle of ``adp_req`` (one header per cycle), so a turn
+that either walker loses to a full die queue is never made up. With mixed
+request sizes, a header whose walker queue is full holds the address map's
+output while the other walker runs dry. The targets table of the README gives
+the measured rates. The completions of non-posted writes share ``fab_rsp``
+with read data, one header-only response per write request.
 
 Where requests meet
 -------------------
@@ -417,17 +460,22 @@ Ordered write after posted writes        Its first line is split only after
                                          passes it unless a waiting read of
                                          its stream is ahead in the read
                                          walker, which takes reads in order.
+                                         Requests reach the walkers in order,
+                                         so once a second write waits behind
+                                         it, every later request waits too.
                                          Earlier non-posted writes may
                                          complete after it.
 Posted writes to one die                 Sent and completed in split order.
 Credit returned in the cycle one is      Both counted: the counter ends equal.
 taken
-Bank conflict: a beat arrives for a      The drain read has the bank; the beat
-bank that the drain reads                waits in that bank's two-entry staging
-                                         and is written later. When staging is
-                                         full, the write takes the bank and the
-                                         drain read waits one cycle, even
-                                         between the two beats of a line.
+Bank conflict: a beat arrives for a      The drain read has the bank, and the
+bank that the drain reads                beat waits in that bank's two-entry
+                                         staging and is written later. When
+                                         staging is full, the new beat takes
+                                         the bank and the drain read of that
+                                         bank waits until a cycle in which no
+                                         new beat takes it, even between the
+                                         two beats of a line.
 Two heads complete in consecutive        The earlier completion drains first;
 cycles                                   the later one leaves two cycles after
                                          its bound.
@@ -453,13 +501,13 @@ Resets
 ``rst_n`` resets the main domain: every request, slot, queue entry, credit and
 the region set-up are cleared. It is also the link reset: the fabric and the
 adapter drop everything in flight to or from this block, and nothing accepted
-before the reset is answered after it. During the reset and until the block is
-ready, ``fab_req_ready``, ``fab_wdat_ready``, ``fab_rsp_valid``,
-``adp_req_valid``, ``adp_wdat_valid`` and ``adp_ready`` are low. The fabric
-ready signals and ``adp_ready`` rise together, at most eight ``clk`` cycles
-after ``rst_n`` rises. Register accesses during the main reset end with
-``csr_err``. The register port sees the end of the main reset through a
-synchroniser, so an access that starts within four ``csr_clk`` edges after
+before the reset is answered after it. From at most three cycles after
+``rst_n`` falls until the block is ready, ``fab_req_ready``,
+``fab_wdat_ready``, ``fab_rsp_valid``, ``adp_req_valid``, ``adp_wdat_valid``
+and ``adp_ready`` are low. The fabric ready signals rise together with
+``adp_ready`` (see `Link status`_). Register accesses during the main reset
+end with ``csr_err``. The register port sees the end of the main reset through
+a synchroniser, so an access that starts within four ``csr_clk`` edges after
 ``rst_n`` rises can still end with ``csr_err``. Software waits those four
 edges before the first access.
 

@@ -58,16 +58,19 @@ Address map
 ~~~~~~~~~~~
 
 Cycle 2 compares the page number with the base and limit of every region in
-parallel and registers the one-hot vector of the first match. Cycle 3 selects
-that region's granule and home table, folds the page number and registers the
-home die and a mapped flag. A request that crosses a page boundary occupies the
-lookup for two consecutive cycles, one for each page, and the lower page goes
-first. The output to the splitter carries the header with both pages' results.
+parallel and registers a hit flag together with the granule and home table of
+the first matching region. Cycle 3 folds the page number by that granule and
+registers the home die from that table and a mapped flag. A lookup therefore
+takes its match, granule and table from the one register setting in force when
+its page is compared, however long it then waits for the splitter. A request
+that crosses a page boundary occupies the lookup for two consecutive cycles,
+one for each page, and the lower page goes first. The output to the splitter
+carries the header with both pages' results.
 
-The home table is computed in the main domain whenever a REGION_CTL register
-is written: eight three-bit entries per region, entry f holding the home for
-fold value f as the ports and registers document defines it. The lookup
-therefore never computes a modulo.
+The home table is computed in the main domain from every REGION_CTL write and
+stored in the same cycle as the register: eight three-bit entries per region,
+entry f holding the home for fold value f as the ports and registers document
+defines it. The lookup therefore never computes a modulo.
 
 Splitter
 ~~~~~~~~
@@ -95,9 +98,11 @@ pointer has reached that tail. A posted line of the ordered write itself is
 queued after that point.
 
 Unmapped lines are never sent. An unmapped read line takes a slot that is
-ready at once with status 1. An unmapped line of a non-posted write counts as
-completed with status 1. An unmapped posted line is dropped. The write walker
-takes and drops an unmapped line's data beats. Every unmapped line is logged.
+ready at once with status 1. The unmapped lines of a non-posted write count as
+completed, with status 1, from the write's first line, so its completion can
+leave before the block has taken their data. An unmapped posted line is
+dropped. The write walker takes and drops an unmapped line's data beats. Every
+unmapped line is logged.
 
 Linked slots. Each stream has two reserved free slots, R0 and R1. An
 allocation for stream s takes R0, pops one slot N from the free list, writes
@@ -194,18 +199,17 @@ by the splitter at allocation. The drain only reads beats that are in their
 macros, so it never needs data from the staging buffers.
 
 Write table. 32 entries for outstanding non-posted writes, each holding the
-slot, the number of lines expected, the number completed and a status. A
-completion with its entry number counts a line. When the count reaches the
-expected number, the slot becomes ready with the entry's status and the entry
-is freed.
+slot, the number of mapped lines not yet completed and a status. A completion
+with its entry number counts a line off. When the count reaches zero, the slot
+becomes ready with the entry's status and the entry is freed.
 
 Bank writes. A beat is in the east input register in cycle 1 and in its bank's
 write register in cycle 2, when the macro writes it. If the drain reads that
 bank in cycle 2, the beat goes into the bank's two-entry staging buffer
 instead. A staged beat is written in a later cycle in which the bank is
 neither read nor written by a newer beat. When the staging is full, the new
-beat takes the bank in cycle 2 and the drain read of that bank waits one
-cycle, even if it is the second beat of a line.
+beat takes the bank in cycle 2, and the drain read of that bank waits until a
+cycle in which no new beat takes it, even if it is the second beat of a line.
 
 Drain
 ~~~~~
@@ -214,8 +218,9 @@ Each stream keeps in registers its head slot (H0) and the slot after it (H1),
 with their tracker entries once loaded, the links of both (the slots after
 them), the written bits of H0, and a count of allocated slots not yet
 drained. The drain sends one beat per cycle and reads lines whole: beat 0 of a
-line in one cycle and beat 1 in the next, so a new line can start every other
-cycle at most.
+line in one cycle and beat 1 in the next, unless a beat that meets full staging
+takes that bank (see Bank writes above). A new line can therefore start every
+other cycle at most.
 
 A new line starts in a cycle in which no line is half read. Candidates, in
 order of priority:
@@ -521,10 +526,11 @@ model follows the reorder and credit pipelines cycle by cycle with two
 streams, two dies and eight slots. It fixed the same-cycle rules listed under
 `Drain`_, and found the following, which this specification now states.
 
-- The conflicts that excuse the 7-cycle bound include a completing beat sent
-  to staging by a start, an other beat of the same line that is in staging
-  or leaves it in the compare cycle, and the tracker stall after a
-  one-drain-cycle line.
+- The bank conflicts that excuse the 7-cycle bound include a completing beat
+  sent to staging by a start, and an other beat of the same line that is in
+  staging or leaves it in the compare cycle. The tracker stall after a
+  one-drain-cycle line (see `Drain`_) is no bank conflict, and the bound
+  missed after it is open, as the ports and registers document states.
 - An ordered write holds back later writes of every stream, because the write
   walker takes requests in order. It is not ordered against earlier
   non-posted writes.
