@@ -328,7 +328,10 @@ Error log. The first error after ERR_STATUS bits 2:0 are all zero is logged in
 ERR_INFO and ERR_PAGE with its status bit set. Later errors set only their
 status bit, and set ``overflow`` as well. A clear of ERR_STATUS bits in the
 same cycle as a new error acts first, so the new error is logged as the first
-error when the clear leaves bits 2:0 zero. Each line counts once: two error
+error when the clear leaves bits 2:0 zero. Errors of one cycle count one after
+the other in the order unmapped line, die error, posted die error, last
+mismatch, so the first is logged and the others set ``overflow``. Each line
+counts once: two error
 beats of one read line, or a mismatched ``fab_wdat_last`` on both beats of one
 write line, are one error. An unmapped line is logged with its request's tag,
 stream and page. A die error is logged with the tag and stream of the line and
