@@ -391,13 +391,19 @@ by 203.04 um (61,838 um2) with a core of 300.24 by 198.72 um, a starting
 utilisation of 51.8%. The outline is now fixed in the flow settings. Later
 RTL changes need a reason from a report, a review or a failing test.
 
-Two changes followed the freeze. Three modules took forms that Icarus can
+Three changes followed the freeze. Three modules took forms that Icarus can
 elaborate, because the four-state reset check failed in CI; Yosys proved
 each equal to its previous version. The SRAM ports' macro input registers
 and the reorder banks' completion registers carry ``(* keep *)``, because
 synthesis merged the equal registers of a bank's parts and of the four
 banks, and the sign-off's rtl check then found no register to match
-(run rtl-01). The second change adds 159 flops and about 270 um2.
+(run rtl-01). The second change adds 159 flops and about 270 um2. The third
+mends two faults seen at the ports: the address map now registers the
+matched region's granule and home table with the hit (see `Address map`_),
+and the error log applies a write-1-to-clear of its own cycle before it
+decides whether to log a new error. Its synthesis gives 114,223 cells and
+28,709 um2 of instances with the macros (run signoff-14), inside the fixed
+outline.
 
 The RTL is larger than the plan's estimate. Synthesis gives about 115,000
 cells, about 12,000 of them buffers, with 26,800 flops against the plan's
