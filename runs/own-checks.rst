@@ -24,6 +24,10 @@ Check                      Bad input                                       Resul
                            lost when taken in the same cycle
 ``check_floorplan.tcl``    one scan flop's SI looped back to its own QN    FAIL scan chains: 26525 of 26586
 (chains)                   (``tests/cases/flow_make_bad_chain.tcl``)       scan flops in 17 chains, exit 1
+``check_floorplan.tcl``    the global-placement database, whose chains     FAIL scan chains: 0 of 26759
+(no chains)                are not stitched yet, checked as the placed     scan flops in 17 chains, each
+                           stage (``build/flow/4_gpl.odb``, no             chain ending away from its output
+                           ``CHECK_STAGE``)                                after 0 flops, exit 1
 ``scripts/scan_shift.sh``  a netlist with two SI pins swapped              FAIL shift chain 3: 705 of 3702
                            (``tests/cases/scan_swap_inputs.py``)           bits wrong, exit 2
 ``clock_report.tcl``       eight buffers ahead of one ``csr_clk`` flop     ``FAIL csr_clk skew: 158.2 ps``
@@ -78,3 +82,9 @@ checked with ``BUILD=build/flow/bad_eco``; the model mutants by
 ``model/run.sh mutants``. The hand-off cases run after ``make handoff``: the
 damaged views by their script, and a damaged model by ``make
 handoff-model-check MODEL=func_ss MODEL_LATE=... MODEL_EARLY=...``.
+
+The floorplan check takes its database to be stitched unless ``CHECK_STAGE``
+names a stage ahead of ``4_stitch``. With ``CHECK_STAGE=4_gpl`` the same
+global-placement database passes and prints ``NOTE  scan chains: not
+stitched yet at 4_gpl, 26759 scan flops``, and the placed database of the
+same build passes with 26759 of 26759 scan flops in 17 chains.

@@ -1,5 +1,5 @@
 # Holds a placed database and the flow settings to the floorplan and scan targets.
-# Usage: CHECK_DB=build/flow/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# Usage: CHECK_DB=build/flow/4_place.odb [CHECK_STAGE=4_gpl] openroad -no_init -exit scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures 0
@@ -184,8 +184,7 @@ result [expr { [llength $misplaced] == 0 }] "pins" \
 
 # Scan chains
 # Each chain runs from scan_in[k] to scan_out[k] through scan flops, buffers
-# and inverters. While no scan input reaches a flop, the chains are not
-# stitched yet.
+# and inverters.
 # The next chain element on a net: a scan input, or the net that a buffer or
 # inverter on the way to one drives. Repair can hang functional buffers on a
 # flop's output too, so a buffer counts only if a scan input or a scan output
@@ -234,6 +233,11 @@ proc trace_chain { net } {
   return [list $length $net]
 }
 
+# Only a database that CHECK_STAGE names as a stage ahead of 4_stitch may come
+# without chains. Any other is held to all of them, because a stitch that lost
+# every chain looks the same as one that has not run yet.
+set stage [expr { [info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_place" }]
+set stitched [expr { $stage ni {2_floorplan 3_pdn 3_scan 4_gpl} }]
 set flops [lmap inst [$block getInsts] { expr { [string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue] } }]
 set visited 0
 set broken {}
@@ -245,8 +249,8 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   }
   incr visited $length
 }
-if { $visited == 0 } {
-  puts "NOTE  scan chains: not stitched yet, [llength $flops] scan flops"
+if { $visited == 0 && !$stitched } {
+  puts "NOTE  scan chains: not stitched yet at $stage, [llength $flops] scan flops"
 } else {
   result [expr { [llength $broken] == 0 && $visited == [llength $flops] }] "scan chains" \
     "$visited of [llength $flops] scan flops in $scan_chains chains [join $broken {, }]"
