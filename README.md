@@ -167,7 +167,7 @@ placement most of the rest). Other targets:
 | `make congestion` | the router's congestion picture |
 | `make vt` | Vt swaps on the routed ECO for setup (scan flops included) and hold, with every wire kept, timed on the ECO's extraction, then `flow/vt_check.tcl` against the ECO's database (same cells, sizes, places and wires); see run eco-16 |
 | `make eco` | timing ECO on the routed database, in four sessions: extraction; repair of slew, of setup in both modes by Vt swaps and upsizing in place, and of hold with buffers (changed nets estimated from placement), with new guides for the nets whose pins changed; routing of the change to zero violations, the nets with a non-default rule routed again from their guides, with its extracted slack (a new session from the placed database for each pin that the router can't reach, at most four); and a check against the routed database. Part of `make signoff`, see runs eco-06, signoff-08 and eco-14 |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets; a database without chains fails unless `CHECK_STAGE` names a stage ahead of `4_stitch` |
 | `make targets` | the own target scripts: scan shift simulation, clock report at SS and FF, hold-buffer share, SLVT share, utilisation and pins per edge, IR feed points |
 | `make handoff` | from the final database: GDS, LEF abstract with a pin-order file per edge, early and late Liberty for each mode at SS, TT and FF, SPEF per corner, netlists with and without supplies and physical cells, SDC per mode and corner against the clock pin, under `build/flow/views/`, each checked against the database (about 55 minutes one view at a time, 17 minutes at three) |
 | `make signoff` | everything above from a clean checkout to GDS, then `signoff run` in full, the hand-off views (three at a time) and the target scripts side by side, each into its own log under `build/flow/logs/`; fails where one fails |
