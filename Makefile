@@ -35,7 +35,7 @@ gds: $(BUILD)/6_final.gds
 
 CONSTRAINTS      = $(sort $(SDC_FILES) $(wildcard $(addsuffix *.sdc,$(dir $(SDC_FILES)))))
 STAGE_SCRIPTS    = flow/common.tcl flow/config.mk
-INPUTS_synth     = $(RTL_FILES) $(CONSTRAINTS) $(DESIGN_JSON) flow/config.mk
+INPUTS_synth     = $(RTL_FILES) $(CONSTRAINTS) $(BUILD)/synth_design.json flow/config.mk
 INPUTS_floorplan = flow/floorplan.tcl $(STAGE_SCRIPTS) $(BUILD)/1_synth.v $(BUILD)/1_synth_hierarchy.rtlil
 INPUTS_pdn       = flow/pdn.tcl $(STAGE_SCRIPTS) $(BUILD)/2_floorplan.odb
 INPUTS_scan      = flow/scan.tcl $(STAGE_SCRIPTS) $(BUILD)/3_pdn.odb
@@ -59,6 +59,13 @@ $(BUILD)/digest/%: $$(INPUTS_$$*) FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
+
+# Synthesis reads only these fields of the design description, so that a
+# change to its bench part leaves the layout stages alone
+$(BUILD)/synth_design.json: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "flow")}, indent=1))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The platform assigns DONT_USE_CELLS itself, so ORFS gets the flow's list on
 # its command line.
