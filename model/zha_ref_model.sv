@@ -224,10 +224,12 @@ package zha_ref_pkg;
 
     // Counts over the run
     int total_responses;
-    int rate_response_lines;
+    int rate_read_lines;
     int total_lines_issued;
     int bound_checked;
     int bound_skipped;
+    int bound_late;
+    int bound_worst;
     int first_line_checked;
     int first_line_worst;
     longint busy_until;
@@ -707,10 +709,8 @@ package zha_ref_pkg;
           $display("%0d drain read slot %0d beat %0d bank %0d", cycle - 4, item.line.id, beat, {item.line.id[0],
                                                                                             beat[0]});
       end
-      if (item.write)
-        rate_response_lines += item.lines.size();
-      else if (beat == 1)
-        rate_response_lines++;
+      if (!item.write && beat == 1)
+        rate_read_lines++;
       history_out[cycle % HISTORY] = item.serial;
       item.beats_out++;
       if (item.write || item.beats_out == 2) begin
@@ -842,16 +842,18 @@ package zha_ref_pkg;
       longint first_start;
       int skip;
       int completing;
+      int latency;
+      bit tracker_wait;
       bit other_staged;
       bit own_staged;
       longint other_written;
       longint own_written;
       while (bound_pending.size() != 0 && bound_pending[0].ready_cycle + 10 <= cycle) begin
         item = bound_pending.pop_front();
-        // Skip codes, printed by +trace_bounds: 1 back-pressure, 2 and 3 an older line of the stream still
-        // draining, 4 another head completed just before, 5 another line on fab_rsp in the bound's cycles,
-        // 6 staging full, 7 the completing beat itself staged, 8 the other beat still staged, 9 a write
-        // completion or unmapped line of the stream drained within three cycles before the line could start
+        // Skip codes, printed by +trace_bounds: 1 back-pressure, 2 and 3 an older line of the stream not yet
+        // started in the completing beat's cycle, 4 another head completed just before, 5 another line on
+        // fab_rsp in the bound's cycles, 6 staging full, 7 the completing beat itself staged, 8 the other beat
+        // still staged
         start = item.ready_cycle;
         completing = item.line.completing_beat;
         first_start = start + (completing == 1 ? 2 : 3);
@@ -862,7 +864,9 @@ package zha_ref_pkg;
         if (item.previous != null) begin
           if (item.previous.beats_out < (item.previous.write ? 1 : 2))
             skip = 2;
-          else if (item.previous.out_cycle[item.previous.write ? 0 : 1] > start + 4)
+          // An older line that starts in the completing beat's own cycle hands over the head in time for the
+          // compare, so its second beat does not excuse the bound
+          else if (item.previous.out_cycle[0] > start + 4)
             skip = 3;
         end
         for (longint c = start - 2; c <= start; c++)
@@ -880,10 +884,6 @@ package zha_ref_pkg;
         other_written = other_beat_written(item, other_staged);
         if (other_beat_late(item))
           skip = 8;
-        if (item.previous != null)
-          if (recent_short_drain(item.previous, first_start) || recent_short_drain(item.previous.previous,
-                                                                                  first_start))
-            skip = 9;
         if (skip != 0) begin
           if (trace_bounds)
             $display("bound skipped (%0d) for %s ready in cycle %0d%s", skip, describe_item(item), start,
@@ -895,11 +895,32 @@ package zha_ref_pkg;
           bound_skipped++;
           continue;
         end
+
+        // No bank is contended when the stream drained a write completion or an unmapped line within three
+        // cycles before the line could start, but the line's tracker entry may come up to two cycles late. A
+        // beat that leaves after 8 or 9 cycles there is counted as late, and not failed.
+        tracker_wait = item.previous != null && (recent_short_drain(item.previous, first_start) ||
+                                                 recent_short_drain(item.previous.previous, first_start));
         bound_checked++;
-        if (item.beats_out <= completing || item.out_cycle[completing] > start + 7)
-          report_error($sformatf("completing beat %0d of %s returned in cycle %0d left %s", completing,
-                                 item.line.describe(), start, item.beats_out <= completing ? "not within 10 cycles" :
-                                 $sformatf("in cycle %0d", item.out_cycle[completing])));
+        if (item.beats_out <= completing) begin
+          report_error($sformatf("completing beat %0d of %s returned in cycle %0d left not within 10 cycles",
+                                 completing, item.line.describe(), start));
+          continue;
+        end
+        latency = int'(item.out_cycle[completing] - start);
+        if (latency > bound_worst)
+          bound_worst = latency;
+        if (latency <= 7)
+          continue;
+        if (tracker_wait && latency <= 9) begin
+          bound_late++;
+          if (trace_bounds)
+            $display("bound late (%0d cycles, tracker wait) for %s ready in cycle %0d", latency, describe_item(item),
+                     start);
+        end else
+          report_error($sformatf("completing beat %0d of %s returned in cycle %0d left in cycle %0d%s", completing,
+                                 item.line.describe(), start, item.out_cycle[completing],
+                                 tracker_wait ? " (tracker wait)" : ""));
       end
     endfunction
 

@@ -171,8 +171,9 @@ module zha_tb;
   task automatic finish_run();
     $display("SUMMARY test %s seed %0d: %0d cycles, %0d responses, %0d lines issued, %0d read beats, %0d completions",
              test_name, seed, cycle, model.total_responses, model.total_lines_issued, beats_sent, completions_sent);
-    $display("SUMMARY response bound checked %0d skipped %0d, first line bound checked %0d worst %0d",
-             model.bound_checked, model.bound_skipped, model.first_line_checked, model.first_line_worst);
+    $display("SUMMARY response bound checked %0d skipped %0d late %0d, worst %0d cycles", model.bound_checked,
+             model.bound_skipped, model.bound_late, model.bound_worst);
+    $display("SUMMARY first line bound checked %0d worst %0d", model.first_line_checked, model.first_line_worst);
     if (error_count != 0)
       $display("BENCH FAIL: %0d errors", error_count);
     else

@@ -1450,6 +1450,55 @@ task automatic case_withheld_beats();
   wait_quiet();
 endtask
 
+// A non-posted write W and two one-line reads R1 and R2 on one stream. R1's beats and R2's beat 0 are in
+// before W's completion, and R2's beat 1 follows the completion after an offset that is swept. W drains in
+// one cycle and R1 starts in the next, so the tracker read for R2, issued at W's start, can arrive after R2's
+// beat 1. R2 then leaves up to two cycles past the 7-cycle bound, which the model counts as late.
+task automatic case_tracker_wait();
+  zha_request write;
+  zha_item first[$];
+  zha_item second[$];
+  int late_before;
+  int latency;
+  int worst;
+  late_before = model.bound_late;
+  worst = 0;
+  for (int offset = 0; offset < 8; offset++) begin
+    hold_beats = 1;
+    hold_completions = 1;
+    write = request_at(OP_WRITE, 11, window_page(0, 11), offset, 1);
+    send_request(write);
+    send_and_issue(request_at(OP_READ, 11, window_page(0, 11), 8 + offset, 1), first);
+    send_and_issue(request_at(OP_READ, 11, window_page(0, 11), 16 + offset, 1), second);
+    while (write.first_issue_cycle < 0)
+      @(posedge clk);
+    force_beat(first[0].line, 0);
+    force_beat(first[0].line, 1);
+    force_beat(second[0].line, 0);
+    wait_forced_out();
+    wait_cycles(8);
+
+    settle();
+    hold_completions = 0;
+    force_gap(offset);
+    force_beat(second[0].line, 1);
+    wait_forced_out();
+    hold_beats = 0;
+    wait_quiet();
+    // R2 is the oldest slot of its stream once R1 has started, four cycles before its first beat leaves
+    latency = int'(second[0].out_cycle[1] - second[0].line.return_cycle);
+    if (first[0].out_cycle[0] - 4 <= second[0].line.return_cycle && latency > worst)
+      worst = latency;
+    $display("tracker wait, offset %0d: R1 left in %0d and %0d, R2 completed in %0d and left in %0d (%0d cycles)",
+             offset, first[0].out_cycle[0], first[0].out_cycle[1], second[0].line.return_cycle,
+             second[0].out_cycle[1], latency);
+  end
+  $display("tracker wait: R2 as the oldest slot left after at most %0d cycles, %0d counted late", worst,
+           model.bound_late - late_before);
+  if (model.bound_late == late_before)
+    report_error("bench: no attempt reached the tracker wait after a write completion");
+endtask
+
 task automatic test_latency();
   longint ready;
   zha_request request;
@@ -1542,6 +1591,7 @@ task automatic test_latency();
   case_deep_write_every_slot();
   case_staged_completion();
   case_ready_start_bank();
+  case_tracker_wait();
 
   // Fairness: a ready head waits while two streams complete fresh heads every other cycle
   hold_beats = 1;
@@ -1659,6 +1709,10 @@ task automatic test_latency();
   return_policy = 0;
   check_counters();
   check_idle_status();
+
+  // Beats that left past the 7-cycle bound while the tracker entry was late, and the latest checked beat
+  $display("FIGURE response_bound_late_beats %0d", model.bound_late);
+  $display("FIGURE response_bound_worst_cycles %0d", model.bound_worst);
 endtask
 
 // Resets: each alone in mid-traffic and in every cycle of a register access, both together
@@ -1821,25 +1875,100 @@ task automatic test_reset();
   check_idle_status();
 endtask
 
-// Sustained workload: reads and writes at once, then one stream of reads
+// Sustained workloads, each measured over its own window after a warm-up
+localparam int WORKLOADS = 5;
+
+function automatic string workload_name(int workload);
+  case (workload)
+    0: return "reads to dies 0-3, writes to dies 4-7";
+    1: return "reads and writes on random dies";
+    2: return "writes to die 7, reads on random dies";
+    3: return "reads on stream 0, writes on random dies";
+    default: return "1 to 64 lines at random offsets";
+  endcase
+endfunction
+
+// The index-th request of a workload: reads on streams 0 to 7 and posted writes on streams 8 to 15 in turn
+function automatic zha_request workload_request(int workload, int index);
+  bit write;
+  int stream;
+  int offset;
+  int lines;
+  bit [39:0] page;
+  write = index % 2 == 1;
+  stream = write ? 8 + (index / 2) % 8 : (workload == 3 ? 0 : (index / 2) % 8);
+  offset = 0;
+  lines = 64;
+  page = window_page(0, stream);
+  case (workload)
+    0: page = page_for_die(0, stream, write ? random_range(4, 7) : random_range(0, 3));
+    2: if (write) page = page_for_die(0, stream, 7);
+    4: begin
+      offset = random_range(0, 63);
+      lines = random_range(1, 64);
+    end
+    default: ;
+  endcase
+  return request_at(write ? OP_POSTED : OP_READ, stream, page, offset, lines);
+endfunction
+
+// Requests offered every cycle until the window closes, then drained. Write lines are counted on adp_wdat
+// and read lines on fab_rsp.
+task automatic measure_workload(int workload, int warm_up, int window, output real write_rate,
+                                output real read_rate);
+  longint window_start;
+  int write_lines;
+  int read_lines;
+  int port_counts[6];
+  window_start = cycle + warm_up;
+  stop_traffic = 0;
+  fork
+    for (int i = 0; !stop_traffic; i++) begin
+      wait_queue_below(4);
+      if (!stop_traffic)
+        send_request(workload_request(workload, i));
+    end
+    begin
+      wait_cycles(warm_up);
+      write_lines = rate_write_lines;
+      read_lines = model.rate_read_lines;
+      snapshot_ports(port_counts);
+      wait_cycles(window);
+      write_lines = rate_write_lines - write_lines;
+      read_lines = model.rate_read_lines - read_lines;
+      report_ports(port_counts, window);
+      stop_traffic = 1;
+    end
+  join
+  stop_traffic = 0;
+  wait_quiet(40000);
+  write_rate = real'(window) / real'(write_lines > 0 ? write_lines : 1);
+  read_rate = real'(window) / real'(read_lines > 0 ? read_lines : 1);
+  $display("workload %0d (%s): cycles %0d to %0d, %0d write lines, %0d read lines", workload,
+           workload_name(workload), window_start, window_start + window, write_lines, read_lines);
+  $display("workload %0d: %0.3f cycles per write line, %0.3f cycles per read line", workload, write_rate,
+           read_rate);
+endtask
+
+// Sustained workloads, then one stream of reads. The die models return every credit at once, answer after a
+// fixed 24 cycles with beats in order, and fab_rsp_ready stays high.
 task automatic test_workload();
   longint window_start;
   longint window_end;
   longint first_accept;
-  int write_lines_start;
-  int response_lines_start;
-  int write_lines;
-  int response_lines;
-  zha_request request;
-  real request_rate;
-  real response_rate;
+  int read_lines_start;
+  int read_lines;
+  real write_rate;
+  real read_rate;
+  real worst_write;
+  real worst_read;
   real single_rate;
   int port_counts[6];
 
   set_credits(63, 63, 63);
-  latency_min = 8;
+  latency_min = 24;
   latency_max = 24;
-  credit_delay_max = 1;
+  credit_delay_max = 0;
   return_policy = 1;
   ready_mode = 0;
   request_gap_pct = 0;
@@ -1848,55 +1977,38 @@ task automatic test_workload();
   bring_up(12);
   clear_counters();
 
-  // Both directions: reads on streams 0 to 7, writes on 8 to 15, half of them posted
-  while (!block_ready)
-    @(posedge clk);
-  for (int i = 0; i < 96; i++) begin
-    if (i % 2 == 0)
-      request = request_at(OP_READ, (i / 2) % 8, window_page(0, (i / 2) % 8), 0, 64);
-    else
-      request = request_at((i / 2) % 2 ? OP_POSTED : OP_WRITE, 8 + (i / 2) % 8, window_page(0, 8 + (i / 2) % 8),
-                           0, 64);
-    send_request(request);
+  worst_write = 0;
+  worst_read = 0;
+  for (int workload = 0; workload < WORKLOADS; workload++) begin
+    measure_workload(workload, 2000, 8000, write_rate, read_rate);
+    if (write_rate > worst_write)
+      worst_write = write_rate;
+    if (read_rate > worst_read)
+      worst_read = read_rate;
   end
-  first_accept = cycle;
-  window_start = first_accept + 400;
-  while (cycle < window_start)
-    @(posedge clk);
-  write_lines_start = rate_write_lines;
-  response_lines_start = model.rate_response_lines;
-  snapshot_ports(port_counts);
-  while (request_queue.size() != 0)
-    @(posedge clk);
-  window_end = cycle;
-  write_lines = rate_write_lines - write_lines_start;
-  response_lines = model.rate_response_lines - response_lines_start;
-  report_ports(port_counts, window_end - window_start);
-  wait_quiet(40000);
-  request_rate = real'(window_end - window_start) / real'(write_lines > 0 ? write_lines : 1);
-  response_rate = real'(window_end - window_start) / real'(response_lines > 0 ? response_lines : 1);
-  $display("workload window: cycles %0d to %0d (%0d cycles), %0d write lines, %0d response lines", window_start,
-           window_end, window_end - window_start, write_lines, response_lines);
-  $display("FIGURE request_cycles_per_line %0.3f", request_rate);
-  $display("FIGURE response_cycles_per_line %0.3f", response_rate);
+  $display("FIGURE request_cycles_per_line %0.3f", worst_write);
+  $display("FIGURE response_cycles_per_line %0.3f", worst_read);
 
-  // One stream of reads
+  // One stream of reads, with 8 to 24 cycles of die latency
+  latency_min = 8;
+  latency_max = 24;
+  credit_delay_max = 1;
   for (int i = 0; i < 40; i++)
     send_request(request_at(OP_READ, 0, window_page(0, 0), 0, 64));
   first_accept = cycle;
   window_start = first_accept + 300;
   while (cycle < window_start)
     @(posedge clk);
-  response_lines_start = model.rate_response_lines;
+  read_lines_start = model.rate_read_lines;
   snapshot_ports(port_counts);
   while (request_queue.size() != 0)
     @(posedge clk);
   window_end = cycle;
-  response_lines = model.rate_response_lines - response_lines_start;
+  read_lines = model.rate_read_lines - read_lines_start;
   report_ports(port_counts, window_end - window_start);
   wait_quiet(40000);
-  single_rate = real'(window_end - window_start) / real'(response_lines > 0 ? response_lines : 1);
-  $display("single-stream window: cycles %0d to %0d, %0d read lines", window_start, window_end, response_lines);
+  single_rate = real'(window_end - window_start) / real'(read_lines > 0 ? read_lines : 1);
+  $display("single-stream window: cycles %0d to %0d, %0d read lines", window_start, window_end, read_lines);
   $display("FIGURE single_stream_cycles_per_line %0.3f", single_rate);
   $display("FIGURE cycles %0d", cycle);
   check_counters();
