@@ -53,6 +53,8 @@ is signoff-12's, byte for byte, and its sign-off ran with the release bars.
 eco-16 is the Vt stage on signoff-12's routed ECO, timed on that ECO's
 extraction (the wires are unchanged); it needs no routing and was not
 signed off.
+bench-02 is the testbench on the RTL alone; its figures are rates and
+latencies, given in its record.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -121,4 +123,5 @@ eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --       
 eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --        --      --          eco-16.rst
 rtl-05      2e31e60   final          --          --          --        --        --      --          rtl-03.rst
 signoff-13  67a5bbc   release        -40.3       -6.76       -9.7      --        0       20,890      signoff-13.rst
+bench-02    dde8d8b   RTL bench      --          --          --        --        --      --          bench-02.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
