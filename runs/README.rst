@@ -123,5 +123,5 @@ eco-15      02a965b   ECO, routed    -40.3       -6.76       -9.7      --       
 eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --        --      --          eco-16.rst
 rtl-05      2e31e60   final          --          --          --        --        --      --          rtl-03.rst
 signoff-13  67a5bbc   release        -40.3       -6.76       -9.7      --        0       20,890      signoff-13.rst
-bench-02    dde8d8b   RTL bench      --          --          --        --        --      --          bench-02.rst
+bench-02    718bf5b   RTL bench      --          --          --        --        --      --          bench-02.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -29,7 +29,7 @@ read lines on ``fab_rsp``, and the figures ``request_cycles_per_line`` and
 ``response_cycles_per_line`` are the worst of the five. The single-stream
 read figure keeps its own measurement.
 
-Cycles per line in run ``test=workload,seed=1`` of the bench at dde8d8b,
+Cycles per line in run ``test=workload,seed=1`` of the bench at 718bf5b,
 and the spread over seeds 2 to 4 of the same build, run by hand. Every
 figure above 2.0 misses the specification's target.
 
@@ -95,7 +95,7 @@ Figures
 -------
 
 ===================================  ================  ===============
-Figure                               Before (47b1e5e)  After (dde8d8b)
+Figure                               Before (47b1e5e)  After (718bf5b)
 ===================================  ================  ===============
 bench_request_cycles_per_line        2.021             2.144
 bench_response_cycles_per_line       1.330             2.195

@@ -9,8 +9,17 @@ flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
 ![Routed layout, signal metals M2 to M7, run signoff-12](runs/routed.png)
 
-The RTL is frozen and the outline fixed at 304.56 by 203.04 um. The design
-is **not signed off**.
+The outline is fixed at 304.56 by 203.04 um. The design is **not signed
+off**.
+
+Since release 1.0 the RTL carries three mends of faults seen at the ports:
+every address-map lookup takes its region match, granule and home table
+from one register setting, and the error log applies a write-1-to-clear of
+its own cycle first and counts errors of one cycle one after the other.
+The layout of this RTL is being built from an empty folder by `make
+signoff` (run signoff-14) and has **not been finished or signed off** at
+this commit. The layout figures below are those of release 1.0, whose RTL
+lacks the mends. The testbench figures are of this commit's RTL.
 
 **Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
 signoff` from a fresh clone into an empty build folder (5 h 53 min to the
@@ -66,10 +75,11 @@ stage's own estimate of a change that no built layout carries yet.
 | RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 641 registers on the merged registers, as in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-10 |
 | full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since); release 1.0 on the same database under the release bars: SIGNOFF FAIL, 25 checks pass, rtl, slack and goals fail | signoff-12; signoff-13 |
 | standard cells | about 50,000 | 115,290 after synthesis, 128,111 in the routed layout with hold buffers and repair | signoff-12 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist | make targets on signoff-10 |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.021 (missed)** | bench workload, signoff-10 |
-| `bench_response_cycles_per_line` | at most 2.0 | 1.330 | bench workload, signoff-10 |
-| single-stream read rate | 2.0 cycles per line | **2.220 (missed)** | bench workload, signoff-10 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist; the floorplan check in CI fails a placed database without chains (seen to fail on the global-placement database) | make targets on signoff-10; own checks |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.144 (missed)**, cycles per write line on `adp_wdat`, the worst of five sustained workloads of reads and posted writes (2.029, 2.014, 2.136, 2.017, 2.144); a cycle that a walker loses to a full die queue is never made up, since both walkers need every cycle of `adp_req` | bench-02 |
+| `bench_response_cycles_per_line` | at most 2.0 | **2.195 (missed)**, cycles per read line on `fab_rsp`, the worst of the same workloads (2.000, 2.044, 2.195, 2.015, 2.185); each direction alone runs at 2.000 | bench-02 |
+| single-stream read rate | 2.0 cycles per line | **2.290 (missed)** | bench-02 |
+| response bound | 7 cycles from `adp_rsp` to `fab_rsp`, absent a bank conflict | **missed by up to two cycles** within three cycles after the stream drained a write completion or an unmapped line (the next head waits for its tracker entry): 8 cycles in the latency test's directed case and on one beat of random seed 3; every other completing beat within 7 | bench-02 |
 | testbench | every run passes | 16 of 16 items, and on the final netlist (gatesim, 24 of 24 items) | signoff-10 |
 | coverage | 90% of lines and branches | 100% of lines, 99.55% of branches (446 of 448) | signoff-10 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-10 |
@@ -87,8 +97,11 @@ for a failing check: Icarus-readable forms of three packed-array accesses
 its previous version with Yosys), and `(* keep *)` on the SRAM ports' macro
 input registers and the reorder banks' completion registers, which
 synthesis had merged so that the sign-off's rtl check could not match them
-(run rtl-01). Later RTL changes need a reason from a report, a review or a
-failing test.
+(run rtl-01). A third change mends two faults seen at the ports, each with
+a test that fails without it: the address map's lookup, which could pair
+one register setting's match with a later setting's home table, and the
+error log's clear, which lost a new error of its own cycle. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Closed: the specification with the ports and registers and the design review
 table; two Murphi models; the RTL of every unit at full size; the testbench
@@ -137,8 +150,16 @@ the run records:
   which proves the final netlist equal to the synthesized one, and the rtl
   check on the synthesized netlist, which passes (run rtl-01); the project
   writes no check of its own for it.
-- The request rate is 2.021 cycles per line against 2.0 (design review L2,
-  three attempts).
+- The layout of the current RTL (run signoff-14) is not finished, so the
+  mends above are in no routed or signed-off database yet.
+- The sustained rate misses one line every two cycles each way when reads
+  and posted writes run at full rate together: 2.144 cycles per write line
+  and 2.195 per read line on the worst of five workloads (run bench-02;
+  design review L2, three attempts on the earlier request figure). Each
+  direction alone runs at 2.000.
+- The 7-cycle response bound is missed by up to two cycles after a stream
+  drains a write completion or an unmapped line, while the next head waits
+  for its tracker entry (8 cycles seen, run bench-02).
 
 Runs and their records are in `runs/`; the checks that the project writes,
 and how each was seen to fail, are in `runs/own-checks.rst`.
