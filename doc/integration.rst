@@ -407,8 +407,16 @@ pending file. The views describe the layout as it is, misses included.
   against 350 and 80 ps. The pin lies about 250 um from the centre of the
   registers. The parent must budget the measured insertion above, not
   350 ps.
-* The sustained request rate is 2.021 cycles per line against 2.0, on the
-  abstract SRAM models.
+* With reads and posted writes at full rate together, the block runs at
+  2.144 cycles per write line and 2.195 per read line on the worst of five
+  workloads, against 2.0 each way (run bench-02, on the abstract SRAM
+  models). Each direction alone runs at 2.0.
+* A beat that completes a stream's oldest slot can leave up to two cycles
+  after the 7-cycle bound when the stream has just drained a write
+  completion or an unmapped line (8 cycles seen, run bench-02).
+* The RTL since this layout mends the address map's lookup and the error
+  log's clear. The views describe the signoff-12 layout, which lacks the
+  mends; the layout of the mended RTL (run signoff-14) is not finished.
 * The sign-off's rtl check fails on this layout (4 of 652 outputs and 641
   of 26,920 registers unlike the RTL, at registers that synthesis merged).
   It stands in the pending file as a fault of the check (a ``tool:`` row).
