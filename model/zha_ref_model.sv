@@ -118,6 +118,7 @@ package zha_ref_pkg;
     longint first_line_data_cycle = -1;
     longint first_issue_cycle = -1;
     bit idle_at_accept;
+    bit error_counted;
 
     function bit [127:0] header();
       bit [127:0] value;
@@ -141,6 +142,22 @@ package zha_ref_pkg;
     endfunction
   endclass
 
+  // The region registers after one write, kept while the map changes under traffic
+  class zha_map_setting;
+    longint start_cycle;
+    longint end_cycle;
+    bit [39:0] base[MAX_REGIONS];
+    bit [39:0] limit[MAX_REGIONS];
+    bit [31:0] control[MAX_REGIONS];
+  endclass
+
+  // One page lookup of a request, shared by the lines of that page
+  class zha_map_lookup;
+    bit resolved;
+    bit mapped;
+    bit [2:0] die;
+  endclass
+
   class zha_line;
     zha_request request;
     int offset;
@@ -159,6 +176,9 @@ package zha_ref_pkg;
     longint return_cycle = -1;
     bit completed;
     longint complete_cycle = -1;
+    bit floating;
+    zha_map_lookup lookup;
+    longint seen_cycle = -1;
 
     function bit [39:0] page();
       return line_address[45:6];
@@ -200,6 +220,12 @@ package zha_ref_pkg;
     bit [31:0] region_control[MAX_REGIONS];
 
     bit [511:0] memory[bit [45:0]];
+
+    // Map changes under traffic: read lines accepted meanwhile take their die from the adapter port
+    bit map_changing;
+    zha_map_setting map_history[$];
+    zha_line floating_reads[$];
+    zha_line settled_reads[$];
 
     zha_item expected[NUM_STREAMS][$];
     zha_item last_item[NUM_STREAMS];
@@ -273,8 +299,8 @@ package zha_ref_pkg;
       error_requests = 0;
     endfunction
 
-    // Register writes, applied once acknowledged
-    function void register_write(bit [11:0] address, bit [31:0] data);
+    // Register writes, applied once acknowledged; started is the cycle in which the access began
+    function void register_write(bit [11:0] address, bit [31:0] data, longint started = -1);
       int region;
       if (address < 12'h100)
         return;
@@ -289,6 +315,41 @@ package zha_ref_pkg;
         5'h10: region_control[region] = data & 32'h00FF_1F03;
         default: ;
       endcase
+      if (map_changing)
+        map_history.push_back(current_setting(started < 0 ? cycle : started));
+    endfunction
+
+    function zha_map_setting current_setting(longint started);
+      zha_map_setting setting;
+      setting = new();
+      setting.start_cycle = started;
+      setting.end_cycle = cycle;
+      for (int r = 0; r < MAX_REGIONS; r++) begin
+        setting.base[r] = {base_high[r], base_low[r]};
+        setting.limit[r] = {limit_high[r], limit_low[r]};
+        setting.control[r] = region_control[r];
+      end
+      return setting;
+    endfunction
+
+    // From here on, read lines are checked against every setting that their lookup may have used. The check
+    // waits for the next call, since a write still in progress when a line shows up may be the one it used.
+    function void track_map_changes(bit on);
+      bit [8:0] outcomes;
+      foreach (settled_reads[i]) begin
+        zha_line line;
+        line = settled_reads[i];
+        outcomes = possible_outcomes(line.page(), line.request.accept_cycle, line.seen_cycle);
+        if (!outcomes[line.mapped ? int'(line.die) : 8])
+          report_error($sformatf("%s: %s in cycle %0d, but the settings in force give only %b (bit 8 unmapped)",
+                                 line.describe(), line.mapped ? $sformatf("die %0d", line.die) : "unmapped",
+                                 line.seen_cycle, outcomes));
+      end
+      settled_reads.delete();
+      map_changing = on;
+      map_history.delete();
+      if (on)
+        map_history.push_back(current_setting(cycle));
     endfunction
 
     function bit [31:0] region_register(bit [11:0] address);
@@ -304,26 +365,112 @@ package zha_ref_pkg;
       endcase
     endfunction
 
-    function void lookup(bit [39:0] page, output bit mapped, output bit [2:0] die);
-      bit [39:0] base;
-      bit [39:0] limit;
-      bit [31:0] control;
+    function bit region_home(bit [39:0] base, bit [39:0] limit, bit [31:0] control, bit [39:0] page,
+                             output bit [2:0] die);
       int granule;
+      die = 0;
+      if (!control[0] || control[23:16] == 0 || page < base || page > limit)
+        return 0;
+      granule = int'(control[12:8]);
+      if (granule > 18)
+        granule = 18;
+      die = home_die(control[23:16], control[1], granule, page);
+      return 1;
+    endfunction
+
+    function void lookup(bit [39:0] page, output bit mapped, output bit [2:0] die);
       mapped = 0;
       die = 0;
-      for (int r = 0; r < num_regions; r++) begin
-        base = {base_high[r], base_low[r]};
-        limit = {limit_high[r], limit_low[r]};
-        control = region_control[r];
-        if (control[0] && control[23:16] != 0 && page >= base && page <= limit) begin
-          granule = int'(control[12:8]);
-          if (granule > 18)
-            granule = 18;
-          mapped = 1;
-          die = home_die(control[23:16], control[1], granule, page);
-          return;
+      for (int r = 0; r < num_regions && !mapped; r++)
+        mapped = region_home({base_high[r], base_low[r]}, {limit_high[r], limit_low[r]}, region_control[r], page,
+                             die);
+    endfunction
+
+    function void lookup_in(zha_map_setting setting, bit [39:0] page, output bit mapped, output bit [2:0] die);
+      mapped = 0;
+      die = 0;
+      for (int r = 0; r < num_regions && !mapped; r++)
+        mapped = region_home(setting.base[r], setting.limit[r], setting.control[r], page, die);
+    endfunction
+
+    // Outcomes of a page lookup for a line accepted in cycle accepted and seen in cycle seen: bits 7:0 the
+    // dies, bit 8 unmapped. The settings run from the last one complete by acceptance to the last one whose
+    // access had started by the time the line was seen.
+    function bit [8:0] possible_outcomes(bit [39:0] page, longint accepted, longint seen);
+      bit [8:0] outcomes;
+      bit mapped;
+      bit [2:0] die;
+      int first;
+      first = 0;
+      foreach (map_history[i])
+        if (map_history[i].end_cycle <= accepted)
+          first = i;
+      outcomes = 0;
+      for (int i = first; i < map_history.size(); i++)
+        if (i == first || map_history[i].start_cycle <= seen) begin
+          lookup_in(map_history[i], page, mapped, die);
+          outcomes[mapped ? int'(die) : 8] = 1;
         end
+      return outcomes;
+    endfunction
+
+    // A read line accepted while the map changed, once the adapter or its response shows its outcome. The
+    // line is taken as shown, so that the run drains and reports every line that no setting explains.
+    function void resolve_floating(zha_line line, bit mapped, bit [2:0] die);
+      zha_item item;
+      if (line.lookup.resolved && (line.lookup.mapped != mapped || (mapped && line.lookup.die != die)))
+        report_error($sformatf("%s: %s, another line of its page lookup %s", line.describe(),
+                               mapped ? $sformatf("die %0d", die) : "unmapped",
+                               line.lookup.mapped ? $sformatf("die %0d", line.lookup.die) : "unmapped"));
+      line.seen_cycle = cycle;
+      settled_reads.push_back(line);
+      line.lookup.resolved = 1;
+      line.lookup.mapped = mapped;
+      line.lookup.die = die;
+      line.floating = 0;
+      line.mapped = mapped;
+      line.die = die;
+      foreach (floating_reads[i])
+        if (floating_reads[i] == line) begin
+          floating_reads.delete(i);
+          break;
+        end
+      item = find_item(line);
+      if (mapped)
+        line.die_error = injected_error(line.line_address, OP_READ);
+      if (!mapped)
+        count_unmapped++;
+      else if (line.die_error != 0)
+        count_die_errors++;
+      if ((!mapped || line.die_error != 0) && !line.request.error_counted) begin
+        error_requests++;
+        line.request.error_counted = 1;
       end
+      if (item == null)
+        return;
+      item.status = !mapped ? 2'd1 : (line.die_error != 0) ? 2'd2 : 2'd0;
+      if (!mapped)
+        item.ready_cycle = line.request.accept_cycle;
+    endfunction
+
+    // Of several waiting lines with one address, the oldest that the die fits is taken
+    function zha_line take_floating(bit [45:0] line_address, bit [2:0] die);
+      zha_line line;
+      bit [8:0] outcomes;
+      line = null;
+      foreach (floating_reads[i])
+        if (floating_reads[i].line_address == line_address) begin
+          if (line == null)
+            line = floating_reads[i];
+          outcomes = possible_outcomes(floating_reads[i].page(), floating_reads[i].request.accept_cycle, cycle);
+          if (outcomes[die]) begin
+            line = floating_reads[i];
+            break;
+          end
+        end
+      if (line != null)
+        resolve_floating(line, 1, die);
+      return line;
     endfunction
 
     function bit [511:0] read_memory(bit [45:0] line_address);
@@ -339,6 +486,8 @@ package zha_ref_pkg;
       for (int d = 0; d < NUM_DIES; d++)
         if (unissued_reads[d].size() != 0 || unissued_writes[d].size() != 0)
           return 0;
+      if (floating_reads.size() != 0)
+        return 0;
       return cycle > busy_until;
     endfunction
 
@@ -349,7 +498,7 @@ package zha_ref_pkg;
         count += expected[s].size();
       for (int d = 0; d < NUM_DIES; d++)
         count += unissued_reads[d].size() + unissued_writes[d].size();
-      return count;
+      return count + floating_reads.size();
     endfunction
 
     function int incomplete_posted();
@@ -384,6 +533,9 @@ package zha_ref_pkg;
       zha_line line;
       zha_line first_line;
       zha_item item;
+      zha_map_lookup page_lookup;
+      bit [39:0] lookup_page;
+      bit floating;
       request.accept_cycle = cycle;
       request.number = request_number++;
       request.idle_at_accept = idle();
@@ -391,6 +543,7 @@ package zha_ref_pkg;
       kind = (request.opcode == 2'd2) ? OP_READ : request.opcode;
       any_unmapped = 0;
       any_error = 0;
+      floating = map_changing && kind == OP_READ;
       if (kind == OP_WRITE)
         write_item = new_item(request, 1);
       for (int i = 0; i < request.lines; i++) begin
@@ -401,6 +554,21 @@ package zha_ref_pkg;
         line.kind = kind;
         if (i == 0)
           first_line = line;
+
+        // Outcome left open until the line shows up
+        if (floating) begin
+          if (i == 0 || line.page() != lookup_page)
+            page_lookup = new();
+          lookup_page = line.page();
+          line.lookup = page_lookup;
+          line.floating = 1;
+          line.data = read_memory(line.line_address);
+          floating_reads.push_back(line);
+          item = new_item(request, 0);
+          item.line = line;
+          continue;
+        end
+
         lookup(line.page(), mapped, die);
         line.mapped = mapped;
         line.die = die;
@@ -447,11 +615,13 @@ package zha_ref_pkg;
         if (!has_mapped(write_item))
           write_item.ready_cycle = cycle;
       end
-      if (any_unmapped || any_error || request.bad_last)
+      if (any_unmapped || any_error || request.bad_last) begin
         error_requests++;
+        request.error_counted = 1;
+      end
       if (request.bad_last)
         count_last_mismatch++;
-      if (any_unmapped || request.opcode == OP_POSTED)
+      if (any_unmapped || floating || request.opcode == OP_POSTED)
         busy_until = cycle + 12 + 2 * request.lines;
       else if (busy_until < cycle + 12)
         busy_until = cycle + 12;
@@ -493,11 +663,15 @@ package zha_ref_pkg;
         return null;
       end
       if (kind == OP_READ) begin
-        if (unissued_reads[die].size() == 0) begin
+        line = null;
+        if (unissued_reads[die].size() == 0 || unissued_reads[die][0].line_address != line_address)
+          line = take_floating(line_address, die);
+        if (line == null && unissued_reads[die].size() == 0) begin
           report_error($sformatf("unexpected read line %012h to die %0d", line_address, die));
           return null;
         end
-        line = unissued_reads[die].pop_front();
+        if (line == null)
+          line = unissued_reads[die].pop_front();
       end else begin
         if (unissued_writes[die].size() == 0) begin
           report_error($sformatf("unexpected write line %012h kind %0d to die %0d", line_address, kind, die));
@@ -657,6 +831,8 @@ package zha_ref_pkg;
         return;
       end
       item = expected[stream][0];
+      if (!item.write && item.line.floating && header[25:24] == 2'd1)
+        resolve_floating(item.line, 0, 0);
       if (half_line != null && half_line != item)
         report_error($sformatf("response %08h between the beats of %s", header, half_line.line.describe()));
       if (item.ready_cycle < 0 || item.ready_cycle > cycle || (item.ready_cycle == cycle && item.request.accept_cycle != cycle))
@@ -941,6 +1117,9 @@ package zha_ref_pkg;
         write_entry[i] = null;
       bound_pending.delete();
       half_line = null;
+      floating_reads.delete();
+      settled_reads.delete();
+      track_map_changes(0);
       clear_regions();
       clear_counts();
       clear_error_counts();
@@ -958,6 +1137,8 @@ package zha_ref_pkg;
                    unissued_writes[d].size());
       if (incomplete_posted() != 0)
         $display("  %0d posted lines not completed", incomplete_posted());
+      if (floating_reads.size() != 0)
+        $display("  %0d read lines accepted while the map changed, neither sent nor answered", floating_reads.size());
     endfunction
   endclass
 

@@ -72,6 +72,20 @@ egress gate assertions     the header gate's enable without the entry      all 1
                            ``_016509_`` removed as the ECO's result, and   and ``FAIL eco router violations:
                            a router report with one violation more than    5281, more than the 5280 of the
                            route-05's (``tests/cases/eco_make_bad.tcl``)   routed database``, exit 1
+bench ``region_change``    the address map of commit 7d293a5, which reads  at 12 in the registers run, 3
+                           a region's granule and home table from the      reads of pages 0x100 to 0x1FF sent
+                           live registers a cycle or more after its        to die 3 (``die 3 in cycle 36332,
+                           match, at NUM_REGIONS 12 and 24                 but the settings in force give
+                                                                           only 000000110``) and 7 lines of a
+                                                                           region being disabled to die 0. At
+                                                                           24 the same 3 and 7 lines, and 3
+                                                                           and 5 run alone at 12 and 24
+bench ``error_clear``      the control unit of commit 7d293a5, which       at 12 in the registers run 6 of 8
+                           decides whether to log an error from            clears, at 24 all 8, and 7 run
+                           ERR_STATUS before the same cycle's              alone at either count, each
+                           write-1-to-clear, at NUM_REGIONS 12 and 24      ``ERR_STATUS 00000009`` with the
+                                                                           first error still in ERR_INFO and
+                                                                           ERR_PAGE
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by
@@ -88,3 +102,11 @@ names a stage ahead of ``4_stitch``. With ``CHECK_STAGE=4_gpl`` the same
 global-placement database passes and prints ``NOTE  scan chains: not
 stitched yet at 4_gpl, 26759 scan flops``, and the placed database of the
 same build passes with 26759 of 26759 scan flops in 17 chains.
+
+The two bench tests run inside the registers run, and alone with
+``+test=region_change`` and ``+test=error_clear``. They ran at NUM_REGIONS 12
+in the sign-off's bench check with the address map and control unit of commit
+7d293a5 put back, and at 24 by hand, since the bench cannot override a parameter:
+Verilator with the bench check's command line at ``-O0``, on a copy of
+``rtl/zander_ha.sv`` with NUM_REGIONS set to 24. With the fixed RTL every
+bench run passes at both counts.

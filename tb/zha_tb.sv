@@ -201,10 +201,12 @@ module zha_tb;
     bit [31:0] rdata;
     bit err;
     bit aborted;
+    longint started;
+    started = cycle;
     csr.access(1, address, data, rdata, err, aborted);
     if (err || aborted)
       report_error($sformatf("write of %03h: err %b aborted %b", address, err, aborted));
-    model.register_write(address, data);
+    model.register_write(address, data, started);
   endtask
 
   task automatic reg_expect_error(input bit write, input bit [11:0] address);

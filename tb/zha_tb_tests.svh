@@ -1875,6 +1875,171 @@ task automatic test_reset();
   check_idle_status();
 endtask
 
+// A fresh block for a test that sets its own initial credits
+task automatic restart_block(int regions);
+  if (resets_released) begin
+    pulse_main_reset(20.0);
+    fabric_reset();
+  end
+  bring_up(regions);
+endtask
+
+// Region 0 moved by the documented procedure while its lookups wait. Die 7 has no credits, so stream 9's
+// reads fill its queue and stop the read walker, and the reads of region 0 behind them wait in the walker's
+// queue and the address map until the four writes are done. Page 0x100 to 0x1FF may then go to die 2 (old
+// setting) or die 1 (region 1, once region 0 no longer matches), never to die 3. How many of stream 9's reads
+// are queued decides which stage of the lookup the waiting reads hold.
+task automatic region_move(int blocking);
+  int reads[16];
+  set_credits(63, 63, 63);
+  for (int k = 0; k < 3; k++)
+    initial_credits[7][k] = 0;
+  restart_block(0);
+  program_region(2, 40'h800, 40'h8FF, 32'h0080_0001);
+  program_region(1, 40'h100, 40'h1FF, 32'h0002_0001);
+  program_region(0, 40'h100, 40'h1FF, 32'h0004_0001);
+  model.track_map_changes(1);
+
+  for (int i = 0; i < blocking; i++)
+    send_request(request_at(OP_READ, 9, 40'h800 + 40'(i), random_range(0, 63), 1));
+  for (int s = 10; s < 16; s++)
+    reads[s] = random_range(1, 6);
+  for (int n = 0; n < 6; n++)
+    for (int s = 10; s < 16; s++)
+      if (n < reads[s])
+        send_request(request_at(OP_READ, s, 40'h100 + 40'($urandom_range(255)), random_range(0, 63), 1));
+  wait_cycles(random_range(40, 80));
+
+  reg_write(region_address(0, 4), 32'h0004_0000);
+  reg_write(region_address(0, 0), 32'h300);
+  reg_write(region_address(0, 2), 32'h3FF);
+  reg_write(region_address(0, 4), 32'h0008_0001);
+  credits_to_send[7][CREDIT_REQ] += 63;
+  credits_to_send[7][CREDIT_RSP] += 63;
+  wait_quiet();
+  model.track_map_changes(0);
+  check_counters();
+  check_error_status();
+endtask
+
+// An interleaved region 0 with a mask within 0xF0 disabled by one write, under a read every other cycle. Every
+// third read crosses into the next page, so that upper pages meet the write as well. Each line goes to a die
+// of the old mask or is unmapped.
+task automatic region_disable();
+  bit [39:0] base;
+  bit [39:0] page;
+  bit [7:0] mask;
+  bit stop;
+  int count;
+  base = 40'h4_0000 + 40'($urandom_range(15)) * 40'h100;
+  mask = 8'(random_range(1, 15)) << 4;
+  program_region(0, base, base + 40'hFF, {8'h0, mask, 3'h0, 5'(random_range(0, 3)), 8'h03});
+  model.track_map_changes(1);
+  stop = 0;
+  count = 0;
+  fork
+    while (!stop) begin
+      page = base + 40'($urandom_range(254));
+      if (count % 3 == 2)
+        send_request(request_at(OP_READ, random_range(0, 15), page, 63, 2));
+      else
+        send_request(request_at(OP_READ, random_range(0, 15), page, random_range(0, 63), 1));
+      count++;
+      wait_cycles(2);
+    end
+    begin
+      wait_cycles(random_range(20, 60));
+      reg_write(region_address(0, 4), 0);
+      wait_cycles(random_range(10, 30));
+      stop = 1;
+    end
+  join
+  wait_quiet();
+  model.track_map_changes(0);
+endtask
+
+// Region writes under traffic, with every read line held to the settings that its lookup may have used
+task automatic test_region_change();
+  latency_min = 4;
+  latency_max = 30;
+  credit_delay_max = 2;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  for (int blocking = 2; blocking <= 8; blocking++)
+    region_move(blocking);
+  clear_counters();
+  clear_errors();
+  for (int round = 0; round < 8; round++)
+    region_disable();
+  check_counters();
+  check_error_status();
+  check_idle_status();
+endtask
+
+// ERR_STATUS cleared while a read of 40 to 64 unmapped lines is split, one error a line. Either order of the
+// clear and the line that it meets leaves the burst logged (0x9, or 0x1 after a full clear at its last line),
+// or the first error kept when no line follows the clear (0x8, or 0 after a full clear). The first error kept
+// with bit 0 set means that a line after the clear was not logged.
+task automatic test_error_clear();
+  zha_request first;
+  zha_request burst;
+  bit [39:0] first_page;
+  bit [39:0] burst_page;
+  bit [31:0] clear_value;
+  bit [31:0] status;
+  bit [31:0] info;
+  bit [31:0] page_low;
+  bit burst_logged;
+  bit first_logged;
+  int logged;
+
+  set_credits(4, 4, 8);
+  latency_min = 4;
+  latency_max = 30;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  restart_block(12);
+  logged = 0;
+  for (int trial = 0; trial < 8; trial++) begin
+    clear_counters();
+    clear_errors();
+    first_page = window_page(4, trial);
+    first = request_at(OP_READ, trial, first_page, random_range(0, 63), 1);
+    send_request(first);
+    wait_quiet();
+    reg_check(REG_ERR_STATUS, 32'h1);
+
+    // The clear starts a few cycles after the burst is accepted and lands among its lines
+    burst_page = window_page(trial % 2 ? 5 : 10, 8 + trial);
+    burst = request_at(OP_READ, 8 + trial, burst_page, 0, random_range(40, 64));
+    clear_value = trial % 2 ? 32'hF : 32'h1;
+    send_request(burst);
+    while (burst.accept_cycle < 0)
+      @(posedge clk);
+    wait_cycles(random_range(0, 8));
+    reg_write(REG_ERR_STATUS, clear_value);
+    wait_quiet();
+
+    reg_read(REG_ERR_STATUS, status);
+    reg_read(REG_ERR_INFO, info);
+    reg_read(REG_ERR_PAGE_LO, page_low);
+    burst_logged = info == {14'h0, 2'd0, burst.stream, burst.tag} && page_low == burst_page[31:0];
+    first_logged = info == {14'h0, 2'd0, first.stream, first.tag} && page_low == first_page[31:0];
+    if (burst_logged)
+      logged++;
+    if (!(burst_logged && (status == 32'h9 || (status == 32'h1 && clear_value == 32'hF))) &&
+        !(first_logged && status == (clear_value == 32'h1 ? 32'h8 : 32'h0)))
+      report_error($sformatf("ERR_STATUS %08h, ERR_INFO %08h, ERR_PAGE_LO %08h after a clear of %0h during %s",
+                             status, info, page_low, clear_value, burst.describe()));
+  end
+  $display("error clear: the burst logged after %0d of 8 clears", logged);
+  if (logged == 0)
+    report_error("no clear of ERR_STATUS let a line of the burst be logged");
+  clear_errors();
+  check_counters();
+  check_idle_status();
+endtask
+
 // Sustained workloads, each measured over its own window after a warm-up
 localparam int WORKLOADS = 5;
 
@@ -2031,11 +2196,18 @@ endtask
 
 task automatic run_test();
   case (test_name)
-    "registers": test_registers();
+    // The map and error-log races share the registers run, since the bench has no run to spare
+    "registers": begin
+      test_registers();
+      test_region_change();
+      test_error_clear();
+    end
     "random": test_random();
     "ordering": test_ordering();
     "latency": test_latency();
     "reset": test_reset();
+    "region_change": test_region_change();
+    "error_clear": test_error_clear();
     "workload": test_workload();
     default: report_error($sformatf("unknown test %s", test_name));
   endcase
