@@ -125,3 +125,18 @@ mutants 30 of 30 and 20 of 20 caught. The goals, the record of figures and
 the netlist runs were not run here. The record check will find the new
 figures away from ``runs/signoff.csv`` until the next full sign-off records
 them.
+
+Random seeds outside the bench list
+-----------------------------------
+
+Seeds 5 to 30 of ``test=random`` were run by hand on the same RTL, with the
+bench check's Verilator command and a simulated-time limit of 2 ms in
+place of the watchdog's 100 us. Every seed passes. Seeds 5, 6, 12, 13, 15
+and 28 need 107,814 to 246,582 cycles, past the watchdog at about 106,000,
+because they draw one response or posted-write credit per die. Each line
+then waits a full die round trip for its credit, which the block takes at
+the earliest legal cycle (pulse + 3) in 5,030 to 6,258 of 5,298 to 6,586
+cases. No port stood idle with work outstanding for longer than 66
+cycles, the counters and credits end equal, and the same traffic with 8
+response and 6 posted-write credits ends in 28,659 to 42,115 cycles. These
+seeds are long, not stuck, and none of them is in the bench list.
