@@ -86,6 +86,12 @@ bench ``error_clear``      the control unit of commit 7d293a5, which       at 12
                            write-1-to-clear, at NUM_REGIONS 12 and 24      ``ERR_STATUS 00000009`` with the
                                                                            first error still in ERR_INFO and
                                                                            ERR_PAGE
+bench                      the control unit of commit 47b1e5e, which       in the registers run
+``error_same_cycle``       sets only its own status bit for an error in    ``ERR_STATUS 00000003`` at offset
+                           the cycle of the logged one, at NUM_REGIONS 12  4, where the unmapped read and
+                                                                           the posted die error share a
+                                                                           cycle, with the read in ERR_INFO
+                                                                           (``00003716``), 1 error
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by
@@ -103,10 +109,16 @@ global-placement database passes and prints ``NOTE  scan chains: not
 stitched yet at 4_gpl, 26759 scan flops``, and the placed database of the
 same build passes with 26759 of 26759 scan flops in 17 chains.
 
-The two bench tests run inside the registers run, and alone with
-``+test=region_change`` and ``+test=error_clear``. They ran at NUM_REGIONS 12
-in the sign-off's bench check with the address map and control unit of commit
-7d293a5 put back, and at 24 by hand, since the bench cannot override a parameter:
-Verilator with the bench check's command line at ``-O0``, on a copy of
-``rtl/zander_ha.sv`` with NUM_REGIONS set to 24. With the fixed RTL every
-bench run passes at both counts.
+The three bench tests run inside the registers run, and alone with
+``+test=region_change``, ``+test=error_clear`` and ``+test=error_same_cycle``.
+The first two ran at NUM_REGIONS 12 in the sign-off's bench check with the
+address map and control unit of commit 7d293a5 put back, and at 24 by hand,
+since the bench cannot override a parameter: Verilator with the bench check's
+command line at ``-O0``, on a copy of ``rtl/zander_ha.sv`` with NUM_REGIONS
+set to 24. With the fixed RTL every bench run passes at both counts. The
+third ran at NUM_REGIONS 12 in the sign-off's bench check with the control
+unit of commit 47b1e5e put back. Its offset is the number of cycles from the
+unmapped read's acceptance to the posted completion. The sweep finds the
+shared cycle at offset 4 with either control unit, and with the sweep cut off
+after offset 3 it fails with ``no offset put the unmapped line and the posted
+error in one cycle``.

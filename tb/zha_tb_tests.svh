@@ -2040,6 +2040,101 @@ task automatic test_error_clear();
   check_idle_status();
 endtask
 
+// An unmapped read line split in the cycle in which a posted line's error completion arrives. The completion is
+// held and let go one cycle later against the read's acceptance in each trial, with the block otherwise idle, so
+// the split and the completion keep fixed latencies. Where the logged error turns from the posted one to the
+// unmapped line between two neighbouring offsets, the later offset has both errors in one cycle. Every trial
+// must end at 0xB with the earlier error logged, and with the unmapped line logged when they share a cycle.
+task automatic test_error_same_cycle();
+  zha_request posted;
+  zha_request read;
+  zha_line posted_line;
+  bit [39:0] read_page;
+  bit [31:0] status;
+  bit [31:0] info;
+  bit [31:0] page_low;
+  bit [31:0] page_high;
+  bit unmapped_logged;
+  bit posted_logged;
+  bit previous_posted;
+  longint offset;
+  longint previous_offset;
+  longint same_cycle_offset;
+  int die;
+  int stream;
+
+  set_credits(4, 4, 8);
+  latency_min = 4;
+  latency_max = 4;
+  credit_delay_max = 0;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  restart_block(12);
+  clear_counters();
+  previous_posted = 0;
+  previous_offset = 0;
+  same_cycle_offset = -100;
+
+  for (int trial = 0; trial < 24 && same_cycle_offset == -100; trial++) begin
+    die = trial % 8;
+    stream = trial % 16;
+    clear_errors();
+
+    // Posted line with an error completion, held at its die
+    hold_completions = 1;
+    die_error_pct = 100;
+    posted = request_at(OP_POSTED, stream, page_for_die(0, stream, die), random_range(0, 63), 1);
+    send_request(posted);
+    while (posted.accept_cycle < 0)
+      @(posedge clk);
+    die_error_pct = 0;
+    posted_line = model.oldest_posted();
+    while (!posted_line.issued)
+      @(posedge clk);
+    wait_cycles(latency_max + 4);
+
+    // Unmapped read sent in step 8, completion let go in step trial
+    read_page = window_page(4 + trial % 3, 15 - stream);
+    read = request_at(OP_READ, 15 - stream, read_page, random_range(0, 63), 1);
+    for (int step = 0; step < 40 && !(read.accept_cycle >= 0 && posted_line.completed); step++) begin
+      settle();
+      if (step == 8)
+        send_request(read);
+      hold_completions = step != trial;
+    end
+    hold_completions = 0;
+    if (read.accept_cycle < 0 || !posted_line.completed) begin
+      report_error($sformatf("error pair: %s or the completion of %s not sent in 40 cycles", read.describe(),
+                             posted_line.describe()));
+      break;
+    end
+    wait_quiet();
+
+    // Log against the order of the two errors
+    offset = posted_line.complete_cycle - read.accept_cycle;
+    reg_read(REG_ERR_STATUS, status);
+    reg_read(REG_ERR_INFO, info);
+    reg_read(REG_ERR_PAGE_LO, page_low);
+    reg_read(REG_ERR_PAGE_HI, page_high);
+    unmapped_logged = info == {14'h0, 2'd0, read.stream, read.tag} && {page_high, page_low} == 64'(read_page);
+    posted_logged = info == {14'h0, 2'd3, 4'd0, 12'(die)} && page_low == 0 && page_high == 0;
+    if (status != 32'hB || !(unmapped_logged || posted_logged))
+      report_error($sformatf("ERR_STATUS %08h, ERR_INFO %08h, ERR_PAGE %08h%08h after %s and %s, %0d cycles apart",
+                             status, info, page_high, page_low, read.describe(), posted_line.describe(), offset));
+    if (unmapped_logged && previous_posted && offset == previous_offset + 1)
+      same_cycle_offset = offset;
+    previous_posted = posted_logged;
+    previous_offset = offset;
+  end
+  if (same_cycle_offset == -100)
+    report_error("no offset put the unmapped line and the posted error in one cycle");
+  else
+    $display("error pair: the unmapped line and the posted error in one cycle at offset %0d", same_cycle_offset);
+  clear_errors();
+  check_counters();
+  check_idle_status();
+endtask
+
 // Sustained workloads, each measured over its own window after a warm-up
 localparam int WORKLOADS = 5;
 
@@ -2201,6 +2296,7 @@ task automatic run_test();
       test_registers();
       test_region_change();
       test_error_clear();
+      test_error_same_cycle();
     end
     "random": test_random();
     "ordering": test_ordering();
@@ -2208,6 +2304,7 @@ task automatic run_test();
     "reset": test_reset();
     "region_change": test_region_change();
     "error_clear": test_error_clear();
+    "error_same_cycle": test_error_same_cycle();
     "workload": test_workload();
     default: report_error($sformatf("unknown test %s", test_name));
   endcase
