@@ -333,7 +333,8 @@ the other in the order unmapped line, die error, posted die error, last
 mismatch, so the first is logged and the others set ``overflow``. Each line
 counts once: two error
 beats of one read line, or a mismatched ``fab_wdat_last`` on both beats of one
-write line, are one error. An unmapped line is logged with its request's tag,
+write line, are one error. An unmapped write line whose ``fab_wdat_last``
+does not match is two errors of one cycle, the unmapped line first. An unmapped line is logged with its request's tag,
 stream and page. A die error is logged with the tag and stream of the line and
 page zero, except that for a posted line the die number stands in the tag
 field and the stream is zero. A last mismatch is logged with the tag and

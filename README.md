@@ -97,10 +97,11 @@ for a failing check: Icarus-readable forms of three packed-array accesses
 its previous version with Yosys), and `(* keep *)` on the SRAM ports' macro
 input registers and the reorder banks' completion registers, which
 synthesis had merged so that the sign-off's rtl check could not match them
-(run rtl-01). A third change mends two faults seen at the ports, each with
-a test that fails without it: the address map's lookup, which could pair
-one register setting's match with a later setting's home table, and the
-error log's clear, which lost a new error of its own cycle. Later RTL
+(run rtl-01). A third change mends faults seen at the ports, each with a
+test that fails without it: the address map's lookup, which could pair one
+register setting's match with a later setting's home table, the error
+log's clear, which lost a new error of its own cycle, and two errors of one
+cycle, of which the second did not set overflow. Later RTL
 changes need a reason from a report, a review or a failing test.
 
 Closed: the specification with the ports and registers and the design review
