@@ -80,7 +80,7 @@ stage's own estimate of a change that no built layout carries yet.
 | `bench_response_cycles_per_line` | at most 2.0 | **2.195 (missed)**, cycles per read line on `fab_rsp`, the worst of the same workloads (2.000, 2.044, 2.195, 2.015, 2.185); each direction alone runs at 2.000 | bench-02 |
 | single-stream read rate | 2.0 cycles per line | **2.290 (missed)** | bench-02 |
 | response bound | 7 cycles from `adp_rsp` to `fab_rsp`, absent a bank conflict | **missed by up to two cycles** within three cycles after the stream drained a write completion or an unmapped line (the next head waits for its tracker entry): 8 cycles in the latency test's directed case and on one beat of random seed 3; every other completing beat within 7 | bench-02 |
-| testbench | every run passes | 16 of 16 items on this RTL, with the tests of the three mends inside the registers run (the bench holds the sign-off's most of 12 runs); on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each | make bench on 7876fb0; signoff-10; gatesim alone on signoff-14's synthesis |
+| testbench | every run passes | 16 of 16 items on this RTL, with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each | make bench on 7876fb0; signoff-10; gatesim alone on signoff-14's synthesis |
 | coverage | 90% of lines and branches | 100% of lines (1,217), 99.55% of branches (446 of 448) | make coverage on 7876fb0 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | make mutants on 7876fb0 |
 | hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-12's layout, built beside the sign-off run | make handoff in signoff-12 |
