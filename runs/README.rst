@@ -53,6 +53,9 @@ is signoff-12's, byte for byte, and its sign-off ran with the release bars.
 eco-16 is the Vt stage on signoff-12's routed ECO, timed on that ECO's
 extraction (the wires are unchanged); it needs no routing and was not
 signed off.
+grt-10 and route-11 are the global and detailed routing of signoff-14 on
+the mended RTL; route-11's figures are the ECO's extraction of the routed
+database and its DRC column the router's count.
 bench-02 is the testbench on the RTL alone; its figures are rates and
 latencies, given in its record.
 
@@ -124,4 +127,6 @@ eco-16      a62079d+  Vt swaps       -13.0       -0.14       +0.3      --       
 rtl-05      2e31e60   final          --          --          --        --        --      --          rtl-03.rst
 signoff-13  67a5bbc   release        -40.3       -6.76       -9.7      --        0       20,890      signoff-13.rst
 bench-02    718bf5b   RTL bench      --          --          --        --        --      --          bench-02.rst
+grt-10      652cd36   global route   -46.2       -31.7       -28.9     0         --      --          signoff-14.rst
+route-11    652cd36   routed         -77.9       -82.87      -27.4     --        0       --          signoff-14.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
