@@ -184,7 +184,7 @@ module zha_adapter_agent
         record_pulse(d, CREDIT_RSP);
       end
       if (credit_req[d] > 63 || credit_pw[d] > 63 || credit_rsp[d] > 63)
-        report_error($sformatf("bench: more than 63 credits outstanding at die %0d", d));
+        report_error($sformatf("bench: more than 63 credits pulsed and not yet taken at die %0d", d));
     end
   endtask
 
