@@ -72,7 +72,23 @@ clock gate of a tracker macro's write data. The address map's 29
 endpoints come from its compare stage, which now also selects the matched
 region's granule and home table.
 
-The ECO's repair, its routing, the Vt stage, fill and GDS, and then the
-sign-off had not finished when this record was written. The chain's stages
-are saved in its build folder, and ``make signoff`` in the same folder
-goes on from the first stage that has not finished.
+The ECO's repair (1,935 s, 6.4 GB) resized 1,257 cells, 1,144 of them by
+a Vt swap in place, and added hold buffers, and estimates::
+
+    repaired, routed nets extracted, new nets estimated
+      func  max   slow slack    -34.7 ps  tns     -6.10 ns  endpoints 541
+      func  min   fast slack      5.0 ps  tns      0.00 ns  endpoints 0
+
+In run eco-14 the same repair estimated -8.0 ps and routed to -40.3 ps, so
+this layout is not expected to close setup with the ECO alone. Its first
+router session stopped after 2,171 s on a pin without access, as every
+ECO routing since signoff-10 has, this time at another flop::
+
+    [ERROR DRT-1231] Pin u_egress.g_entry\[15\].data_q\[72\]$_DFF_P_/D does not have access point
+    eco route: no access to u_egress.g_entry\[15\].data_q\[72\]$_DFF_P_/D, the next attempt starts without the wires near it
+
+The second session was in its second pass (8,533 violations after the
+first, 2,374 at 80% of the second) when this record was written. The Vt
+stage, fill and GDS, and the sign-off had not run. The chain's stages are
+saved in its build folder, and ``make signoff`` in the same folder goes on
+from the first stage that has not finished (the ECO runs again whole).
