@@ -54,18 +54,18 @@ and SPEF at SS in ``func`` (not committed) groups the failing endpoints by
 start and end unit. Most start at the write walker's queue, as the worst
 paths of every earlier layout did at one of the walkers' queues:
 
-=====================================================  =========  ========
-Start -> end                                           Endpoints  Worst ps
-=====================================================  =========  ========
-``u_splitter.u_write_queue`` -> ``u_rob.u_drain``      1,201      -71.8
-``u_splitter.u_read_queue`` -> ``u_egress``            646        -34.9
-``u_splitter.u_write_queue`` -> ``u_rob.u_wtable``     437        -40.8
-``u_splitter.u_write_queue`` -> ``u_splitter.u_slots`` 162        -67.5
-``u_splitter.u_write_queue`` -> read queue             92         -75.0
-``u_splitter.u_write_queue`` -> ``u_rob.u_tracker``    80         -70.5
-``u_splitter.u_write_queue`` -> tracker macro gates    19         -77.9
-``u_addr_map`` -> ``u_addr_map``                       29         -37.4
-=====================================================  =========  ========
+========================================================  =========  ========
+Start -> end                                              Endpoints  Worst ps
+========================================================  =========  ========
+``u_splitter.u_write_queue`` -> ``u_rob.u_drain``         1,201      -71.8
+``u_splitter.u_read_queue`` -> ``u_egress``               646        -34.9
+``u_splitter.u_write_queue`` -> ``u_rob.u_wtable``        437        -40.8
+``u_splitter.u_write_queue`` -> ``u_splitter.u_slots``    162        -67.5
+``u_splitter.u_write_queue`` -> read queue                92         -75.0
+``u_splitter.u_write_queue`` -> ``u_rob.u_tracker``       80         -70.5
+``u_splitter.u_write_queue`` -> tracker macro gates       19         -77.9
+``u_addr_map`` -> ``u_addr_map``                          29         -37.4
+========================================================  =========  ========
 
 The worst path runs from ``u_splitter.u_write_queue.upper_q[0]`` to the
 clock gate of a tracker macro's write data. The address map's 29
