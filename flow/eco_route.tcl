@@ -66,6 +66,18 @@ if { [file exists $no_access_file] } {
   set no_access [split [string trim [read $file]] \n]
   close $file
 }
+
+# Pins known without access
+# On this layout at eight threads the first session stopped on this pin
+# after 36 minutes (run signoff-14), and the same inputs meet it again, so
+# every session starts without the wires near it. On another layout the
+# nets lose their wires for nothing and are routed again from their guides.
+foreach pin [list {u_egress.g_entry\[15\].data_q\[72\]$_DFF_P_/D}] {
+  if { $pin ni $no_access && [[ord::get_db_block] findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]] ne "NULL" } {
+    lappend no_access $pin
+  }
+}
+
 foreach pin $no_access {
   set slash [string last / $pin]
   set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
