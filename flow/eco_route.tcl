@@ -8,10 +8,13 @@ load_corners 5_eco_placed
 set report $build/reports/5_eco
 
 # Router
-# It runs until it finds no violation, as in detail_route.tcl, and at most
-# six threads. Its first pass covers the whole die again: in run signoff-07
-# that single pass left 8,616 violations on a database routed to none.
-set_thread_count [expr { min([ord::thread_count], 6) }]
+# It runs until it finds no violation, as in detail_route.tcl. Its first
+# pass covers the whole die again: in run signoff-07 that single pass left
+# 8,616 violations on a database routed to none. The session holds no timing
+# while it routes, and the router's memory follows the area routed more than
+# its threads (eight took 10% more than six in run route-06), so from its
+# 40.9 GB peak at six threads (signoff-13) eight should stay near 45 GB.
+set_thread_count [expr { min([ord::thread_count], 8) }]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
 
 # Wires that cross a pin
