@@ -55,7 +55,11 @@ extraction (the wires are unchanged); it needs no routing and was not
 signed off.
 grt-10 and route-11 are the global and detailed routing of signoff-14 on
 the mended RTL; route-11's figures are the ECO's extraction of the routed
-database and its DRC column the router's count.
+database and its DRC column the router's count. eco-17 is signoff-14's
+ECO repair, whose routing did not finish.
+grt-11, route-12 and eco-18 are the same stages of signoff-15, the mended
+RTL's layout built again from an empty folder on a new machine; route-12's
+figures are again the ECO's extraction of the routed database.
 bench-02 is the testbench on the RTL alone; its figures are rates and
 latencies, given in its record.
 
@@ -129,4 +133,8 @@ signoff-13  67a5bbc   release        -40.3       -6.76       -9.7      --       
 bench-02    718bf5b   RTL bench      --          --          --        --        --      --          bench-02.rst
 grt-10      652cd36   global route   -46.2       -31.7       -28.9     0         --      --          signoff-14.rst
 route-11    652cd36   routed         -77.9       -82.87      -27.4     --        0       --          signoff-14.rst
+eco-17      652cd36   ECO repair     -34.7 est   -6.10 est   +5.0 est  --        --      --          signoff-14.rst
+grt-11      5988f95   global route   -46.2       -31.7       -28.9     0         --      --          signoff-15.rst
+route-12    5988f95   routed         -81.6       -88.91      -26.9     --        0       --          signoff-15.rst
+eco-18      9e6ac2c   ECO repair     -38.2 est   -7.03 est   +5.0 est  --        --      --          signoff-15.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -17,8 +17,10 @@ every address-map lookup takes its region match, granule and home table
 from one register setting, and the error log applies a write-1-to-clear of
 its own cycle first and counts errors of one cycle one after the other.
 The layout of this RTL is being built from an empty folder by `make
-signoff` (run signoff-14) and has **not been finished or signed off** at
-this commit. The layout figures below are those of release 1.0, whose RTL
+signoff` (run signoff-15, after signoff-14's build folder was lost with its
+machine) and has **not been finished or signed off** at this commit: it
+was routed and its ECO repaired, the ECO's routing was stopped with the
+session, and the Vt stage, the GDS and the sign-off have not run on it. The layout figures below are those of release 1.0, whose RTL
 lacks the mends. The testbench figures are of this commit's RTL.
 
 **Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
@@ -151,8 +153,10 @@ the run records:
   which proves the final netlist equal to the synthesized one, and the rtl
   check on the synthesized netlist, which passes (run rtl-01); the project
   writes no check of its own for it.
-- The layout of the current RTL (run signoff-14) is not finished, so the
-  mends above are in no routed or signed-off database yet.
+- The layout of the current RTL (run signoff-15) is not finished, so the
+  mends above are in no signed-off database yet. Routed before its ECO it
+  reads -81.6 ps of setup at SS and -26.9 ps of hold at FF, worse than
+  release 1.0's routing before its ECO (-63.3 and -15.4 ps).
 - The sustained rate misses one line every two cycles each way when reads
   and posted writes run at full rate together: 2.144 cycles per write line
   and 2.195 per read line on the worst of five workloads (run bench-02;
@@ -177,7 +181,7 @@ through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). The goals are judged by the full sign-off only, since the
 outline's area is a figure of the layout. From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14 (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14, and 1,657 s on 9e6ac2c beside the ECO of signoff-15 on a new machine (mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
@@ -202,9 +206,10 @@ command ran nothing there, see below). Detailed
 routing took 2 h 7 min at 39.8 GB, global routing with its repair 46 min,
 and the ECO's routing 1 h 23 min at 40.9 GB after a first session of
 40 min that stopped on a pin without access, as it does on this routed
-database every time (runs signoff-10 to signoff-13). The routers run at
-six threads, and the machine's 47 GB held the chain with no swap in use
-(at most 40.7 GB in use). Probes and a CI run that shared the cores made
+database every time (runs signoff-10 to signoff-13). Detailed routing runs
+at six threads and the ECO's routing at eight, and the machine's 47 GB held
+the chain with no swap in use (at most 40.7 GB in use). On the machine of
+signoff-15 detailed routing took 2 h 29 min. Probes and a CI run that shared the cores made
 the routing about 40 minutes slower than in signoff-10 and signoff-12.
 `make signoff` takes `SIGNOFF_FLAGS` for the sign-off command, which will
 not take `--record` and `--release` in one run.
