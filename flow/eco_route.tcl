@@ -71,11 +71,13 @@ if { [file exists $no_access_file] } {
 }
 
 # Pins known without access
-# On this layout at eight threads the first session stopped on this pin
-# after 36 minutes (run signoff-14), and the same inputs meet it again, so
-# every session starts without the wires near it. On another layout the
-# nets lose their wires for nothing and are routed again from their guides.
-foreach pin [list {u_egress.g_entry\[15\].data_q\[72\]$_DFF_P_/D}] {
+# The first session stopped on the first pin after 36 minutes in run
+# signoff-14 and on the second after an hour in signoff-15, whose placement
+# and global routing were the same. Detailed routing does not repeat
+# exactly, so a rebuild can meet either pin or neither. The nets near a pin
+# that is not met only lose their wires and are routed again from their
+# guides.
+foreach pin [list {u_egress.g_entry\[15\].data_q\[72\]$_DFF_P_/D} {u_egress.g_entry\[8\].hdr_q\[47\]$_DFF_P_/SE}] {
   if { $pin ni $no_access && [[ord::get_db_block] findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]] ne "NULL" } {
     lappend no_access $pin
   }
