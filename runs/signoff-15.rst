@@ -94,8 +94,22 @@ It was stopped with the session, so the ECO stage will run again whole,
 and the Vt stage, fill, the GDS, the sign-off, the hand-off views and the
 target scripts have not run on this layout.
 
+A probe (not committed) read the ECO's placed database, ran the router's
+pin access alone (``pin_access``, 772 s at six threads) and counted the
+preferred access points of every signal pin. Both pins that stopped a
+session, ``data_q[72]/D`` and ``hdr_q[47]/SE``, have one, so a check of pin
+access ahead of the router would not have found them. Most likely the
+router meets them when it routes their nets again and finds the wires of
+other nets over that one access point, as signoff-10's record found for its
+pin, but this was not traced.
+The probe found 2,532 signal pins without a preferred access point and
+printed only the first 39, all pins of an order-queue macro; the rest were
+not listed. Commit 4a89471 adds the second pin to the stage's list.
+
 The ECO's router now runs at eight threads rather than six (9e6ac2c). Its
 session holds no timing while it routes, and run route-06 found that the
 router's memory follows the area routed much more than its thread count
 (eight threads held 10% more than six at 30% of pass 0). signoff-13's ECO
-router peaked at 40.9 GB at six threads.
+router peaked at 40.9 GB at six threads, and this run's first session at
+40.9 GB at eight. The machine had at most 40.8 GB in use at any sample, and
+no swap was used.
