@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/zander_ha.toml
 SIGNOFF_JOBS ?= 12
 
-.PHONY: bench mutants coverage xcheck model ci ci-function
+.PHONY: bench mutants coverage xcheck model workload-draws ci ci-function
 
 # Bench, design description and the lock, on the RTL
 bench:
@@ -18,6 +18,11 @@ coverage:
 # Four-state reset check under Icarus
 xcheck:
 	XCHECK_BUILD=build/xcheck sh tests/xcheck/run.sh
+
+# Draws of the sustained workloads on the RTL, outside CI
+DRAWS ?= 400
+workload-draws:
+	DRAWS_OUT=build/workload-draws bash scripts/workload_draws.sh $(DRAWS)
 
 # Murphi models of the ordering protocol, outside CI
 model:

@@ -481,9 +481,13 @@ module zha_tb;
     end
   end
 
-  // Simulated-time limit
+  // Simulated-time limit, longer for the workload run's fresh starts
   initial begin
-    #(100_000.0);
+    int limit_us;
+    #1;
+    limit_us = test_name == "workload" ? 200 : 100;
+    void'($value$plusargs("time_limit_us=%d", limit_us));
+    #(limit_us * 1000.0 - 1.0);
     report_error("watchdog: simulated time limit reached");
     finish_run();
   end

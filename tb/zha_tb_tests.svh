@@ -2135,8 +2135,11 @@ task automatic test_error_same_cycle();
   check_idle_status();
 endtask
 
-// Sustained workloads, each measured over its own window after a warm-up
-localparam int WORKLOADS = 5;
+// Sustained workloads. Each draw of a workload starts from a fresh block with its own seed, so a draw reads
+// the same wherever it runs.
+localparam int WORKLOADS = 6;
+localparam int WORKLOAD_WARM_UP = 2000;
+localparam int WORKLOAD_WINDOW = 8000;
 
 function automatic string workload_name(int workload);
   case (workload)
@@ -2144,11 +2147,33 @@ function automatic string workload_name(int workload);
     1: return "reads and writes on random dies";
     2: return "writes to die 7, reads on random dies";
     3: return "reads on stream 0, writes on random dies";
-    default: return "1 to 64 lines at random offsets";
+    4: return "1 to 64 lines at random offsets";
+    default: return "1 to 64 lines, mostly short, at random offsets";
   endcase
 endfunction
 
-// The index-th request of a workload: reads on streams 0 to 7 and posted writes on streams 8 to 15 in turn
+// Sizes of the mixed workloads: 30% of one line, 20% each of 2 to 4, 5 to 16 and 17 to 63, 10% of 64
+function automatic int workload_lines(int workload);
+  int pick;
+  if (workload == 4)
+    return random_range(1, 64);
+  pick = random_range(0, 99);
+  if (pick < 30)
+    return 1;
+  if (pick < 50)
+    return random_range(2, 4);
+  if (pick < 70)
+    return random_range(5, 16);
+  if (pick < 90)
+    return random_range(17, 63);
+  return 64;
+endfunction
+
+// The index-th request of a workload: reads on streams 0 to 7 and posted writes on streams 8 to 15 in turn.
+// With mixed sizes a write takes the size of the read before it, so that both directions are offered the
+// same lines in any window.
+int workload_read_lines = 64;
+
 function automatic zha_request workload_request(int workload, int index);
   bit write;
   int stream;
@@ -2163,9 +2188,11 @@ function automatic zha_request workload_request(int workload, int index);
   case (workload)
     0: page = page_for_die(0, stream, write ? random_range(4, 7) : random_range(0, 3));
     2: if (write) page = page_for_die(0, stream, 7);
-    4: begin
+    4, 5: begin
       offset = random_range(0, 63);
-      lines = random_range(1, 64);
+      if (!write)
+        workload_read_lines = workload_lines(workload);
+      lines = workload_read_lines;
     end
     default: ;
   endcase
@@ -2174,13 +2201,20 @@ endfunction
 
 // Requests offered every cycle until the window closes, then drained. Write lines are counted on adp_wdat
 // and read lines on fab_rsp.
-task automatic measure_workload(int workload, int warm_up, int window, output real write_rate,
-                                output real read_rate);
+task automatic measure_workload(int workload, int draw, output real write_rate, output real read_rate);
   longint window_start;
   int write_lines;
   int read_lines;
   int port_counts[6];
-  window_start = cycle + warm_up;
+
+  // Fresh block, then the draw's seed from a clock edge. The agents draw in every cycle, and bring-up takes
+  // more or fewer cycles with the phase of csr_clk.
+  restart_block(12);
+  @(posedge clk);
+  void'($urandom(workload * 100003 + draw));
+  seed_sources(workload * 100003 + draw);
+
+  window_start = cycle + WORKLOAD_WARM_UP;
   stop_traffic = 0;
   fork
     for (int i = 0; !stop_traffic; i++) begin
@@ -2189,26 +2223,51 @@ task automatic measure_workload(int workload, int warm_up, int window, output re
         send_request(workload_request(workload, i));
     end
     begin
-      wait_cycles(warm_up);
+      wait_cycles(WORKLOAD_WARM_UP);
       write_lines = rate_write_lines;
       read_lines = model.rate_read_lines;
       snapshot_ports(port_counts);
-      wait_cycles(window);
+      wait_cycles(WORKLOAD_WINDOW);
       write_lines = rate_write_lines - write_lines;
       read_lines = model.rate_read_lines - read_lines;
-      report_ports(port_counts, window);
+      report_ports(port_counts, WORKLOAD_WINDOW);
       stop_traffic = 1;
     end
   join
   stop_traffic = 0;
   wait_quiet(40000);
-  write_rate = real'(window) / real'(write_lines > 0 ? write_lines : 1);
-  read_rate = real'(window) / real'(read_lines > 0 ? read_lines : 1);
-  $display("workload %0d (%s): cycles %0d to %0d, %0d write lines, %0d read lines", workload,
-           workload_name(workload), window_start, window_start + window, write_lines, read_lines);
-  $display("workload %0d: %0.3f cycles per write line, %0.3f cycles per read line", workload, write_rate,
-           read_rate);
+  check_counters();
+  write_rate = real'(WORKLOAD_WINDOW) / real'(write_lines > 0 ? write_lines : 1);
+  read_rate = real'(WORKLOAD_WINDOW) / real'(read_lines > 0 ? read_lines : 1);
+  $display("workload %0d (%s), draw %0d: cycles %0d to %0d, %0d write lines, %0d read lines", workload,
+           workload_name(workload), draw, window_start, window_start + WORKLOAD_WINDOW, write_lines, read_lines);
+  $display("workload %0d draw %0d: %0.3f cycles per write line, %0.3f cycles per read line", workload, draw,
+           write_rate, read_rate);
 endtask
+
+task automatic workload_settings();
+  set_credits(63, 63, 63);
+  latency_min = 24;
+  latency_max = 24;
+  credit_delay_max = 0;
+  return_policy = 1;
+  ready_mode = 0;
+  request_gap_pct = 0;
+  data_gap_pct = 0;
+  data_lead = 1;
+endtask
+
+// Each workload's slowest draw of draws 1 to 400 on this RTL (make workload-draws, run bench-03), and for
+// the workload with the slowest of all, its slowest draw in each direction. The workload run measures these,
+// so its figures are the worst seen. After an RTL change make workload-draws finds them again.
+localparam int SLOW_DRAWS[WORKLOADS][2] = '{
+  '{329, 329},
+  '{366, 366},
+  '{298, 30},
+  '{243, 243},
+  '{307, 307},
+  '{68, 68}
+};
 
 // Sustained workloads, then one stream of reads. The die models return every credit at once, answer after a
 // fixed 24 cycles with beats in order, and fab_rsp_ready stays high.
@@ -2225,31 +2284,30 @@ task automatic test_workload();
   real single_rate;
   int port_counts[6];
 
-  set_credits(63, 63, 63);
-  latency_min = 24;
-  latency_max = 24;
-  credit_delay_max = 0;
-  return_policy = 1;
-  ready_mode = 0;
-  request_gap_pct = 0;
-  data_gap_pct = 0;
-  data_lead = 1;
+  workload_settings();
   bring_up(12);
   clear_counters();
 
   worst_write = 0;
   worst_read = 0;
-  for (int workload = 0; workload < WORKLOADS; workload++) begin
-    measure_workload(workload, 2000, 8000, write_rate, read_rate);
-    if (write_rate > worst_write)
-      worst_write = write_rate;
-    if (read_rate > worst_read)
-      worst_read = read_rate;
-  end
+  for (int workload = 0; workload < WORKLOADS; workload++)
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1 && SLOW_DRAWS[workload][1] == SLOW_DRAWS[workload][0])
+        break;
+      measure_workload(workload, SLOW_DRAWS[workload][k], write_rate, read_rate);
+      if (write_rate > worst_write)
+        worst_write = write_rate;
+      if (read_rate > worst_read)
+        worst_read = read_rate;
+    end
   $display("FIGURE request_cycles_per_line %0.3f", worst_write);
   $display("FIGURE response_cycles_per_line %0.3f", worst_read);
 
-  // One stream of reads, with 8 to 24 cycles of die latency
+  // One stream of reads, with 8 to 24 cycles of die latency, from a fresh block with the run's seed
+  restart_block(12);
+  @(posedge clk);
+  void'($urandom(seed));
+  seed_sources(seed);
   latency_min = 8;
   latency_max = 24;
   credit_delay_max = 1;
@@ -2272,6 +2330,41 @@ task automatic test_workload();
   $display("FIGURE single_stream_cycles_per_line %0.3f", single_rate);
   $display("FIGURE cycles %0d", cycle);
   check_counters();
+  check_idle_status();
+endtask
+
+// Draws of the sustained workloads for make workload-draws: +workload=W (every workload when absent),
+// +first_draw=A and +draws=N
+task automatic test_workload_draws();
+  int first_workload;
+  int last_workload;
+  int first_draw;
+  int draws;
+  real write_rate;
+  real read_rate;
+
+  first_workload = 0;
+  last_workload = WORKLOADS - 1;
+  if ($value$plusargs("workload=%d", first_workload))
+    last_workload = first_workload;
+  first_draw = 1;
+  draws = 1;
+  void'($value$plusargs("first_draw=%d", first_draw));
+  void'($value$plusargs("draws=%d", draws));
+  if (first_workload < 0 || last_workload >= WORKLOADS)
+    report_error($sformatf("no workload %0d", first_workload));
+
+  workload_settings();
+  bring_up(12);
+  clear_counters();
+  for (int workload = first_workload; workload <= last_workload; workload++)
+    for (int draw = first_draw; draw < first_draw + draws; draw++) begin
+      measure_workload(workload, draw, write_rate, read_rate);
+      $display("DRAW %0d %0d %0.3f %0.3f", workload, draw, write_rate, read_rate);
+    end
+
+  // The order queue retires one entry a cycle after the completions have arrived
+  wait_cycles(600);
   check_idle_status();
 endtask
 
@@ -2306,6 +2399,7 @@ task automatic run_test();
     "error_clear": test_error_clear();
     "error_same_cycle": test_error_same_cycle();
     "workload": test_workload();
+    "workload_draws": test_workload_draws();
     default: report_error($sformatf("unknown test %s", test_name));
   endcase
 endtask
