@@ -60,8 +60,8 @@ ECO repair, whose routing did not finish.
 grt-11, route-12 and eco-18 are the same stages of signoff-15, the mended
 RTL's layout built again from an empty folder on a new machine; route-12's
 figures are again the ECO's extraction of the routed database.
-bench-02 is the testbench on the RTL alone; its figures are rates and
-latencies, given in its record.
+bench-02 and bench-03 are the testbench on the RTL alone; their figures
+are rates and latencies, given in their records.
 
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============
 Run         Commit    Stage reached  WNS (ps)    TNS (ns)    Hold      Overflow  DRC     Area (um2)  Record
@@ -137,4 +137,5 @@ eco-17      652cd36   ECO repair     -34.7 est   -6.10 est   +5.0 est  --       
 grt-11      5988f95   global route   -46.2       -31.7       -28.9     0         --      --          signoff-15.rst
 route-12    5988f95   routed         -81.6       -88.91      -26.9     --        0       --          signoff-15.rst
 eco-18      9e6ac2c   ECO repair     -38.2 est   -7.03 est   +5.0 est  --        --      --          signoff-15.rst
+bench-03    a18e516   RTL bench      --          --          --        --        --      --          bench-03.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

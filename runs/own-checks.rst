@@ -92,6 +92,9 @@ bench                      the control unit of commit 47b1e5e, which       in th
                                                                            the posted die error share a
                                                                            cycle, with the read in ERR_INFO
                                                                            (``00003716``), 1 error
+``workload_draws.sh``      the first version of test ``workload_draws``,  ``FAIL ... does not pass`` for 2
+                           whose idle check ran while the order queue      of 96 simulations, exit 1
+                           was still retiring (run bench-03)
 =========================  ==============================================  ==================================
 
 The bad inputs for the flow checks are made from a placed database by

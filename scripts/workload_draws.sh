@@ -25,7 +25,7 @@ includes=$($python -c 'import json; d = json.load(open("design.json")); print(" 
 period=$($python -c 'import json; d = json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
 workloads=$(sed -n 's/^localparam int WORKLOADS = \([0-9]*\);/\1/p' tb/zha_tb_tests.svh)
 test -n "$workloads" || fail "no workload count in tb/zha_tb_tests.svh"
-# The testbench's tasks make one large function, which did not build in 20 minutes at -O1 or -Os,
+# The testbench tasks make one large function, which did not build in 20 minutes at -O1 or -Os,
 # so the generated code builds at -O0.
 verilator --binary --timing -j "$jobs" --top-module zha_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
