@@ -194,8 +194,8 @@ Found by the testbench and by the ordering models after the RTL was written.
        the write walker's fire signal into the order queue and write table,
        against +26 ps before, so it waits for a timing fix and a
        specification change of the splitter's rules. Measured as stated
-       since, on six workloads of 400 draws each with read lines counted on
-       ``fab_rsp``, the worst rates are 2.202 write and 2.243 read cycles
+       since, over 6,000 draws of six workloads with read lines counted on
+       ``fab_rsp``, the worst rates are 2.228 write and 2.282 read cycles
        per line (run bench-03): both walkers need every cycle of
        ``adp_req``, and with mixed sizes a header that waits for its
        walker's queue holds the address map's output. Both goals stay open

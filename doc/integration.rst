@@ -408,9 +408,9 @@ pending file. The views describe the layout as it is, misses included.
   registers. The parent must budget the measured insertion above, not
   350 ps.
 * With reads and posted writes at full rate together, the block runs at
-  up to 2.202 cycles per write line and 2.243 per read line, the worst of
-  400 draws of each of six workloads, against 2.0 each way (run bench-03,
-  on the abstract SRAM models). Each direction alone runs at 2.0.
+  up to 2.228 cycles per write line and 2.282 per read line, the worst of
+  6,000 draws of six workloads, against 2.0 each way (run bench-03, on the
+  abstract SRAM models). Each direction alone runs at 2.0.
 * A beat that completes a stream's oldest slot can leave up to two cycles
   after the 7-cycle bound when the stream has just drained a write
   completion or an unmapped line (8 cycles seen, run bench-02).

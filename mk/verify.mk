@@ -21,8 +21,10 @@ xcheck:
 
 # Draws of the sustained workloads on the RTL, outside CI
 DRAWS ?= 400
+FIRST_DRAW ?= 1
+WORKLOAD ?=
 workload-draws:
-	DRAWS_OUT=build/workload-draws bash scripts/workload_draws.sh $(DRAWS)
+	DRAWS_OUT=build/workload-draws FIRST_DRAW=$(FIRST_DRAW) WORKLOAD=$(WORKLOAD) bash scripts/workload_draws.sh $(DRAWS)
 
 # Murphi models of the ordering protocol, outside CI
 model:

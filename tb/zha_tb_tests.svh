@@ -2257,13 +2257,14 @@ task automatic workload_settings();
   data_lead = 1;
 endtask
 
-// Each workload's slowest draw of draws 1 to 400 on this RTL (make workload-draws, run bench-03), and for
-// the workload with the slowest of all, its slowest draw in each direction. The workload run measures these,
-// so its figures are the worst seen. After an RTL change make workload-draws finds them again.
+// Each workload's slowest draw on this RTL, of draws 1 to 400 and of 1 to 4,000 for the die-7 workload
+// (make workload-draws, run bench-03), and for the die-7 workload, which is slowest, its slowest draw in each
+// direction. The workload run measures these, so its figures are the worst seen. After an RTL change make
+// workload-draws finds them again.
 localparam int SLOW_DRAWS[WORKLOADS][2] = '{
   '{329, 329},
   '{366, 366},
-  '{298, 30},
+  '{610, 2766},
   '{243, 243},
   '{307, 307},
   '{68, 68}

@@ -78,11 +78,11 @@ stage's own estimate of a change that no built layout carries yet.
 | full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since); release 1.0 on the same database under the release bars: SIGNOFF FAIL, 25 checks pass, rtl, slack and goals fail | signoff-12; signoff-13 |
 | standard cells | about 50,000 | 115,290 after synthesis, 128,111 in the routed layout with hold buffers and repair | signoff-12 |
 | scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist; the floorplan check in CI fails a placed database without chains (seen to fail on the global-placement database) | make targets on signoff-10; own checks |
-| `bench_request_cycles_per_line` | at most 2.0 | **2.202 (missed)**, cycles per write line on `adp_wdat`, the worst of 400 draws of each of six sustained workloads of reads and posted writes (worst per workload 2.039, 2.109, 2.202, 2.116, 2.172, 2.149); a cycle that a walker loses to a full die queue is never made up, since both walkers need every cycle of `adp_req` | bench-03 |
-| `bench_response_cycles_per_line` | at most 2.0 | **2.243 (missed)**, cycles per read line on `fab_rsp`, the worst of the same 2,400 draws (2.000, 2.161, 2.243, 2.158, 2.186, 2.162); each direction alone runs at 2.000 | bench-03; bench-02 |
+| `bench_request_cycles_per_line` | at most 2.0 | **2.228 (missed)**, cycles per write line on `adp_wdat`, the worst of 6,000 draws of six sustained workloads of reads and posted writes, 4,000 of the workload with every write to die 7 and 400 of each other (worst per workload 2.039, 2.109, 2.228, 2.116, 2.172, 2.149); a cycle that a walker loses to a full die queue is never made up, since both walkers need every cycle of `adp_req` | bench-03 |
+| `bench_response_cycles_per_line` | at most 2.0 | **2.282 (missed)**, cycles per read line on `fab_rsp`, the worst of the same 6,000 draws (2.000, 2.161, 2.282, 2.158, 2.186, 2.162); each direction alone runs at 2.000 | bench-03; bench-02 |
 | single-stream read rate | 2.0 cycles per line | **2.330 (missed)**, the worst of seeds 1 to 12 of the workload run (2.120 to 2.330; the bench's seed 1 reads 2.252) | bench-03 |
 | response bound | 7 cycles from `adp_rsp` to `fab_rsp`, absent a bank conflict | **missed by up to two cycles** within three cycles after the stream drained a write completion or an unmapped line (the next head waits for its tracker entry): 8 cycles in the latency test's directed case and on one beat of random seed 3; every other completing beat within 7 | bench-02 |
-| testbench | every run passes | 16 of 16 items on this RTL and testbench (twelve runs, 22 s), with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each with the testbench before bench-03 | bench-03; signoff-10; gatesim alone on signoff-14's synthesis |
+| testbench | every run passes | 16 of 16 items on this RTL and testbench (twelve runs, 24 s), with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each with the testbench before bench-03 | bench-03; signoff-10; gatesim alone on signoff-14's synthesis |
 | coverage | 90% of lines and branches | 100% of lines (1,217), 99.55% of branches (446 of 448) | make coverage on 7876fb0 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | make mutants on 7876fb0 |
 | hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-12's layout, built beside the sign-off run | make handoff in signoff-12 |
@@ -158,9 +158,9 @@ the run records:
   reads -81.6 ps of setup at SS and -26.9 ps of hold at FF, worse than
   release 1.0's routing before its ECO (-63.3 and -15.4 ps).
 - The sustained rate misses one line every two cycles each way when reads
-  and posted writes run at full rate together: 2.202 cycles per write line
-  and 2.243 per read line, the worst of 400 draws of each of six workloads
-  (run bench-03; design review L2, three attempts on the earlier request
+  and posted writes run at full rate together: 2.228 cycles per write line
+  and 2.282 per read line, the worst of 6,000 draws of six workloads (run
+  bench-03; design review L2, three attempts on the earlier request
   figure). Each direction alone runs at 2.000.
 - The 7-cycle response bound is missed by up to two cycles after a stream
   drains a write completion or an unmapped line, while the next head waits
@@ -187,7 +187,7 @@ placement most of the rest). Other targets:
 | target | what it does |
 |---|---|
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants on the RTL |
-| `make workload-draws` | draws 1 to 400 of each sustained workload on the RTL (`DRAWS`, `JOBS=6`), with each workload's slowest draws and the worst of all (about 36 minutes, outside CI); the workload run measures the slowest draws that it lists, see run bench-03 |
+| `make workload-draws` | draws 1 to 400 of each sustained workload on the RTL (`DRAWS`, `FIRST_DRAW`, `WORKLOAD` for one workload alone, `JOBS=6`), with each workload's slowest draws and the worst of all (about 36 minutes, outside CI); the workload run measures the slowest draws that it lists, see run bench-03 |
 | `make model` | the two Murphi models of the ordering protocol (about seven minutes, outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place` | the flow through placement, each stage saving a database under `build/flow/` |
 | `make tree`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | clock tree, repair, routing, the ECO, fill and the GDS |
