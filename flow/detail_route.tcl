@@ -10,12 +10,12 @@ global_connect
 check_placement -verbose
 
 # Router threads
-# The router's memory grows with the area it has routed and only a little
-# with its threads. At six threads it held 23.5 GB at 30% of pass 0, which
-# scales to a peak of about 32 GB, where eight threads on the denser rail
-# vias peaked at 47.8 GB (run route-06). Eight threads on this grid were not
-# measured, so the stage runs at most six.
-set_thread_count [expr { min([ord::thread_count], 6) }]
+# The router's memory follows the area that it has routed much more than its
+# threads: signoff-15's ECO router peaked at 40.9 GB at eight threads, as
+# signoff-13's had at six, and this stage peaked at 39.4 GB at six in
+# signoff-15, where it took 2 h 29 min. The stage runs at up to twelve
+# threads to shorten it; a peak above the machine's 48 GB needs swap.
+set_thread_count [expr { min([ord::thread_count], 12) }]
 
 # The router runs until it finds no violation, or stops at its own limit of
 # 64 passes.

@@ -12,9 +12,9 @@ set report $build/reports/5_eco
 # pass covers the whole die again: in run signoff-07 that single pass left
 # 8,616 violations on a database routed to none. The session holds no timing
 # while it routes, and the router's memory follows the area routed more than
-# its threads (eight took 10% more than six in run route-06), so from its
-# 40.9 GB peak at six threads (signoff-13) eight should stay near 45 GB.
-set_thread_count [expr { min([ord::thread_count], 8) }]
+# its threads (signoff-15's first session peaked at 40.9 GB at eight, as
+# signoff-13's had at six), so it runs at twelve, as detailed routing does.
+set_thread_count [expr { min([ord::thread_count], 12) }]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] -clock [join [clock_layers] -]
 
 # Wires that cross a pin

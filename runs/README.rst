@@ -137,5 +137,5 @@ eco-17      652cd36   ECO repair     -34.7 est   -6.10 est   +5.0 est  --       
 grt-11      5988f95   global route   -46.2       -31.7       -28.9     0         --      --          signoff-15.rst
 route-12    5988f95   routed         -81.6       -88.91      -26.9     --        0       --          signoff-15.rst
 eco-18      9e6ac2c   ECO repair     -38.2 est   -7.03 est   +5.0 est  --        --      --          signoff-15.rst
-bench-03    a18e516   RTL bench      --          --          --        --        --      --          bench-03.rst
+bench-03    88ad912   RTL bench      --          --          --        --        --      --          bench-03.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -83,8 +83,8 @@ stage's own estimate of a change that no built layout carries yet.
 | single-stream read rate | 2.0 cycles per line | **2.330 (missed)**, the worst of seeds 1 to 12 of the workload run (2.120 to 2.330; the bench's seed 1 reads 2.252) | bench-03 |
 | response bound | 7 cycles from `adp_rsp` to `fab_rsp`, absent a bank conflict | **missed by up to two cycles** within three cycles after the stream drained a write completion or an unmapped line (the next head waits for its tracker entry): 8 cycles in the latency test's directed case and on one beat of random seed 3; every other completing beat within 7 | bench-02 |
 | testbench | every run passes | 16 of 16 items on this RTL and testbench (twelve runs, 24 s), with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each with the testbench before bench-03 | bench-03; signoff-10; gatesim alone on signoff-14's synthesis |
-| coverage | 90% of lines and branches | 100% of lines (1,217), 99.55% of branches (446 of 448) | make coverage on 7876fb0 |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | make mutants on 7876fb0 |
+| coverage | 90% of lines and branches | 100% of lines (1,217), 99.55% of branches (446 of 448) | CI on 88ad912 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | CI on 88ad912 |
 | hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-12's layout, built beside the sign-off run | make handoff in signoff-12 |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
