@@ -60,6 +60,11 @@ ECO repair, whose routing did not finish.
 grt-11, route-12 and eco-18 are the same stages of signoff-15, the mended
 RTL's layout built again from an empty folder on a new machine; route-12's
 figures are again the ECO's extraction of the routed database.
+grt-12, route-13, eco-19 and eco-20 are the global routing, detailed
+routing, routed ECO and Vt stage of signoff-16, the mended RTL's layout
+built to the GDS in one command; route-13's figures are the ECO's
+extraction of the routed database, eco-19's the extraction after its
+routing, eco-20's the Vt stage's extraction.
 bench-02 and bench-03 are the testbench on the RTL alone; their figures
 are rates and latencies, given in their records.
 
@@ -138,4 +143,8 @@ grt-11      5988f95   global route   -46.2       -31.7       -28.9     0        
 route-12    5988f95   routed         -81.6       -88.91      -26.9     --        0       --          signoff-15.rst
 eco-18      9e6ac2c   ECO repair     -38.2 est   -7.03 est   +5.0 est  --        --      --          signoff-15.rst
 bench-03    88ad912   RTL bench      --          --          --        --        --      --          bench-03.rst
+grt-12      b28c0cf   global route   -46.2       -31.7       -28.9     0         --      --          signoff-16.rst
+route-13    b28c0cf   routed         -81.6       -88.91      -26.9     --        0       --          signoff-16.rst
+eco-19      b28c0cf   ECO, routed    -44.4       -14.26      -9.5      --        0       --          signoff-16.rst
+eco-20      b28c0cf   Vt swaps, GDS  -20.2       -0.59       -5.4      --        --      --          signoff-16.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -1,0 +1,121 @@
+signoff-16: the layout of the mended RTL, built to the GDS in one command
+========================================================================
+
+Main at b28c0cf was cloned into a new folder with an empty build folder on
+a new machine (15 cores, 48 GB, a 32 GB swap file added before the start),
+and
+
+    make signoff THREADS=12 SIGNOFF_FLAGS=--record
+
+built the chain from synthesis to the GDS and started the sign-off command,
+the hand-off views and the target scripts side by side. The only change
+from signoff-15's inputs is the thread count: detailed routing and the
+ECO's routing now run at up to twelve threads (six and eight before). A
+sampler of ``free`` every 60 s ran beside the chain, and a CI run shared the
+cores during the tree repair and global routing.
+
+An earlier start of the same chain at eight threads on 53eab9f, on another
+machine, was stopped with that machine in the third pass of detailed
+routing. Its placement read +7.5 ps under ``func.sdc`` against +4.6 ps
+here and in signoff-15, and its global routing -45.4 ps with ``scan_en``
+held, hold -33.8 ps and 1,470,714 um of wire; its figures are not used
+below.
+
+Stages
+------
+
+=====================================  ========  =========  ==========================================
+Stage                                  Time (s)  Peak (GB)  Result
+=====================================  ========  =========  ==========================================
+synthesis                              301       1.9        114,223 cells, 28,709 um2 with the macros
+floorplan, grid, scan                  38        0.7
+global placement, stitching, place     864       2.0        setup +4.6 ps under ``func.sdc``
+clock trunk and tree, tree repair      1,297     3.3
+global route with repair               2,421     5.0        no overflow, -46.2 ps, hold -28.9 ps
+detailed routing                       4,913     41.3       0 violations after seven passes, 1.236 m
+ECO extraction                         105       1.3        -81.6 ps, hold -26.9 ps
+ECO repair                             1,650     6.4        -38.2 ps, hold +5.0 ps by its estimate
+ECO routing, first session             2,323     42.8       stopped on DRT-1231 (below)
+ECO routing, second session            3,301     42.3       0 violations after five passes
+ECO check                              15        1.5
+Vt stage                               5,668     11.0       -20.2 ps, hold -5.4 ps, extracted
+Vt check, fill, GDS                    38        1.2        only Vt changed
+=====================================  ========  =========  ==========================================
+
+The times are the stages' own (``build/flow/logs/*.time``); the GDS was
+written at 14:32, 6 h 24 min after the start. Through the ECO's repair the
+chain gave signoff-15's figures exactly: the same cell count, +4.6 ps after
+placement, -46.17 ps with ``scan_en`` held (TNS -31.7 ns) and hold
+-28.86 ps after global routing with 1,470,336 um of wire and no overflow,
+and the router's violations after each pass (47,652, 5,101, 3,012, 49, 17,
+17, 0), now at twelve threads against six. Detailed routing took 1 h 22 min
+against 2 h 29 min, at 41.3 GB against 39.4. The ECO's repair swapped
+1,214 cells in place, added or resized 1,109 and changed 2,297 nets, as in
+signoff-15.
+
+ECO routing
+-----------
+
+The first session started without the wires near the two pins of
+signoff-14 and signoff-15 (9 and 19 nets) and of the 41 nets with a
+non-default rule. Its first pass left 8,915 violations, and it stopped on a
+third pin::
+
+    [ERROR DRT-1231] Pin u_splitter.u_slots.reserve1_q\[123\]$_SDFFE_PP0P_/SE does not have access point
+
+The second session, from the placed database without the wires near all
+three pins, routed to zero in five passes (8,960, 647, 294, 23, 0) and
+reads, extracted::
+
+    after the ECO, extracted
+      func  max   slow slack    -44.4 ps  tns    -14.26 ns  endpoints 1219
+      func  min   fast slack     -9.5 ps  tns     -0.05 ns  endpoints 12
+      shift max   slow slack    -44.4 ps  tns    -13.85 ns  endpoints 1147
+      shift min   fast slack     -7.3 ps  tns     -0.01 ns  endpoints 2
+
+Vt stage
+--------
+
+The Vt stage (``make vt``) ran for the first time in a chain. On the
+routed ECO's extraction it swapped 354 cells (235 capture flops, 54 leaf
+clock buffers, 13 for hold) and kept all 128,588 wires::
+
+    setup swaps, extracted
+      func  max   slow slack    -20.2 ps  tns     -0.59 ns  endpoints 86
+    hold swaps, extracted
+      func  max   slow slack    -20.2 ps  tns     -0.59 ns  endpoints 86
+      func  min   fast slack     -5.4 ps  tns     -0.01 ns  endpoints 4
+      shift min   fast slack     -2.8 ps  tns     -0.00 ns  endpoints 1
+
+``flow/vt_check.tcl`` passes (only Vt changed). The stage took 1 h 34 min,
+longer than any stage but detailed routing; its time was not traced.
+
+Target scripts on the final database
+------------------------------------
+
+``make targets`` (beside the sign-off) fails on the clock report at SS, as
+on release 1.0, and passes the rest:
+
+- scan: 17 chains, 26,759 of 26,759 scan flops reached, and every chain
+  shifts a walking one through in simulation of the final netlist;
+- clock at SS: ``clk`` insertion 410.4 ps (limit 350) and skew 99.0 ps
+  (limit 80), flops within 66.1 ps of their mean, macro pins 40.5 ps before
+  to 1.6 ps after it; at FF 320.4 ps and 74.0 ps; ``csr_clk`` 88.1 ps and
+  5.0 ps at SS;
+- hold buffers 1.94% of the standard-cell area (5,523 cells) on the final
+  database, 1.73% after the tree;
+- SLVT 12.0% of 126,888 standard cells; starting utilisation 51.8%;
+  pins per edge 679, 641, 82 and 38, every port on its edge;
+- IR feed points every 30 um on M9 (60 VDD, 70 VSS).
+
+Sign-off
+--------
+
+The sign-off command started at 14:32 with ``--record``. When the run had
+to be left, it had passed size, placement, structure, grid, design (14 of
+14), bench (16 of 16), equiv (6 of 6), crossings (8 of 8), coverage (3 of
+3) and lvs (7 of 7) on this layout, and was still running its remaining
+checks (timing, DRC, gatesim and the rest); the hand-off views were still
+being built. **The sign-off did not finish, so this layout is not signed
+off**, and its slack, hold, DRC, IR drop and goals are not measured by
+the sign-off command. The figures above are the flow's own extraction.

@@ -16,12 +16,18 @@ Since release 1.0 the RTL carries three mends of faults seen at the ports:
 every address-map lookup takes its region match, granule and home table
 from one register setting, and the error log applies a write-1-to-clear of
 its own cycle first and counts errors of one cycle one after the other.
-The layout of this RTL is being built from an empty folder by `make
-signoff` (run signoff-15, after signoff-14's build folder was lost with its
-machine) and has **not been finished or signed off** at this commit: it
-was routed and its ECO repaired, the ECO's routing was stopped with the
-session, and the Vt stage, the GDS and the sign-off have not run on it. The layout figures below are those of release 1.0, whose RTL
-lacks the mends. The testbench figures are of this commit's RTL.
+The layout of this RTL was built from an empty folder by `make signoff
+THREADS=12` (run signoff-16) to the GDS in 6 h 24 min: the routed ECO
+reads -44.4 ps of setup at SS and -9.5 ps of hold at FF by the flow's own
+extraction, and the Vt stage after it -20.2 ps and hold -5.4 ps on four
+endpoints, with every wire kept. Its target scripts give `clk` insertion
+410.4 ps and skew 99.0 ps at SS (both over their limits), hold buffers
+1.94% and SLVT 12.0%. The sign-off command passed its first checks on it
+(design, bench, equiv, crossings, coverage, lvs among them) but had not
+finished when the run was left, so this layout **has not been signed
+off**, and the targets table below still gives release 1.0's layout
+figures, whose RTL lacks the mends. The testbench figures are of this
+commit's RTL.
 
 **Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
 signoff` from a fresh clone into an empty build folder (5 h 53 min to the
@@ -181,7 +187,7 @@ through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). The goals are judged by the full sign-off only, since the
 outline's area is a figure of the layout. From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14, and 1,657 s on 9e6ac2c beside the ECO of signoff-15 on a new machine (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14, 1,657 s on 9e6ac2c beside the ECO of signoff-15 on a new machine, and 1,772 s on b28c0cf beside the tree repair and global routing of signoff-16 (mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
@@ -210,7 +216,11 @@ and the ECO's routing 1 h 23 min at 40.9 GB after a first session of
 database every time (runs signoff-10 to signoff-13). Detailed routing runs
 at six threads and the ECO's routing at eight, and the machine's 47 GB held
 the chain with no swap in use (at most 40.7 GB in use). On the machine of
-signoff-15 detailed routing took 2 h 29 min. Probes and a CI run that shared the cores made
+signoff-15 detailed routing took 2 h 29 min. Both routers now run at up to
+twelve threads: in signoff-16 detailed routing took 1 h 22 min at 41.3 GB
+and the ECO's routing 39 min and 55 min in two sessions at 42.8 GB, with
+the same router results as at six threads; the Vt stage took 1 h 34 min.
+Probes and a CI run that shared the cores made
 the routing about 40 minutes slower than in signoff-10 and signoff-12.
 `make signoff` takes `SIGNOFF_FLAGS` for the sign-off command, which will
 not take `--record` and `--release` in one run.
