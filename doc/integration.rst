@@ -416,7 +416,10 @@ pending file. The views describe the layout as it is, misses included.
   completion or an unmapped line (8 cycles seen, run bench-02).
 * The RTL since this layout mends the address map's lookup and the error
   log's clear. The views describe the signoff-12 layout, which lacks the
-  mends; the layout of the mended RTL (run signoff-15) is not finished.
+  mends; the layout of the mended RTL (run signoff-16) reached the GDS,
+  at -20.2 ps of setup at SS and -5.4 ps of hold at FF by the flow's own
+  extraction, but its sign-off did not finish, so no views of it are
+  handed over.
 * The sign-off's rtl check fails on this layout (4 of 652 outputs and 641
   of 26,920 registers unlike the RTL, at registers that synthesis merged).
   It stands in the pending file as a fault of the check (a ``tool:`` row).
