@@ -112,10 +112,24 @@ Sign-off
 --------
 
 The sign-off command started at 14:32 with ``--record``. When the run had
-to be left, it had passed size, placement, structure, grid, design (14 of
-14), bench (16 of 16), equiv (6 of 6), crossings (8 of 8), coverage (3 of
-3) and lvs (7 of 7) on this layout, and was still running its remaining
-checks (timing, DRC, gatesim and the rest); the hand-off views were still
-being built. **The sign-off did not finish, so this layout is not signed
-off**, and its slack, hold, DRC, IR drop and goals are not measured by
-the sign-off command. The figures above are the flow's own extraction.
+to be left, about 20 minutes in, it had passed size, placement, structure,
+grid, design (14 of 14), bench (16 of 16), equiv (6 of 6), crossings (8 of
+8), coverage (3 of 3), lvs (7 of 7), electrical (13 of 13), parasitics
+(3 of 3), corners (11 of 11) and macros (15 of 15) on this layout, and
+left slack open on its pending row (33 of 36 items)::
+
+    fail setup/func/SS: -0.020235 ns (at least 0), u_splitter.u_write_queue.upper_q[0]$_SDFFCE_PP0P_/QN
+         to u_rob.u_drain.g_stream[12].u_stream.entry_q[39]$_DFF_P_/D; 86 of 55877 endpoints miss, by 0.594 ns
+    fail hold/func/FF: -0.005733 ns (at least 0), adp_crd_pw[3] to u_egress.credit_pw_q[18]$_SDFFE_PP0P_/D;
+         62 of 55870 endpoints miss, by 0.1029 ns in all
+    fail hold/shift/FF: the same path and figures
+
+(lines wrapped here). Setup matches the Vt stage's extraction; hold
+misses on 62 endpoints against the flow's 4, and its worst path starts at
+an input port, which the flow's own extraction did not show as worst.
+The pending row that it ran against still described release 1.0's
+layout; the committed row now gives these figures. Its remaining checks
+(DRC, routing, gatesim, rtl, power, goals and the record among them) were
+still running, as were the hand-off views. **The sign-off did not finish,
+so this layout is not signed off**, and DRC, the routing check, IR drop,
+gatesim and the goals have not been measured on it.

@@ -22,11 +22,14 @@ reads -44.4 ps of setup at SS and -9.5 ps of hold at FF by the flow's own
 extraction, and the Vt stage after it -20.2 ps and hold -5.4 ps on four
 endpoints, with every wire kept. Its target scripts give `clk` insertion
 410.4 ps and skew 99.0 ps at SS (both over their limits), hold buffers
-1.94% and SLVT 12.0%. The sign-off command passed its first checks on it
-(design, bench, equiv, crossings, coverage, lvs among them) but had not
-finished when the run was left, so this layout **has not been signed
-off**, and the targets table below still gives release 1.0's layout
-figures, whose RTL lacks the mends. The testbench figures are of this
+1.94% and SLVT 12.0%. The sign-off command passed fourteen checks on it
+(design, bench, equiv, crossings, coverage, lvs, electrical, parasitics and
+macros among them) and read setup -20.2 ps at SS and hold -5.7 ps at FF
+on 62 endpoints, but had not reached DRC, gatesim and the goals when the
+run was left, so this layout **has not been signed
+off**. In the targets table below the rows of setup, hold, the Vt stage,
+the clock, hold buffers and SLVT give this layout's figures; the other
+layout rows are release 1.0's, whose RTL lacks the mends. The testbench figures are of this
 commit's RTL.
 
 **Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
@@ -59,18 +62,18 @@ stage's own estimate of a change that no built layout carries yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-40.3 ps, 716 endpoints, TNS -6.76 ns**, with the ECO (-63.3 ps and 1,108 endpoints on the same routing before it, signoff-10); TT +126.4 ps, FF +188.7 ps | signoff-12 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-20.2 ps, 86 endpoints, TNS -0.594 ns** on the mended RTL's layout, after the routed ECO (-44.4 ps by the flow's extraction) and the Vt stage; release 1.0: -40.3 ps, 716 endpoints (signoff-12) | sign-off's slack check in signoff-16 (run not finished); signoff-12 |
 | setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
-| hold slack, routed, extracted | 0 | **-9.7 ps at FF, 4 endpoints** at the reorder macros' write-data inputs, with the ECO (-15.4 ps and 123 endpoints before it, signoff-10); +11.5 ps at TT, +24.6 ps at SS | signoff-12 |
+| hold slack, routed, extracted | 0 | **-5.7 ps at FF, 62 endpoints, TNS -0.103 ns**, worst from `adp_crd_pw[3]` on the mended RTL's layout (the flow's extraction read -5.4 ps on 4); release 1.0: -9.7 ps at FF on 4 endpoints | sign-off's slack check in signoff-16 (run not finished); signoff-12 |
 | ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
-| Vt stage after the routed ECO | 0 | setup **+0.1 ps at SS** in both modes, hold -9.7 ps on two endpoints, by 121 Vt swaps (26 capture flops, 7 leaf clock buffer steps) with every wire kept, on the extraction of the release's routed ECO; the first run (no capture or leaf steps) read -13.0 ps and hold +0.3 ps; the committed stage has not run, and no sign-off has timed it (design review L23) | eco-16 |
-| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **412.5 ps at SS**, 319.3 ps at FF, with the trunk routed again by the ECO; 404.5 and 311.0 ps on signoff-10's routing (464.9 and 369.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
-| clock skew, macro pins included | at most 80 ps | **89.2 ps at SS**, 62.6 ps at FF; flops within 59.7 ps of their mean, macro pins 36.2 ps before to 3.4 ps after it (11 of 20 in the window) at SS; 86.7 and 60.0 ps on signoff-10's routing (138.3 and 115.3 ps in signoff-08) | make targets on signoff-12 and signoff-10 |
+| Vt stage after the routed ECO | 0 | setup **-20.2 ps at SS** in both modes, hold -5.4 ps on four endpoints, by 354 Vt swaps (235 capture flops, 54 leaf clock buffers, 13 for hold) with every wire kept, on the extraction of the routed ECO (-44.4 ps, hold -9.5 ps); the check passes (only Vt changed) | signoff-16 |
+| clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **410.4 ps at SS**, 320.4 ps at FF on the mended RTL's layout; release 1.0: 412.5 and 319.3 ps | make targets in signoff-16; signoff-12 |
+| clock skew, macro pins included | at most 80 ps | **99.0 ps at SS**, 74.0 ps at FF; flops within 66.1 ps of their mean, macro pins 40.5 ps before to 1.6 ps after it at SS, on the mended RTL's layout; release 1.0: 89.2 and 62.6 ps | make targets in signoff-16; signoff-12 |
 | clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
 | port register skew, `clk` | at most 47 ps | 28.3 ps at SS | signoff-10 |
 | `csr_clk` insertion and skew | 350 and 80 ps | 88.6 ps and 5.2 ps at SS | make targets on signoff-10 |
-| hold buffers | under 10% of standard-cell area | 1.93% (5,518 buffers, 402.3 um2) with the ECO; 1.71% (4,830) after the tree | make targets on signoff-12 |
-| SLVT share of cells | at most 25% | 10.9% of 128,111 cells | make targets on signoff-12 |
+| hold buffers | under 10% of standard-cell area | 1.94% (5,523 buffers, 402.6 um2) on the final database, 1.73% (4,855) after the tree, on the mended RTL's layout | make targets in signoff-16 |
+| SLVT share of cells | at most 25% | 12.0% of 126,888 cells on the mended RTL's layout | make targets in signoff-16 |
 | static IR drop | at most 3% per rail | VDD 2.19% (15.3 mV), VSS 2.02% (14.1 mV), feed points every 30 um on M9 (3.88% and 2.88% in signoff-08) | signoff-12 |
 | power at TT, bench workload | none set | 181.9 mW | signoff-12 |
 | starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.3% of the core at the end | make targets on signoff-12 |
