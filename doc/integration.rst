@@ -6,10 +6,11 @@ chiplet carries four of them, and each is one flat ASAP7 block with its own
 clock tree, power grid and scan chains. The chiplet sees it through the
 views that ``make handoff`` builds from the final layout.
 
-Every figure here comes from the layout of run signoff-12 and from the
-hand-off views built on it. Release 1.0 (run signoff-13) built that layout
-again from an empty folder, byte for byte (the final database has the same SHA-256), with its views. That layout is not
-signed off (see `Open items`_). The figures differ from those of earlier layouts, whose records
+Every figure here comes from the layout of run signoff-16, which carries
+the RTL with the address-map and error-log mends, and from the hand-off
+views built on it. That layout is not signed off (see `Open items`_).
+Release 1.0 (run signoff-13) is the earlier layout of signoff-12, without
+the mends. The figures differ from those of earlier layouts, whose records
 are in ``runs/``. The ports, their protocols and the registers are specified
 in the Zander-HA ports and registers document, and the clocks, floorplan and
 budgets in the Zander-HA specification.
@@ -123,29 +124,29 @@ budget against the clock edge at the block's clock pin, with the clock
 arrival of the register nearest the mean added. That register is chosen at
 each corner, and its arrival is the early one for minimum delays and the
 late one for maximum delays. For ``clk`` in mode ``func`` (hand-off views on
-the signoff-12 layout, times in ps after the clock edge at the pin):
+the signoff-16 layout, times in ps after the clock edge at the pin):
 
 ======  =======  =======  ===========  ===========  ===========  ===========
 Corner  Arrival  Arrival  Fabric       Adapter      Fabric       Adapter
         early    late     inputs by    inputs by    outputs by   outputs by
 ======  =======  =======  ===========  ===========  ===========  ===========
-SS      265.7    343.3    723.3        813.3        904.3        814.3
-TT      230.1    296.5    676.5        766.5        857.5        767.5
-FF      213.4    278.8    658.8        748.8        839.8        749.8
+SS      265.4    334.0    714.0        804.0        895.0        805.0
+TT      226.4    291.5    671.5        761.5        852.5        762.5
+FF      212.2    270.8    650.8        740.8        831.8        741.8
 ======  =======  =======  ===========  ===========  ===========  ===========
 
 Outputs are due in the next cycle, so "outputs by" counts from the launching
 edge and includes the 941 ps period. No input may change, and no output
 changes, earlier than the early arrival after the edge. For example, at SS a
-fabric input must reach the block's pin between 265.7 and 723.3 ps after the
+fabric input must reach the block's pin between 265.4 and 714.0 ps after the
 clock edge at ``clk``. A neighbour whose registers are clocked about as late
 as the block's own sees the plain 380 ps. A neighbour clocked at the block's
-pin would have to hold its outputs for 266 ps at SS and 213 ps at FF, so the
+pin would have to hold its outputs for 265 ps at SS and 212 ps at FF, so the
 chiplet's tree should give the neighbours on both edges the block's
 insertion delay (see `Clocks`_). The register port is treated alike with
-``csr_clk``, whose reference register sees the clock 45.3 to 53.5 ps after
+``csr_clk``, whose reference register sees the clock 45.5 to 53.6 ps after
 the pin at SS. In mode ``shift`` the ``clk`` reference register differs
-(267.6 and 338.4 ps at SS).
+(258.2 and 326.3 ps at SS).
 
 The boundary constraints also keep the block's clocks, uncertainties, case
 analysis, the bounds on the reset pins and the 4 fF load on every output.
@@ -169,16 +170,12 @@ no clock uncertainty, which the parent adds for its own clocks, and no input
 driver. Each model was written in a session with only its own corner loaded.
 
 ``write_timing_model`` sets the derates aside while it writes, so its own
-arcs carry no variation. At SS in ``func`` they are up to 32.6 ps
-optimistic in setup (``fab_rsp_ready``) and up to 28.6 ps in hold, and their
-clock-to-output delays are up to 32.8 ps too early for a setup check at the
-parent (``adp_ready``) and up to 92.1 ps too late for a hold check
-(``scan_out[14]``). We therefore measure every port in the flat timing and
-move each arc of the written model by the difference, rise and fall
-together. The check in `Views and checks`_ compares the result with the flat
-timing again. Read with the slow corner's models in place of the fast ones,
-the same check fails by up to 230.8 ps (the latest clock-to-output delay of
-``adp_ready``).
+arcs carry no variation. We therefore measure every port in the flat
+timing and move each arc of the written model by the difference, rise and
+fall together. The largest move is 93.5 ps at SS in ``func``, on the
+earliest clock-to-output delay of ``scan_out[13]``, which the written model
+gives too late for a hold check at the parent. The check in `Views and
+checks`_ compares the result with the flat timing again.
 
 The reset inputs keep the setup arcs that ``write_timing_model`` gives them,
 and their real bound is in the constraints (see `Reset`_). Ports held by case
@@ -197,20 +194,21 @@ clocks with no generated or divided clock inside the block.
 
 The insertion delay that the parent must budget is in the models'
 clock-tree arcs: the latest and the earliest arrival at any register's
-clock pin, with the 5% derates, counted from a sharp edge at the block's
-pin (hand-off views on the signoff-12 layout, mode ``func``):
+clock pin for the rising edge, with the 5% derates, counted from a sharp
+edge at the block's pin (hand-off views on the signoff-16 layout, mode
+``func``):
 
 ======  =====================  =====================  ======================
 Corner  ``clk`` latest (ps)    ``clk`` earliest (ps)  ``csr_clk`` latest (ps)
 ======  =====================  =====================  ======================
-SS      370.7                  218.4                  56.4
-TT      318.7                  191.1                  46.6
-FF      298.2                  179.5                  41.8
+SS      359.4                  209.4                  52.4
+TT      312.8                  183.1                  44.5
+FF      293.8                  171.9                  40.6
 ======  =====================  =====================  ======================
 
-The clock report of signoff-12, which drives the pin through the ``BUFx2``
-cell of the block's constraints, gives a ``clk`` insertion of 412.5 ps at SS
-and 319.3 ps at FF, with a skew of 89.2 and 62.6 ps over flops and macro
+The clock report of signoff-16, which drives the pin through the ``BUFx2``
+cell of the block's constraints, gives a ``clk`` insertion of 410.4 ps at SS
+and 320.4 ps at FF, with a skew of 99.0 and 74.0 ps over flops and macro
 clock pins. At SS both are above the specification's 350 and 80 ps (see
 `Open items`_).
 
@@ -258,11 +256,11 @@ the south edge. Chains 0 to 15 shift on ``clk`` and chain 16 on ``csr_clk``.
 =========  ===========  =========================  =============
 Chain      Clock        Length (flops)             Ports
 =========  ===========  =========================  =============
-0 to 15    ``clk``      1,665 or 1,666 each        ``scan_in[0:15]``, ``scan_out[0:15]``
+0 to 15    ``clk``      1,666 or 1,667 each        ``scan_in[0:15]``, ``scan_out[0:15]``
 16         ``csr_clk``  88                         ``scan_in[16]``, ``scan_out[16]``
 =========  ===========  =========================  =============
 
-That is 26,741 flops in all (signoff-12). The scan flops (``SDFH``) have only
+That is 26,759 flops in all (signoff-16). The scan flops (``SDFH``) have only
 an inverted output, so the data inverts at every stage of a chain.
 
 ==============  ==========  ======  ===============================================
@@ -275,7 +273,7 @@ Port            Functional  Shift   Use
                                     their domains directly
 ==============  ==========  ======  ===============================================
 
-Shift runs both clocks at 10 ns with both resets held high. Chains of 1,666
+Shift runs both clocks at 10 ns with both resets held high. Chains of 1,667
 flops take 16.7 us a load at that rate. The first stage of each reset and
 handshake synchroniser is not a scan flop.
 
@@ -294,15 +292,15 @@ cross:
 ======  ==================================  ==========  ================
 Rail    Feed points (um)                    Count       Static drop
 ======  ==================================  ==========  ================
-VDD     x, y = 22.16 + 30 n                 60          2.19% (15.3 mV)
-VSS     x, y = 7.16 + 30 n                  70          2.02% (14.1 mV)
+VDD     x, y = 22.16 + 30 n                 60          2.12% (14.8 mV)
+VSS     x, y = 7.16 + 30 n                  70          1.89% (13.2 mV)
 ======  ==================================  ==========  ================
 
 The drop is the block's own at TT (0.70 V), from ideal sources at those feed
-points, with 181.9 mW in the testbench's workload and 3 mW for each SRAM
-at full rate (signoff-12). That is 0.26 A on each rail. The specification
+points, with 182.5 mW in the testbench's workload and 3 mW for each SRAM
+at full rate (signoff-16). That is 0.26 A on each rail. The specification
 allows 3% per rail in all, and the two levels' drops add, so the chiplet's
-grid and bumps may drop 0.81% (5.7 mV) on VDD and 0.98% (6.9 mV) on VSS at
+grid and bumps may drop 0.88% (6.2 mV) on VDD and 1.11% (7.8 mV) on VSS at
 the feed points. The SRAM power is an assumption, so these drops are
 estimates. The supply pins in the abstract are the straps themselves, and
 the check below confirms that every feed point lands on both an M9 and an
@@ -315,15 +313,15 @@ Views and checks
 (``build/flow/6_final.odb``) into ``build/flow/views/`` and then runs
 ``flow/handoff_check.tcl``, which holds each view against the database and
 the others and fails on any difference. The scripts are in ``flow/``. The
-results below are from the signoff-12 layout, where all 46 items of the
+results below are from the signoff-16 layout, where all 40 items of the
 check pass.
 
 =============================  ===============================  ==============================================
 View                           Made by                          Checked against the database and the others
 =============================  ===============================  ==============================================
 ``zander_ha.gds``              the flow's GDS rule (klayout     Top cell and extent equal the die, and the
-                               streams the final DEF with the   334,165 cell instances of 199 masters match
-                               platform's layer map and merges  the database, 197,570 of them fill and decaps.
+                               streams the final DEF with the   332,445 cell instances of 205 masters match
+                               platform's layer map and merges  the database, 197,073 of them fill and decaps.
                                the kit's cell layouts, cells    Only the SRAM macros are empty, and no shape
                                kept as instances, without the   lies outside the layer map
                                floorplan's soft blockages)
@@ -334,10 +332,10 @@ View                           Made by                          Checked against 
                                                                 extent of the layout's shapes on M1 to M7
 ``zander_ha_EDGE.pins``        ``handoff_physical.tcl``         Every pin once, in order along its edge, with
                                                                 the abstract's layer and centre
-``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 128,131 cells
-                                                                without taps and fill, 334,165 with them and
+``zander_ha.v``, ``.pg.v``     ``handoff_physical.tcl``         Ports as in the database, 126,908 cells
+                                                                without taps and fill, 332,445 with them and
                                                                 with the supply ports
-``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    129,801 nets, every routed net, and the three
+``zander_ha_CORNER.spef``      ``handoff_extract.tcl``, once    128,588 nets, every routed net, and the three
                                                                 files identical
 ``zander_ha_MODE_CORNER.sdc``  ``handoff_timing.tcl``           Read on the database without a warning, with
                                                                 no object inside the block; slacks under it
@@ -363,12 +361,12 @@ tolerance is 5 ps.
 ================  ================  =============================================
 Mode and corner   Figures compared  Worst difference (ps)
 ================  ================  =============================================
-func SS           2,852             -0.001 (``csr_rdata[0]`` setup slack)
-func TT           2,852             0.001 (``scan_in[16]`` setup slack)
-func FF           2,852             -0.002 (``adp_req_valid`` hold slack)
-shift SS          2,796             0.002 (``fab_wdat_data[255]`` setup slack)
-shift TT          2,796             0.002 (``adp_cpl_hdr[0]`` setup slack)
-shift FF          2,796             0.002 (``adp_crd_req[0]`` setup slack)
+func SS           2,852             -0.001 (``csr_req`` setup slack)
+func TT           2,852             -0.002 (``adp_crd_rsp[7]`` setup slack)
+func FF           2,852             -0.001 (``csr_err`` setup slack)
+shift SS          2,800             0.002 (``fab_wdat_data[0]`` setup slack)
+shift TT          2,800             0.002 (``adp_cpl_hdr[15]`` setup slack)
+shift FF          2,800             0.002 (``csr_rdata[16]`` setup slack)
 ================  ================  =============================================
 
 Every port on all four edges is compared except the clocks, the held test
@@ -378,7 +376,7 @@ each arc was moved onto the same flat figures. What the check adds is the
 slacks, which also test the boundary constraints and the uncertainty, and
 the early and late libraries read together as a parent reads them.
 
-On the signoff-12 views the check fails on a late model of ``func`` at SS
+On the views of the earlier signoff-12 layout the check failed on a late model of ``func`` at SS
 whose tables were all moved down by 20 ps
 (``tests/cases/handoff_model_shifted.py``, 1,426 of 2,852 figures), on the
 raw output of ``write_timing_model`` (2,810 of 2,852 figures, worst 92.1 ps)
@@ -396,14 +394,19 @@ every arc.
 Open items
 ----------
 
-The signoff-12 layout misses these targets, as listed in the sign-off's
+The signoff-16 layout misses these targets, as listed in the sign-off's
 pending file. The views describe the layout as it is, misses included.
 
-* Setup at SS in ``func`` misses by 40.3 ps on 716 endpoints, all on paths
-  inside the block (TNS -6.76 ns), and hold at FF misses by 9.7 ps on four
-  write-data inputs of the reorder macros. Every port in the model check's sample meets its
-  budget at every corner in both modes.
-* The ``clk`` insertion delay is 412.5 ps at SS and its skew 89.2 ps,
+* Setup at SS in ``func`` misses by 20.2 ps on 86 endpoints, all on paths
+  inside the block (TNS -0.594 ns). Hold at FF misses by 5.7 ps on 62
+  endpoints (TNS -0.103 ns): 57 from inputs of the east edge, such as
+  ``adp_crd_pw`` and ``adp_rsp_data``, one from ``scan_in`` and four at
+  write-data inputs of the reorder macros. Under the views' own
+  constraints every port in the model check's sample meets its budget in
+  ``func``, while in ``shift`` at FF five inputs of the east edge miss hold
+  by up to 5.3 ps (``adp_crd_pw[0]``). The models' hold arcs carry these
+  requirements, so the parent's timing shows them.
+* The ``clk`` insertion delay is 410.4 ps at SS and its skew 99.0 ps,
   against 350 and 80 ps. The pin lies about 250 um from the centre of the
   registers. The parent must budget the measured insertion above, not
   350 ps.
@@ -414,24 +417,18 @@ pending file. The views describe the layout as it is, misses included.
 * A beat that completes a stream's oldest slot can leave up to two cycles
   after the 7-cycle bound when the stream has just drained a write
   completion or an unmapped line (8 cycles seen, run bench-02).
-* The RTL since this layout mends the address map's lookup and the error
-  log's clear. The views describe the signoff-12 layout, which lacks the
-  mends; the layout of the mended RTL (run signoff-16) reached the GDS,
-  at -20.2 ps of setup at SS and -5.4 ps of hold at FF by the flow's own
-  extraction, but its sign-off did not finish, so no views of it are
-  handed over.
-* The sign-off's rtl check fails on this layout (4 of 652 outputs and 641
-  of 26,920 registers unlike the RTL, at registers that synthesis merged).
+* The sign-off's rtl check fails on this layout (4 of 652 outputs and 640
+  of 26,937 registers unlike the RTL, at registers that synthesis merged).
   It stands in the pending file as a fault of the check (a ``tool:`` row).
   Equivalence checking proves the final netlist equal to the synthesized
   one, and the rtl check passes on the synthesized netlist.
 
-On this layout the DRC deck finds no marker, the layout trace no short or
-open and the routing check no violation, and the clock slew (41.5 ps at TT,
-against 60 ps) and static IR drop are within their limits. The routing,
-layout trace, parasitics and electrical checks of the sign-off run failed
-only on pending rows that had nothing left under them, and those rows have
-been removed.
+On this layout the DRC deck finds no marker in the judged rules, the layout
+trace no short or open, and the routing check no violation or open net.
+The clock slew (43.0 ps at TT, against 60 ps), the port register skew
+(30.0 ps at SS, against 47 ps), slew, capacitance and static IR drop are
+within their limits, and the gate-level runs of the testbench pass on the
+final netlist.
 
 The SRAM macros have no layout in the kit, so they are empty cells in the
 GDS, and their timing is the kit's typical view derated by 10% at every

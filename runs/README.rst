@@ -64,7 +64,8 @@ grt-12, route-13, eco-19 and eco-20 are the global routing, detailed
 routing, routed ECO and Vt stage of signoff-16, the mended RTL's layout
 built to the GDS in one command; route-13's figures are the ECO's
 extraction of the routed database, eco-19's the extraction after its
-routing, eco-20's the Vt stage's extraction.
+routing, eco-20's the Vt stage's extraction, and signoff-16's row the
+sign-off command on its GDS (hold at FF, DRC its deck's judged markers).
 bench-02 and bench-03 are the testbench on the RTL alone; their figures
 are rates and latencies, given in their records.
 
@@ -147,4 +148,5 @@ grt-12      b28c0cf   global route   -46.2       -31.7       -28.9     0        
 route-13    b28c0cf   routed         -81.6       -88.91      -26.9     --        0       --          signoff-16.rst
 eco-19      b28c0cf   ECO, routed    -44.4       -14.26      -9.5      --        0       --          signoff-16.rst
 eco-20      b28c0cf   Vt swaps, GDS  -20.2       -0.59       -5.4      --        --      --          signoff-16.rst
+signoff-16  b28c0cf   sign-off       -20.2       -0.59       -5.7      --        0       20,758      signoff-16.rst
 ==========  ========  =============  ==========  ==========  ========  ========  ======  ==========  ==============

@@ -111,12 +111,47 @@ on release 1.0, and passes the rest:
 Sign-off
 --------
 
-The sign-off command started at 14:32 with ``--record``. When the run had
-to be left, about 20 minutes in, it had passed size, placement, structure,
-grid, design (14 of 14), bench (16 of 16), equiv (6 of 6), crossings (8 of
-8), coverage (3 of 3), lvs (7 of 7), electrical (13 of 13), parasitics
-(3 of 3), corners (11 of 11) and macros (15 of 15) on this layout, and
-left slack open on its pending row (33 of 36 items)::
+The sign-off command first started at 14:32 with ``--record``, beside the
+hand-off views and the target scripts, and was left about 20 minutes in,
+when it had passed fourteen checks. It was started again on the same
+database, from the same clone at cc404a6 (whose later commits change only
+documents and ``signoff/pending``; every stage digest matched), with the
+specification's limits compared::
+
+    signoff run signoff/zander_ha.toml --out build/signoff -j 12 --record
+
+and ``make handoff`` beside it. The run took 3,975 s and ends::
+
+    SIGNOFF OPEN zander_ha (not signed off): 25 passed; open: rtl, slack, goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  =======  ====================================================================
+Check          Time(s)  Result
+=============  =======  ====================================================================
+lock           0        pass, 2 of 2
+bench          224      pass, 16 of 16
+equiv          249      pass, 6 of 6
+lvs            638      pass, 7 of 7 (no short, no open of 128,682 nets)
+electrical     1,087    pass, 13 of 13, worst slew 0.303 ns at SS against 0.32
+slack          1,096    open, 33 of 36 (below)
+power          1,386    pass, 182.5 mW at TT on the workload run (macros 120.3 mW)
+gatesim        1,551    pass, 24 of 24 (synthesized and final netlists, twelve runs each)
+ir             1,587    pass, VDD 2.12% (14.8 mV), VSS 1.89% (13.2 mV)
+drc            1,613    pass, 0 markers in judged rules on 131 of 651 windows
+mutants        1,650    pass, 2 of 2
+rtl            2,273    open on its ``tool:`` row: 4 outputs and 640 registers
+clocks         3,549    pass, 16 of 16, clock-pin slew 43.0 ps at TT, port skew 30.0 ps at SS
+routing        3,975    pass, 0 violations, 0 opens of 128,680 nets, 1.236 m of wire
+goals          --       open, 1 of 3: the two sustained rates (2.228 and 2.282)
+=============  =======  ====================================================================
+
+The other checks (size, placement, design, grid, structure, crossings,
+coverage, parasitics, corners, macros, exceptions, constrained, sdc) pass as
+well. The rtl check, tried again on this layout, reports item for item what
+it reported on signoff-10 to signoff-12 (now 640 registers for 641), so its
+``tool:`` row stands. The record wrote 19 figures to ``runs/signoff.csv``.
+
+Slack is open on three items::
 
     fail setup/func/SS: -0.020235 ns (at least 0), u_splitter.u_write_queue.upper_q[0]$_SDFFCE_PP0P_/QN
          to u_rob.u_drain.g_stream[12].u_stream.entry_q[39]$_DFF_P_/D; 86 of 55877 endpoints miss, by 0.594 ns
@@ -124,12 +159,37 @@ left slack open on its pending row (33 of 36 items)::
          62 of 55870 endpoints miss, by 0.1029 ns in all
     fail hold/shift/FF: the same path and figures
 
-(lines wrapped here). Setup matches the Vt stage's extraction; hold
-misses on 62 endpoints against the flow's 4, and its worst path starts at
-an input port, which the flow's own extraction did not show as worst.
-The pending row that it ran against still described release 1.0's
-layout; the committed row now gives these figures. Its remaining checks
-(DRC, routing, gatesim, rtl, power, goals and the record among them) were
-still running, as were the hand-off views. **The sign-off did not finish,
-so this layout is not signed off**, and DRC, the routing check, IR drop,
-gatesim and the goals have not been measured on it.
+(lines wrapped here). The setup path is 26 cells deep, every one of them
+SLVT after the Vt stage, from the write queue's upper page through the
+reorder drain's entry select. Closing it needs more than cell swaps on the
+routed database.
+
+The 62 hold endpoints were listed in a session of our own on the sign-off's
+FF parasitics and ``func.sdc``, which reproduces its -5.733 ps and its
+count: 57 start at inputs of the east edge (40 ``adp_rsp_data``, 7
+``adp_crd_pw``, 4 ``adp_crd_rsp``, 3 ``adp_cpl_hdr``, 2 ``adp_crd_req``,
+1 ``adp_rsp_hdr``), one at ``scan_in``, and four are macro write-data
+inputs of the reorder banks, the kind that the flow's own extraction also
+shows. The input delays count from the reference clock pin that the SDC takes
+for the mean arrival (``u_egress.g_entry[3].data_q[256]``, reached at
+224 ps on the early path at FF), while the capture flops of the credit
+counters hang on a leaf reached at 291 ps, so a zero minimum input delay
+and a short path lose against that skew. The Vt stage, whose session loads
+both corners, saw the worst of these paths, from ``adp_crd_pw[3]``, at
+-0.2 ps (it swapped the path's ``_130921_`` to LVT for it), 5.5 ps better
+than the sign-off does, and read 4 hold endpoints in all. The cause of
+that difference was not traced. A next ECO should time hold with the fast
+corner alone loaded, as the sign-off does.
+
+Hand-off views and pictures
+---------------------------
+
+``make handoff`` rebuilt the views of this layout, and its check passes all
+40 items, with the timing models within 0.002 ps of the flat timing in
+every mode and corner. ``make routed-picture``, ``make tree-picture`` and
+``make congestion`` drew ``runs/routed.png``, ``routed_m2_m4.png``,
+``routed_m5_m7.png`` and ``clock_tree_routed.png`` from this layout.
+
+**This layout is not signed off**: the sign-off ends SIGNOFF OPEN on setup
+(-20.2 ps) and hold (-5.7 ps), the sustained-rate goals and the rtl check's
+``tool:`` row, and the target script's clock report fails at SS.

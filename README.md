@@ -7,52 +7,40 @@ address map, sends each line over the die-to-die adapter on its east edge, and
 returns read data and write completions in request order per stream. It is one
 flat ASAP7 block at 1.0625 GHz (941 ps) with 20 single-port SRAM macros.
 
-![Routed layout, signal metals M2 to M7, run signoff-12](runs/routed.png)
+![Routed layout, signal metals M2 to M7, run signoff-16](runs/routed.png)
 
 The outline is fixed at 304.56 by 203.04 um. The design is **not signed
 off**.
 
-Since release 1.0 the RTL carries three mends of faults seen at the ports:
+The current layout is that of run signoff-16, built from an empty folder
+by `make signoff THREADS=12` on commit b28c0cf in 6 h 24 min to the GDS.
+Its RTL carries three mends of faults seen at the ports since release 1.0:
 every address-map lookup takes its region match, granule and home table
-from one register setting, and the error log applies a write-1-to-clear of
-its own cycle first and counts errors of one cycle one after the other.
-The layout of this RTL was built from an empty folder by `make signoff
-THREADS=12` (run signoff-16) to the GDS in 6 h 24 min: the routed ECO
-reads -44.4 ps of setup at SS and -9.5 ps of hold at FF by the flow's own
-extraction, and the Vt stage after it -20.2 ps and hold -5.4 ps on four
-endpoints, with every wire kept. Its target scripts give `clk` insertion
-410.4 ps and skew 99.0 ps at SS (both over their limits), hold buffers
-1.94% and SLVT 12.0%. The sign-off command passed fourteen checks on it
-(design, bench, equiv, crossings, coverage, lvs, electrical, parasitics and
-macros among them) and read setup -20.2 ps at SS and hold -5.7 ps at FF
-on 62 endpoints, but had not reached DRC, gatesim and the goals when the
-run was left, so this layout **has not been signed
-off**. In the targets table below the rows of setup, hold, the Vt stage,
-the clock, hold buffers and SLVT give this layout's figures; the other
-layout rows are release 1.0's, whose RTL lacks the mends. The testbench figures are of this
-commit's RTL.
+from one register setting, and the error log applies a write-1-to-clear
+of its own cycle first and counts errors of one cycle one after the
+other. After the routed ECO, a stage swaps Vt only and keeps every wire
+(`make vt`). The sign-off command on this layout ends SIGNOFF OPEN: 25
+checks pass, DRC, LVS, routing, IR drop, power and gatesim among them,
+and three stay open on their rows in `signoff/pending`. Setup misses by
+20.2 ps at SS on 86 endpoints and hold by 5.7 ps at FF on 62, 57 of them
+inputs of the east edge. The sustained rates miss one line every two
+cycles (2.228 and 2.282 cycles per line), and the rtl check stands as a
+fault of the check. Of the own target scripts only the clock report
+fails, at SS (insertion 410.4 ps, skew 99.0 ps). The layout pictures and
+every layout row of the table below are of this layout, and the testbench
+figures are of this commit's RTL.
 
 **Release 1.0 is commit 67a5bbc.** Run signoff-13 built it with `make
 signoff` from a fresh clone into an empty build folder (5 h 53 min to the
 GDS, with the hand-off views and the target scripts after it). The
 sign-off command with the release bars, started by hand on that database
 because the target's own call asked for `--record` and `--release` at once,
-which the command refuses, ends SIGNOFF FAIL: 25 checks pass, and rtl, slack and goals, open on their pending rows, fail under the release bars (4,343 s). Its layout is
-that of run signoff-12, byte for byte (the final database has the same SHA-256): signoff-10's routing (the global
-routing of grt-09, the power grid of pdn-01 and the clock tree of cts-06)
-with the ECO of run eco-14 routed on it. Setup misses by 40.3 ps at SS and
-hold by 9.7 ps at FF on four endpoints; DRC, LVS, routing, parasitics,
-slew and IR drop pass. Also open are the clock report at SS (insertion
-412.5 ps, skew 89.2 ps), the request rate, and the rtl check as a fault of
-the check. The release notes (`doc/release-notes.rst`) list what 1.0
-holds, and the hand-off views are built under `build/flow/views/`.
-
-Since the release, a stage after the ECO swaps Vt only and keeps every wire
-(`make vt`, run eco-16): on signoff-12's routed ECO it reads +0.1 ps of setup at SS in
-both modes, on the same extraction, with hold at -9.7 ps on two endpoints
-(+0.3 ps in its first run, whose hold guard the committed stage follows;
-that version has not run yet). No sign-off has timed a layout with
-it yet.
+which the command refuses, ends SIGNOFF FAIL: 25 checks pass, and rtl,
+slack and goals, open on their pending rows, fail under the release bars
+(4,343 s). Its layout is that of run signoff-12, byte for byte. Setup
+misses by 40.3 ps at SS and hold by 9.7 ps at FF on four endpoints. Its RTL
+lacks the three mends, and it has no Vt stage. The release notes
+(`doc/release-notes.rst`) list what 1.0 holds.
 
 ## Targets
 
@@ -62,39 +50,39 @@ stage's own estimate of a change that no built layout carries yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-20.2 ps, 86 endpoints, TNS -0.594 ns** on the mended RTL's layout, after the routed ECO (-44.4 ps by the flow's extraction) and the Vt stage; release 1.0: -40.3 ps, 716 endpoints (signoff-12) | sign-off's slack check in signoff-16 (run not finished); signoff-12 |
-| setup slack, `shift` | 0 | +94.2 ps at SS | signoff-12 |
-| hold slack, routed, extracted | 0 | **-5.7 ps at FF, 62 endpoints, TNS -0.103 ns**, worst from `adp_crd_pw[3]` on the mended RTL's layout (the flow's extraction read -5.4 ps on 4); release 1.0: -9.7 ps at FF on 4 endpoints | sign-off's slack check in signoff-16 (run not finished); signoff-12 |
-| ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -8.0 ps and hold +5.0 ps by the repair's estimate, **-40.3 ps** and hold -9.7 ps extracted; the loss sits in nets that the router routed again on M2 and M3 (design review L22). The earlier ECO with buffering read -22.7 ps by its estimate and -103.2 ps routed | signoff-12; eco-14; signoff-11 |
+| setup slack, routed, extracted, SS with OCV, `func` | 0 | **-20.2 ps, 86 endpoints, TNS -0.594 ns**, worst from the write queue to a reorder drain entry through 26 SLVT cells; release 1.0: -40.3 ps on 716 endpoints | signoff-16; signoff-12 |
+| setup slack, `shift` | 0 | +78.4 ps at SS | signoff-16 |
+| hold slack, routed, extracted | 0 | **-5.7 ps at FF, 62 endpoints, TNS -0.103 ns**: 57 from inputs of the east edge (worst `adp_crd_pw[3]`), one from `scan_in` and four at reorder macro write-data pins; the Vt stage's own extraction read -5.4 ps on 4; release 1.0: -9.7 ps on 4 | signoff-16; signoff-12 |
+| ECO on the routed database | 0 | Vt swaps, upsizing and hold buffers in place: -38.2 ps and hold +5.0 ps by the repair's estimate, -44.4 ps and hold -9.5 ps routed and extracted; the loss sits in nets that the router routes again on lower metals (design review L22) | signoff-16; eco-14 |
 | Vt stage after the routed ECO | 0 | setup **-20.2 ps at SS** in both modes, hold -5.4 ps on four endpoints, by 354 Vt swaps (235 capture flops, 54 leaf clock buffers, 13 for hold) with every wire kept, on the extraction of the routed ECO (-44.4 ps, hold -9.5 ps); the check passes (only Vt changed) | signoff-16 |
 | clock insertion delay, routed, extracted, late with OCV | at most 350 ps | **410.4 ps at SS**, 320.4 ps at FF on the mended RTL's layout; release 1.0: 412.5 and 319.3 ps | make targets in signoff-16; signoff-12 |
 | clock skew, macro pins included | at most 80 ps | **99.0 ps at SS**, 74.0 ps at FF; flops within 66.1 ps of their mean, macro pins 40.5 ps before to 1.6 ps after it at SS, on the mended RTL's layout; release 1.0: 89.2 and 62.6 ps | make targets in signoff-16; signoff-12 |
-| clock slew at TT | at most 60 ps | 41.5 ps, none of 26,747 register clock pins over (111.6 ps on 379 pins in signoff-08) | signoff-10 |
-| port register skew, `clk` | at most 47 ps | 28.3 ps at SS | signoff-10 |
-| `csr_clk` insertion and skew | 350 and 80 ps | 88.6 ps and 5.2 ps at SS | make targets on signoff-10 |
+| clock slew at TT | at most 60 ps | 43.0 ps, none of 26,765 register clock pins over | signoff-16 |
+| port register skew, `clk` | at most 47 ps | 30.0 ps at SS, 1,732 port registers | signoff-16 |
+| `csr_clk` insertion and skew | 350 and 80 ps | 88.1 ps and 5.0 ps at SS | make targets in signoff-16 |
 | hold buffers | under 10% of standard-cell area | 1.94% (5,523 buffers, 402.6 um2) on the final database, 1.73% (4,855) after the tree, on the mended RTL's layout | make targets in signoff-16 |
 | SLVT share of cells | at most 25% | 12.0% of 126,888 cells on the mended RTL's layout | make targets in signoff-16 |
-| static IR drop | at most 3% per rail | VDD 2.19% (15.3 mV), VSS 2.02% (14.1 mV), feed points every 30 um on M9 (3.88% and 2.88% in signoff-08) | signoff-12 |
-| power at TT, bench workload | none set | 181.9 mW | signoff-12 |
-| starting utilisation | 52% | 52.0% before placement on the fixed outline; 56.3% of the core at the end | make targets on signoff-12 |
-| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-10 |
-| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets on signoff-10 |
-| global-route overflow | none | 0, 1.497 m of wire; 0 and 1.515 m with the grid of pdn-01 and the tree of cts-06 (setup -35.1 ps with `scan_en` held, hold -21.4 ps, at the estimate) | grt-08 (signoff-07); grt-09 |
-| detailed routing | no violation | 0 router violations (seven passes in signoff-10, five for the ECO); the sign-off's routing check finds no violation and no open net (1.277 m of wire) | signoff-12 |
-| DRC in rules that stock blocks keep clean | none | 0 markers with the ECO routed, whose V1 obstructions move the router V1 cuts that lay 20.6 nm corner to corner from cuts inside clock gate cells; 2 markers (V1.S.2) on signoff-10's routing without it | signoff-12; signoff-11; signoff-10 |
-| LVS | no short or open | passes with the ECO routed (the trunk routed again from its guides); 1 open trunk net in signoff-11's ECO routing | signoff-12; signoff-11 |
-| RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 641 registers on the merged registers, as in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-10 |
-| full sign-off | SIGNOFF PASS | **SIGNOFF FAIL, not signed off**: on signoff-12's layout 20 checks pass; slack and goals are open, rtl fails as a `tool:` row, and routing, lvs, parasitics and electrical fail only because their pending rows had nothing left under them (removed since); release 1.0 on the same database under the release bars: SIGNOFF FAIL, 25 checks pass, rtl, slack and goals fail | signoff-12; signoff-13 |
-| standard cells | about 50,000 | 115,290 after synthesis, 128,111 in the routed layout with hold buffers and repair | signoff-12 |
-| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,741 flops, every bit flushed in the shift simulation of the final netlist; the floorplan check in CI fails a placed database without chains (seen to fail on the global-placement database) | make targets on signoff-10; own checks |
+| static IR drop | at most 3% per rail | VDD 2.12% (14.8 mV), VSS 1.89% (13.2 mV), feed points every 30 um on M9 | signoff-16 |
+| power at TT, bench workload | none set | 182.5 mW, 120.3 mW of it in the SRAM macros (estimate) | signoff-16 |
+| starting utilisation | 52% | 51.8% before placement on the fixed outline; 56.5% of the core at the end | make targets and sign-off in signoff-16 |
+| outline | 3:2, west and east short, fixed at RTL freeze | 304.56 x 203.04 um, die 61,838 um2 (fixed); the sign-off's die area goal passes | signoff-16 |
+| pins per edge | about 700 on each short edge | west 679, east 641, north 82, south 38 | make targets in signoff-16 |
+| global-route overflow | none | 0, 1.470 m of wire (setup -46.2 ps with `scan_en` held, hold -28.9 ps, at the estimate) | grt-12 (signoff-16) |
+| detailed routing | no violation | 0 router violations (seven passes, then five for the ECO); the sign-off's routing check finds no violation and no open net (1.236 m of wire) | signoff-16 |
+| DRC in rules that stock blocks keep clean | none | 0 markers, the deck run on 131 of the die's 651 windows | signoff-16 |
+| LVS | no short or open | passes, no short and no open of 128,682 nets | signoff-16 |
+| RTL against the final netlist | every register matched | **fails as a fault of the check** (4 outputs and 640 registers on the merged registers, as on signoff-10 to signoff-12 and in rtl-02); passed on signoff-08's final database; equiv proves the netlist equal to the synthesized one | signoff-16; signoff-10 |
+| full sign-off | SIGNOFF PASS | **SIGNOFF OPEN, not signed off**: 25 checks pass; slack and goals are open, rtl on its `tool:` row; release 1.0 under the release bars: SIGNOFF FAIL, 25 checks pass, rtl, slack and goals fail | signoff-16; signoff-13 |
+| standard cells | about 50,000 | 114,203 after synthesis, 126,888 in the routed layout with hold buffers and repair | signoff-16 |
+| scan chains | 16 on `clk`, one on `csr_clk` | 17 chains, 26,759 flops, every chain flushed in the shift simulation of the final netlist; the floorplan check in CI fails a placed database without chains (seen to fail on the global-placement database) | make targets in signoff-16; own checks |
 | `bench_request_cycles_per_line` | at most 2.0 | **2.228 (missed)**, cycles per write line on `adp_wdat`, the worst of 6,000 draws of six sustained workloads of reads and posted writes, 4,000 of the workload with every write to die 7 and 400 of each other (worst per workload 2.039, 2.109, 2.228, 2.116, 2.172, 2.149); a cycle that a walker loses to a full die queue is never made up, since both walkers need every cycle of `adp_req` | bench-03 |
 | `bench_response_cycles_per_line` | at most 2.0 | **2.282 (missed)**, cycles per read line on `fab_rsp`, the worst of the same 6,000 draws (2.000, 2.161, 2.282, 2.158, 2.186, 2.162); each direction alone runs at 2.000 | bench-03; bench-02 |
 | single-stream read rate | 2.0 cycles per line | **2.330 (missed)**, the worst of seeds 1 to 12 of the workload run (2.120 to 2.330; the bench's seed 1 reads 2.252) | bench-03 |
 | response bound | 7 cycles from `adp_rsp` to `fab_rsp`, absent a bank conflict | **missed by up to two cycles** within three cycles after the stream drained a write completion or an unmapped line (the next head waits for its tracker entry): 8 cycles in the latency test's directed case and on one beat of random seed 3; every other completing beat within 7 | bench-02 |
-| testbench | every run passes | 16 of 16 items on this RTL and testbench (twelve runs, 24 s), with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on release 1.0's final netlist 24 of 24 gatesim items, and on this RTL's synthesized netlist 12 of 12 runs from four starts each with the testbench before bench-03 | bench-03; signoff-10; gatesim alone on signoff-14's synthesis |
+| testbench | every run passes | 16 of 16 items on this RTL and testbench (twelve runs), with the tests of the three mends inside the registers run, since the sign-off takes at most 12 bench runs; on signoff-16's synthesized and final netlists 24 of 24 gatesim items | signoff-16; bench-03 |
 | coverage | 90% of lines and branches | 100% of lines (1,217), 99.55% of branches (446 of 448) | CI on 88ad912 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | CI on 88ad912 |
-| hand-off views | each checked against the final database | every item of the view check passes (46 items), models within 0.002 ps of the flat timing, on signoff-12's layout, built beside the sign-off run | make handoff in signoff-12 |
+| hand-off views | each checked against the final database | every item of the view check passes (40 items), models within 0.002 ps of the flat timing | make handoff on signoff-16 |
 | four-state reset check | no unknown control output | passes | make xcheck |
 | ordering models | no error or deadlock | both pass at every size, about 7 minutes | make model |
 
@@ -123,49 +111,46 @@ reordered by clock leaf; the power grid (IR drop within 3% on both rails);
 the clock tree's slew; the flow through global routing without overflow and
 detailed routing to zero router violations with a clean routing check; the
 project's own target scripts; the hand-off views, built and checked on
-signoff-12's layout; the DRC deck's V1 corner markers, which the ECO's
-routing removes; the clock trunk, which the ECO's router now routes from its
-guides (design review L20); CI. In signoff-12 these checks pass: size,
-structure, placement, design, grid, bench, equiv, crossings, coverage,
-macros, corners, power, gatesim, drc, mutants, ir, exceptions, constrained,
-clocks and sdc, and routing, lvs, parasitics and electrical find nothing
-but their stale pending rows, which are removed.
+signoff-16's layout; the clock trunk, which the ECO's router routes from its
+guides (design review L20); CI. In signoff-16 these checks pass: lock,
+size, placement, design, grid, structure, bench, crossings, equiv,
+coverage, lvs, parasitics, electrical, corners, macros, power, gatesim,
+ir, drc, mutants, exceptions, constrained, clocks, sdc and routing.
 
 Open, each with its cause in `signoff/pending`, `doc/design_review.rst` or
 the run records:
 
-- Setup at SS misses by 40.3 ps on 716 endpoints and hold at FF by 9.7 ps
-  on four macro write-data inputs on signoff-12's layout, the best so far.
-  Its ECO swaps Vt and upsizes cells in place and adds hold buffers, with
-  the global router's incremental mode open (closed, its callbacks crash
-  the resizer; run eco-14). It read -8.0 ps by its own estimate. The router
-  routed again 1,698 nets whose pins had not changed, and 44 long ones came
-  back on M2 and M3 with up to 2.8 times their resistance, three of them on
-  the worst path (design review L22). The earlier ECO, which took buffers
-  out and put long-wire buffers in, read -103.2 ps routed (signoff-11).
-  The placement stages still estimate with the platform's values.
-  A new stage after the ECO (`make vt`, run eco-16) swaps Vt only and keeps
-  every wire; see the top of this page.
-- The clock report at SS misses: insertion 404.5 ps against 350 and skew
-  86.7 ps against 80 on signoff-10's routing (311.0 and 60.0 ps at FF pass).
-  The pin is 250 um from the sinks' centre, and five tree structures and
-  their settings were tried (runs cts-01 to cts-06). signoff-12, whose ECO
-  routed the trunk again, reads 412.5 and 89.2 ps. Its routed tree (trunk
-  in red, gates in green, clock nets in blue):
+- Setup at SS misses by 20.2 ps on 86 endpoints on signoff-16's layout.
+  The routed ECO swaps Vt and upsizes cells in place and adds hold
+  buffers, with the global router's incremental mode open. It read -38.2 ps
+  by its own estimate and -44.4 ps once routed, because the router routes
+  again nets whose pins did not change and long ones come back on lower
+  metals (design review L22, shown on release 1.0's layout in run eco-14).
+  The Vt stage then takes setup to -20.2 ps with every wire kept. The worst
+  path, from the write queue's upper page to a reorder drain entry, is 26
+  cells deep with every cell already SLVT, so what is left needs more than
+  cell swaps on the routed database.
+- Hold at FF misses by 5.7 ps on 62 endpoints, 57 of them inputs of the
+  east edge whose capture flops are clocked about 67 ps after the
+  reference pin of their input delays. The flow's own timing, with both
+  corners in one session, saw the worst of them 5.5 ps better than the
+  sign-off does (run signoff-16), so its repair left them.
+- The clock report at SS misses: insertion 410.4 ps against 350 and skew
+  99.0 ps against 80 (320.4 and 74.0 ps at FF pass). The pin is 250 um
+  from the sinks' centre, and five tree structures and their settings were
+  tried (runs cts-01 to cts-06). The routed tree of signoff-16 (trunk in
+  red, gates in green, clock nets in blue):
 
-  ![Clock tree of signoff-12](runs/clock_tree_routed.png)
-- The sign-off's rtl check fails on signoff-10's routed database and on
-  signoff-11's and signoff-12's layouts, also when run alone with signoff 1.6d (run rtl-04), as it
-  did on the scan and routed databases in run rtl-02, on registers that
-  synthesis merged, while it passed on signoff-08's final database. It
-  stands in `signoff/pending` as a `tool:` row. In its place stand equiv,
-  which proves the final netlist equal to the synthesized one, and the rtl
-  check on the synthesized netlist, which passes (run rtl-01); the project
+  ![Clock tree of signoff-16](runs/clock_tree_routed.png)
+- The sign-off's rtl check fails on signoff-16's layout, as it did on
+  signoff-10's routed database and on signoff-11's and signoff-12's
+  layouts, also when run alone with signoff 1.6d (run rtl-04), and on the
+  scan and routed databases in run rtl-02, on registers that synthesis
+  merged, while it passed on signoff-08's final database. It stands in
+  `signoff/pending` as a `tool:` row. In its place stand equiv, which
+  proves the final netlist equal to the synthesized one, and the rtl check
+  on the synthesized netlist, which passes (run rtl-01); the project
   writes no check of its own for it.
-- The layout of the current RTL (run signoff-15) is not finished, so the
-  mends above are in no signed-off database yet. Routed before its ECO it
-  reads -81.6 ps of setup at SS and -26.9 ps of hold at FF, worse than
-  release 1.0's routing before its ECO (-63.3 and -15.4 ps).
 - The sustained rate misses one line every two cycles each way when reads
   and posted writes run at full rate together: 2.228 cycles per write line
   and 2.282 per read line, the worst of 6,000 draws of six workloads (run
@@ -222,7 +207,9 @@ the chain with no swap in use (at most 40.7 GB in use). On the machine of
 signoff-15 detailed routing took 2 h 29 min. Both routers now run at up to
 twelve threads: in signoff-16 detailed routing took 1 h 22 min at 41.3 GB
 and the ECO's routing 39 min and 55 min in two sessions at 42.8 GB, with
-the same router results as at six threads; the Vt stage took 1 h 34 min.
+the same router results as at six threads; the Vt stage took 1 h 34 min,
+and the sign-off command on its GDS 66 minutes at twelve jobs, with the
+hand-off views built beside it.
 Probes and a CI run that shared the cores made
 the routing about 40 minutes slower than in signoff-10 and signoff-12.
 `make signoff` takes `SIGNOFF_FLAGS` for the sign-off command, which will
