@@ -181,6 +181,21 @@ than the sign-off does, and read 4 hold endpoints in all. The cause of
 that difference was not traced. A next ECO should time hold with the fast
 corner alone loaded, as the sign-off does.
 
+A probe in the same session swapped every non-sequential cell on the
+failing paths to the next slower Vt (71 cells in one round, none left to
+swap in the second) and timed hold again at FF::
+
+    round 1: 62 hold endpoints, worst -5.73 ps
+    final: 19 hold endpoints, worst -5.41 ps
+
+The 19 left are the four macro inputs (worst ``macro_wdata[61]``, whose
+flop the Vt stage had to keep at LVT for setup) and 15 inputs of the east
+edge whose paths run through hold buffers that are already RVT (such as
+``hold39497`` and ``hold35679`` on ``adp_rsp_data[151]``), so Vt swaps
+alone cannot close hold here. Delay cells need new wires and
+therefore another routed ECO. The probe did not time setup and was not
+written back.
+
 Hand-off views and pictures
 ---------------------------
 
