@@ -175,7 +175,7 @@ through placement with its checks and `signoff run --early` on the placed
 database (`make ci-flow`). The goals are judged by the full sign-off only, since the
 outline's area is a figure of the layout. From an empty build folder in a fresh clone, with
 an empty home folder and on seven cores, `.ci/run` took 1,519 s on commit
-ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14, 1,657 s on 9e6ac2c beside the ECO of signoff-15 on a new machine, and 1,772 s on b28c0cf beside the tree repair and global routing of signoff-16 (mutants about 5 minutes, the flow through
+ec48f52 and 1,562 s on the RTL of afcc1f5, 1,577 s on b441d78, 1,387 s on 622807d, 1,797 s on 110f78f (beside a sign-off run), 1,340 s on 44338b2, 1,119 s on b040879 (beside the ECO of signoff-07), 1,165 s on 1341843, 1,295 s on 36bbea4 (beside the ECO of signoff-09) and 1,400 s on 9b8e731 (beside an ECO repair) 1,230 s on 727ed25, 1,242 s on 5adf1a6, 1,325 s on 2e31e60, and 1,261 s on 6696bec and 1,373 s on 0b29291 beside the routing of signoff-14, 1,657 s on 9e6ac2c beside the ECO of signoff-15 on a new machine, 1,772 s on b28c0cf beside the tree repair and global routing of signoff-16, and 1,484 s on 8764c02 (mutants about 5 minutes, the flow through
 placement most of the rest). Other targets:
 
 | target | what it does |
